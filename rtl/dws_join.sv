@@ -1,0 +1,745 @@
+// Completion join: transaction pool, join table updates and per-stream ordered completion.
+module dws_join
+  import dws_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+
+  // MEMORY BIST
+  input  dws_bist_t         bist,
+  output logic [3:0]        bist_fail,
+
+  // TRANSACTION POOL
+  output logic              txn_avail,
+  output logic [TXN_W-1:0]  txn_id,
+  input  logic              txn_take,
+
+  // INGRESS OPERATIONS
+  input  logic              jop_valid,
+  input  logic              jop_init,
+  input  logic              jop_eop,
+  input  logic [TXN_W-1:0]  jop_txn,
+  input  logic [7:0]        jop_tag,
+  input  logic [5:0]        jop_stream,
+  input  logic [6:0]        jop_count,
+  output logic              jop_ready,
+
+  // RESPONSE OPERATIONS
+  input  logic              jrsp_valid,
+  input  logic [TXN_W-1:0]  jrsp_txn,
+  input  logic              jrsp_failed,
+  input  logic              jrsp_data_err,
+  input  logic              jrsp_prot_err,
+
+  // COMPLETION PORT
+  output logic              cpl_valid,
+  input  logic              cpl_ready,
+  output logic [7:0]        cpl_tag,
+  output logic [5:0]        cpl_stream,
+  output logic [1:0]        cpl_status,
+
+  output logic              evt_completion,
+  output logic              txn_open
+);
+
+  localparam int MACROS = 4;
+
+  typedef struct packed {
+    logic [31:0] reserved;
+    logic        prot_err;
+    logic        data_err;
+    logic        failed;
+    logic        eop;
+    logic [6:0]  returned;
+    logic [6:0]  expected;
+    logic [5:0]  stream;
+    logic [7:0]  tag;
+  } join_entry_t;
+
+  // LOCAL RESET
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
+  // FIRST SET BIT
+  function automatic logic [7:0] first_of_8(input logic [7:0] vector);
+    logic [7:0] taken;
+    taken[0] = 1'b0;
+    for (int i = 1; i < 8; i++) begin
+      taken[i] = taken[i-1] | vector[i-1];
+    end
+    return vector & ~taken;
+  endfunction
+
+  function automatic logic [3:0] first_of_4(input logic [3:0] vector);
+    return vector & ~{|vector[2:0], |vector[1:0], vector[0], 1'b0};
+  endfunction
+
+  function automatic logic [15:0] first_of_16(input logic [15:0] vector);
+    logic [3:0]  group_any;
+    logic [3:0]  group_first;
+    logic [15:0] result;
+    for (int g = 0; g < 4; g++) begin
+      group_any[g] = |vector[4*g +: 4];
+    end
+    group_first = first_of_4(group_any);
+    for (int g = 0; g < 4; g++) begin
+      result[4*g +: 4] = {4{group_first[g]}} & first_of_4(vector[4*g +: 4]);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [63:0] first_of_64(input logic [63:0] vector);
+    logic [7:0]  group_any;
+    logic [7:0]  group_first;
+    logic [63:0] result;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |vector[8*g +: 8];
+    end
+    group_first = first_of_8(group_any);
+    for (int g = 0; g < 8; g++) begin
+      result[8*g +: 8] = {8{group_first[g]}} & first_of_8(vector[8*g +: 8]);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [TXN_W-1:0] index_of_first_256(input logic [TXNS-1:0] vector);
+    logic [15:0] group_any;
+    logic [15:0] group_first;
+    logic [15:0] group_bits;
+    logic [15:0] bit_first;
+    logic [3:0]  group_index;
+    logic [3:0]  bit_index;
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |vector[16*g +: 16];
+    end
+    group_first = first_of_16(group_any);
+    group_bits = '0;
+    group_index = '0;
+    for (int g = 0; g < 16; g++) begin
+      group_bits = group_bits | ({16{group_first[g]}} & vector[16*g +: 16]);
+      group_index = group_index | ({4{group_first[g]}} & 4'(g));
+    end
+    bit_first = first_of_16(group_bits);
+    bit_index = '0;
+    for (int i = 0; i < 16; i++) begin
+      bit_index = bit_index | ({4{bit_first[i]}} & 4'(i));
+    end
+    return {group_index, bit_index};
+  endfunction
+
+  // TRANSACTION POOL
+  // The offered ID stays marked free until it is taken, and the next one is found
+  // from flops only, so the take from ingress just selects it.
+  logic [TXNS-1:0]  txn_free;
+  logic [TXNS-1:0]  txn_offered;
+  logic [TXNS-1:0]  txn_search;
+  logic [TXN_W-1:0] txn_candidate;
+  logic             txn_candidate_found;
+  logic             release_valid;
+  logic [TXN_W-1:0] release_txn;
+
+  always_comb begin
+    for (int t = 0; t < TXNS; t++) begin
+      txn_offered[t] = txn_avail & (txn_id == TXN_W'(t));
+    end
+  end
+
+  assign txn_search = txn_free & ~txn_offered;
+  assign txn_candidate = index_of_first_256(txn_search);
+  assign txn_candidate_found = |txn_search;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      txn_free <= '1;
+      txn_avail <= 1'b0;
+      txn_id <= '0;
+    end else begin
+      for (int t = 0; t < TXNS; t++) begin
+        if (txn_take & txn_offered[t]) begin
+          txn_free[t] <= 1'b0;
+        end else if (release_valid & (release_txn == TXN_W'(t))) begin
+          txn_free[t] <= 1'b1;
+        end
+      end
+      if (!txn_avail | txn_take) begin
+        txn_avail <= txn_candidate_found;
+        txn_id <= txn_candidate;
+      end
+    end
+  end
+
+  // STAGE A: OPERATION SELECT
+  // A response owns its macro for the cycle, so an ingress operation on the same
+  // macro waits. Both come from flops, so jop_ready is two gates deep.
+  logic             jop_fire;
+  logic [MACROS-1:0] macro_ren;
+  logic [5:0]       macro_raddr [MACROS];
+
+  assign jop_ready = !(jrsp_valid & (jrsp_txn[1:0] == jop_txn[1:0]));
+  assign jop_fire = jop_valid & jop_ready;
+
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      macro_ren[m] = (jrsp_valid & (jrsp_txn[1:0] == 2'(m))) | (jop_fire & !jop_init & (jop_txn[1:0] == 2'(m)));
+      macro_raddr[m] = (jrsp_valid & (jrsp_txn[1:0] == 2'(m))) ? jrsp_txn[7:2] : jop_txn[7:2];
+    end
+  end
+
+  // STAGE B REGISTERS
+  logic             rb_valid;
+  logic [TXN_W-1:0] rb_txn;
+  logic             rb_failed;
+  logic             rb_data_err;
+  logic             rb_prot_err;
+  logic             jb_valid;
+  logic             jb_init;
+  logic             jb_eop;
+  logic [TXN_W-1:0] jb_txn;
+  logic [7:0]       jb_tag;
+  logic [5:0]       jb_stream;
+  logic [6:0]       jb_count;
+  logic             rb_clk;
+  logic             jb_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      rb_valid <= 1'b0;
+      jb_valid <= 1'b0;
+    end else begin
+      rb_valid <= jrsp_valid;
+      jb_valid <= jop_fire;
+    end
+  end
+
+  dws_clock_gate u_rb_gate (
+    .clk     (clk),
+    .en      (jrsp_valid),
+    .test_en (scan_en),
+    .gclk    (rb_clk)
+  );
+
+  always_ff @(posedge rb_clk) begin
+    rb_txn <= jrsp_txn;
+    rb_failed <= jrsp_failed;
+    rb_data_err <= jrsp_data_err;
+    rb_prot_err <= jrsp_prot_err;
+  end
+
+  dws_clock_gate u_jb_gate (
+    .clk     (clk),
+    .en      (jop_fire),
+    .test_en (scan_en),
+    .gclk    (jb_clk)
+  );
+
+  always_ff @(posedge jb_clk) begin
+    jb_init <= jop_init;
+    jb_eop <= jop_eop;
+    jb_txn <= jop_txn;
+    jb_tag <= jop_tag;
+    jb_stream <= jop_stream;
+    jb_count <= jop_count;
+  end
+
+  // JOIN TABLE MACROS
+  logic [63:0]       macro_rdata [MACROS];
+  logic [MACROS-1:0] macro_wen;
+  logic [5:0]        macro_waddr [MACROS];
+  logic [63:0]       macro_wdata [MACROS];
+
+  for (genvar m = 0; m < MACROS; m++) begin : gen_rf
+    dws_rf_64x64 u_rf (
+      .clk       (clk),
+      .bist      (bist),
+      .bist_fail (bist_fail[m]),
+      .ren       (macro_ren[m]),
+      .raddr     (macro_raddr[m]),
+      .rdata     (macro_rdata[m]),
+      .wen       (macro_wen[m]),
+      .waddr     (macro_waddr[m]),
+      .wdata     (macro_wdata[m])
+    );
+  end
+
+  // STAGE B: MERGE
+  // A read issued in the cycle of a write to the same word returns the old word,
+  // so the write of the previous cycle is forwarded.
+  logic             fr_valid;
+  logic [TXN_W-1:0] fr_txn;
+  join_entry_t      fr_entry;
+  logic             fj_valid;
+  logic [TXN_W-1:0] fj_txn;
+  join_entry_t      fj_entry;
+  join_entry_t      rb_base;
+  join_entry_t      jb_base;
+  join_entry_t      rb_entry;
+  join_entry_t      jb_entry;
+
+  always_comb begin
+    if (fr_valid & (fr_txn == rb_txn)) begin
+      rb_base = fr_entry;
+    end else if (fj_valid & (fj_txn == rb_txn)) begin
+      rb_base = fj_entry;
+    end else begin
+      rb_base = macro_rdata[rb_txn[1:0]];
+    end
+    rb_entry = rb_base;
+    rb_entry.returned = rb_base.returned + 7'd1;
+    rb_entry.failed = rb_base.failed | rb_failed;
+    rb_entry.data_err = rb_base.data_err | rb_data_err;
+    rb_entry.prot_err = rb_base.prot_err | rb_prot_err;
+  end
+
+  always_comb begin
+    if (fr_valid & (fr_txn == jb_txn)) begin
+      jb_base = fr_entry;
+    end else if (fj_valid & (fj_txn == jb_txn)) begin
+      jb_base = fj_entry;
+    end else begin
+      jb_base = macro_rdata[jb_txn[1:0]];
+    end
+    jb_entry = jb_base;
+    if (jb_init) begin
+      jb_entry = '0;
+      jb_entry.tag = jb_tag;
+      jb_entry.stream = jb_stream;
+    end
+    if (jb_eop) begin
+      jb_entry.expected = jb_count;
+      jb_entry.eop = 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      macro_wen[m] = (rb_valid & (rb_txn[1:0] == 2'(m))) | (jb_valid & (jb_txn[1:0] == 2'(m)));
+      if (rb_valid & (rb_txn[1:0] == 2'(m))) begin
+        macro_waddr[m] = rb_txn[7:2];
+        macro_wdata[m] = rb_entry;
+      end else begin
+        macro_waddr[m] = jb_txn[7:2];
+        macro_wdata[m] = jb_entry;
+      end
+    end
+  end
+
+  logic fr_clk;
+  logic fj_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      fr_valid <= 1'b0;
+      fj_valid <= 1'b0;
+    end else begin
+      fr_valid <= rb_valid;
+      fj_valid <= jb_valid;
+    end
+  end
+
+  dws_clock_gate u_fr_gate (
+    .clk     (clk),
+    .en      (rb_valid),
+    .test_en (scan_en),
+    .gclk    (fr_clk)
+  );
+
+  always_ff @(posedge fr_clk) begin
+    fr_txn <= rb_txn;
+    fr_entry <= rb_entry;
+  end
+
+  dws_clock_gate u_fj_gate (
+    .clk     (clk),
+    .en      (jb_valid),
+    .test_en (scan_en),
+    .gclk    (fj_clk)
+  );
+
+  always_ff @(posedge fj_clk) begin
+    fj_txn <= jb_txn;
+    fj_entry <= jb_entry;
+  end
+
+  // COMPLETION CHECK
+  function automatic logic [1:0] status_of(input logic prot_err, input logic data_err, input logic failed);
+    if (prot_err) begin
+      return 2'd3;
+    end else if (data_err) begin
+      return 2'd2;
+    end else if (failed) begin
+      return 2'd1;
+    end
+    return 2'd0;
+  endfunction
+
+  // Port 0 carries response operations, port 1 ingress operations.
+  logic             c_valid [2];
+  logic [TXN_W-1:0] c_txn [2];
+  logic [5:0]       c_stream [2];
+  logic [7:0]       c_tag [2];
+  logic [1:0]       c_status [2];
+  logic             rb_complete;
+  logic             jb_complete;
+  logic             c_clk [2];
+
+  assign rb_complete = rb_valid & rb_entry.eop & (rb_entry.returned == rb_entry.expected);
+  assign jb_complete = jb_valid & jb_entry.eop & (jb_entry.returned == jb_entry.expected);
+
+  logic             complete [2];
+  logic [TXN_W-1:0] complete_txn [2];
+  join_entry_t      complete_entry [2];
+
+  assign complete[0] = rb_complete;
+  assign complete[1] = jb_complete;
+  assign complete_txn[0] = rb_txn;
+  assign complete_txn[1] = jb_txn;
+  assign complete_entry[0] = rb_entry;
+  assign complete_entry[1] = jb_entry;
+
+  for (genvar p = 0; p < 2; p++) begin : gen_complete
+    logic             valid_q;
+    logic [TXN_W-1:0] txn_q;
+    logic [5:0]       stream_q;
+    logic [7:0]       tag_q;
+    logic [1:0]       status_q;
+
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= complete[p];
+      end
+    end
+
+    dws_clock_gate u_complete_gate (
+      .clk     (clk),
+      .en      (complete[p]),
+      .test_en (scan_en),
+      .gclk    (c_clk[p])
+    );
+
+    always_ff @(posedge c_clk[p]) begin
+      txn_q <= complete_txn[p];
+      stream_q <= complete_entry[p].stream;
+      tag_q <= complete_entry[p].tag;
+      status_q <= status_of(complete_entry[p].prot_err, complete_entry[p].data_err, complete_entry[p].failed);
+    end
+
+    assign c_valid[p] = valid_q;
+    assign c_txn[p] = txn_q;
+    assign c_stream[p] = stream_q;
+    assign c_tag[p] = tag_q;
+    assign c_status[p] = status_q;
+  end
+
+  // STREAM LISTS
+  logic [STREAMS-1:0] stream_valid;
+  logic [STREAMS-1:0] head_done;
+  logic [TXN_W-1:0]   head [STREAMS];
+  logic [TXN_W-1:0]   tail [STREAMS];
+  logic [7:0]         head_tag [STREAMS];
+  logic [1:0]         head_status [STREAMS];
+
+  logic [TXN_W-1:0]   txn_next [TXNS];
+  logic [TXNS-1:0]    txn_done;
+  logic [7:0]         txn_tag [TXNS];
+  logic [1:0]         txn_status [TXNS];
+
+  // SELECT
+  // A stream that has just sent sits out one cycle while its next head is looked up.
+  logic               adv_valid;
+  logic [5:0]         adv_stream;
+  logic [TXN_W-1:0]   adv_txn;
+  logic [STREAMS-1:0] eligible;
+  logic [STREAMS-1:0] above_last;
+  logic [STREAMS-1:0] eligible_upper;
+  logic [STREAMS-1:0] select;
+  logic               src_valid;
+  logic               src_fire;
+  logic               skid_valid;
+  logic [5:0]         src_stream;
+  logic [7:0]         src_tag;
+  logic [1:0]         src_status;
+  logic [TXN_W-1:0]   src_txn;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      eligible[s] = stream_valid[s] & head_done[s] & !(adv_valid & (adv_stream == 6'(s)));
+    end
+  end
+
+  assign eligible_upper = eligible & above_last;
+  assign select = (|eligible_upper) ? first_of_64(eligible_upper) : first_of_64(eligible);
+  assign src_valid = |eligible;
+  assign src_fire = src_valid & !skid_valid;
+
+  always_comb begin
+    src_stream = '0;
+    src_tag = '0;
+    src_status = '0;
+    src_txn = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      src_stream = src_stream | ({6{select[s]}} & 6'(s));
+      src_tag = src_tag | ({8{select[s]}} & head_tag[s]);
+      src_status = src_status | ({2{select[s]}} & head_status[s]);
+      src_txn = src_txn | ({TXN_W{select[s]}} & head[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      adv_valid <= 1'b0;
+      above_last <= '0;
+    end else begin
+      adv_valid <= src_fire;
+      if (src_fire) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          above_last[s] <= |(select & ((64'd1 << s) - 64'd1));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (src_fire) begin
+      adv_stream <= src_stream;
+      adv_txn <= src_txn;
+    end
+  end
+
+  // ADVANCE
+  logic             adv_last;
+  logic [TXN_W-1:0] adv_next;
+  logic             adv_next_done;
+  logic [7:0]       adv_next_tag;
+  logic [1:0]       adv_next_status;
+
+  assign adv_last = (tail[adv_stream] == adv_txn);
+  assign adv_next = txn_next[adv_txn];
+
+  always_comb begin
+    adv_next_done = txn_done[adv_next];
+    adv_next_tag = txn_tag[adv_next];
+    adv_next_status = txn_status[adv_next];
+    for (int p = 0; p < 2; p++) begin
+      if (c_valid[p] & (c_txn[p] == adv_next)) begin
+        adv_next_done = 1'b1;
+        adv_next_tag = c_tag[p];
+        adv_next_status = c_status[p];
+      end
+    end
+  end
+
+  assign release_valid = adv_valid;
+  assign release_txn = adv_txn;
+
+  // COMPLETION AT A HEAD
+  logic [1:0] c_at_head;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      c_at_head[p] = c_valid[p] & stream_valid[c_stream[p]] & (head[c_stream[p]] == c_txn[p]);
+    end
+  end
+
+  // APPEND
+  logic             append;
+  logic             append_link;
+  logic [TXN_W-1:0] append_tail;
+
+  assign append = jb_valid & jb_init;
+  assign append_tail = tail[jb_stream];
+  assign append_link = append & stream_valid[jb_stream] & !(adv_valid & adv_last & (adv_stream == jb_stream));
+
+  // STREAM UPDATE
+  for (genvar s = 0; s < STREAMS; s++) begin : gen_stream
+    logic appended;
+    logic advanced;
+    logic emptied;
+    logic new_head;
+    logic completed [2];
+    logic stream_clk;
+
+    assign appended = append & (jb_stream == 6'(s));
+    assign advanced = adv_valid & (adv_stream == 6'(s));
+    assign emptied = advanced & adv_last;
+    assign new_head = appended & (!stream_valid[s] | emptied);
+    assign completed[0] = c_at_head[0] & (c_stream[0] == 6'(s));
+    assign completed[1] = c_at_head[1] & (c_stream[1] == 6'(s));
+
+    logic valid_q;
+    logic done_q;
+
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        valid_q <= 1'b0;
+        done_q <= 1'b0;
+      end else begin
+        if (appended) begin
+          valid_q <= 1'b1;
+        end else if (emptied) begin
+          valid_q <= 1'b0;
+        end
+        if (new_head) begin
+          done_q <= 1'b0;
+        end else if (advanced & !adv_last) begin
+          done_q <= adv_next_done;
+        end else if (completed[0] | completed[1]) begin
+          done_q <= 1'b1;
+        end else if (advanced) begin
+          done_q <= 1'b0;
+        end
+      end
+    end
+
+    assign stream_valid[s] = valid_q;
+    assign head_done[s] = done_q;
+
+    dws_clock_gate u_stream_gate (
+      .clk     (clk),
+      .en      (appended | advanced | completed[0] | completed[1]),
+      .test_en (scan_en),
+      .gclk    (stream_clk)
+    );
+
+    logic [TXN_W-1:0] head_q;
+    logic [TXN_W-1:0] tail_q;
+    logic [7:0]       head_tag_q;
+    logic [1:0]       head_status_q;
+
+    always_ff @(posedge stream_clk) begin
+      if (appended) begin
+        tail_q <= jb_txn;
+      end
+      if (new_head) begin
+        head_q <= jb_txn;
+      end else if (advanced & !adv_last) begin
+        head_q <= adv_next;
+        head_tag_q <= adv_next_tag;
+        head_status_q <= adv_next_status;
+      end else if (completed[0]) begin
+        head_tag_q <= c_tag[0];
+        head_status_q <= c_status[0];
+      end else if (completed[1]) begin
+        head_tag_q <= c_tag[1];
+        head_status_q <= c_status[1];
+      end
+    end
+
+    assign head[s] = head_q;
+    assign tail[s] = tail_q;
+    assign head_tag[s] = head_tag_q;
+    assign head_status[s] = head_status_q;
+  end
+
+  // TRANSACTION RECORDS
+  for (genvar t = 0; t < TXNS; t++) begin : gen_txn
+    logic linked;
+    logic opened;
+    logic finished [2];
+    logic txn_clk;
+
+    assign linked = append_link & (append_tail == TXN_W'(t));
+    assign opened = append & (jb_txn == TXN_W'(t));
+    assign finished[0] = c_valid[0] & (c_txn[0] == TXN_W'(t));
+    assign finished[1] = c_valid[1] & (c_txn[1] == TXN_W'(t));
+
+    dws_clock_gate u_txn_gate (
+      .clk     (clk),
+      .en      (linked | opened | finished[0] | finished[1]),
+      .test_en (scan_en),
+      .gclk    (txn_clk)
+    );
+
+    logic [TXN_W-1:0] next_q;
+    logic             done_q;
+    logic [7:0]       tag_q;
+    logic [1:0]       status_q;
+
+    always_ff @(posedge txn_clk) begin
+      if (linked) begin
+        next_q <= jb_txn;
+      end
+      if (finished[0]) begin
+        done_q <= 1'b1;
+        tag_q <= c_tag[0];
+        status_q <= c_status[0];
+      end else if (finished[1]) begin
+        done_q <= 1'b1;
+        tag_q <= c_tag[1];
+        status_q <= c_status[1];
+      end else if (opened) begin
+        done_q <= 1'b0;
+      end
+    end
+
+    assign txn_next[t] = next_q;
+    assign txn_done[t] = done_q;
+    assign txn_tag[t] = tag_q;
+    assign txn_status[t] = status_q;
+  end
+
+  // COMPLETION PORT
+  // cpl_ready goes straight to the load enables of the port and skid registers, the
+  // only flops it reaches, and the stream select sees only the registered skid state.
+  logic       out_free;
+  logic [5:0] skid_stream;
+  logic [7:0] skid_tag;
+  logic [1:0] skid_status;
+
+  assign out_free = !cpl_valid | cpl_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      cpl_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      evt_completion <= 1'b0;
+    end else begin
+      if (out_free) begin
+        cpl_valid <= skid_valid | src_fire;
+      end
+      if (skid_valid & out_free) begin
+        skid_valid <= 1'b0;
+      end else if (src_fire & !out_free) begin
+        skid_valid <= 1'b1;
+      end
+      evt_completion <= cpl_valid & cpl_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      if (skid_valid) begin
+        cpl_tag <= skid_tag;
+        cpl_stream <= skid_stream;
+        cpl_status <= skid_status;
+      end else if (src_fire) begin
+        cpl_tag <= src_tag;
+        cpl_stream <= src_stream;
+        cpl_status <= src_status;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (src_fire & !out_free) begin
+      skid_tag <= src_tag;
+      skid_stream <= src_stream;
+      skid_status <= src_status;
+    end
+  end
+
+  // IDLE
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      txn_open <= 1'b0;
+    end else begin
+      txn_open <= !(&txn_free) | cpl_valid | skid_valid;
+    end
+  end
+
+endmodule

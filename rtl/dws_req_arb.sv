@@ -1,0 +1,269 @@
+// Fabric request arbiter: per-home candidates, round-robin grant and request credits.
+module dws_req_arb
+  import dws_pkg::*;
+(
+  input  logic                                      clk,
+  input  logic                                      rst,
+  input  logic                                      scan_en,
+  input  logic                                      quiesce,
+  input  logic                                      quarantine,
+  input  logic [5:0]                                credits_limit,
+  input  logic                                      credit_return,
+
+  // TRACKER ENTRIES
+  input  logic [HOMES*TRACKERS_PER_HOME-1:0]        entry_ready,
+  input  logic [HOMES*TRACKERS_PER_HOME*ADDR_W-1:0] entry_addr,
+  input  logic [HOMES*TRACKERS_PER_HOME*LINE_W-1:0] entry_line,
+  input  logic [HOMES*TRACKERS_PER_HOME-1:0]        entry_full,
+
+  // GRANT TO TRACKER
+  output logic                                      grant_valid,
+  output logic [HOME_W-1:0]                         grant_home,
+  output logic [ENTRY_W-1:0]                        grant_entry,
+
+  // ISSUE TO CHUNK TABLE
+  output logic                                      issue_valid,
+  output logic [LINE_W-1:0]                         issue_line,
+  output logic [ENTRY_W-1:0]                        issue_entry,
+
+  // REQUEST PINS
+  output logic                                      fab_req_valid,
+  output logic [HOME_W-1:0]                         fab_req_home,
+  output logic [ADDR_W-1:0]                         fab_req_addr,
+  output logic [LINE_W-1:0]                         fab_req_id,
+  output logic                                      fab_req_full,
+
+  output logic [5:0]                                credits_in_use
+);
+
+  localparam int T = TRACKERS_PER_HOME;
+
+  function automatic logic [T-1:0] first_of_entries(input logic [T-1:0] vector);
+    logic [T-1:0] taken;
+    taken[0] = 1'b0;
+    for (int i = 1; i < T; i++) begin
+      taken[i] = taken[i-1] | vector[i-1];
+    end
+    return vector & ~taken;
+  endfunction
+
+  function automatic logic [HOMES-1:0] first_of_homes(input logic [HOMES-1:0] vector);
+    logic [HOMES-1:0] taken;
+    taken[0] = 1'b0;
+    for (int i = 1; i < HOMES; i++) begin
+      taken[i] = taken[i-1] | vector[i-1];
+    end
+    return vector & ~taken;
+  endfunction
+
+  // LOCAL RESET
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
+  // R0 CANDIDATES
+  logic [HOMES-1:0]   candidate_valid;
+  logic [T-1:0]       candidate_select [HOMES];
+  logic [ENTRY_W-1:0] candidate_entry [HOMES];
+  logic [ADDR_W-1:0]  candidate_addr [HOMES];
+  logic [LINE_W-1:0]  candidate_line [HOMES];
+  logic               candidate_full [HOMES];
+  logic [HOMES-1:0]   grant_onehot;
+
+  for (genvar h = 0; h < HOMES; h++) begin : gen_home
+    logic [T-1:0]       ready;
+    logic [T-1:0]       available;
+    logic [T-1:0]       above_last;  // rotating priority within the home
+    logic [T-1:0]       upper;
+    logic [T-1:0]       pick;
+    logic [ENTRY_W-1:0] pick_entry;
+    logic [ADDR_W-1:0]  pick_addr;
+    logic [LINE_W-1:0]  pick_line;
+    logic               pick_full;
+    logic               load;
+    logic               found;
+    logic               candidate_clk;
+
+    assign ready = entry_ready[h*T +: T];
+
+    // The held candidate is masked, so an entry granted this cycle is never loaded
+    // again while its state still reads ready.
+    assign available = ready & ~(candidate_select[h] & {T{candidate_valid[h]}});
+    assign upper = available & above_last;
+
+    assign pick = (|upper) ? first_of_entries(upper) : first_of_entries(available);
+
+    always_comb begin
+      pick_entry = '0;
+      pick_addr = '0;
+      pick_line = '0;
+      pick_full = 1'b0;
+      for (int e = 0; e < T; e++) begin
+        pick_entry = pick_entry | ({ENTRY_W{pick[e]}} & ENTRY_W'(e));
+        pick_addr = pick_addr | ({ADDR_W{pick[e]}} & entry_addr[(h*T + e)*ADDR_W +: ADDR_W]);
+        pick_line = pick_line | ({LINE_W{pick[e]}} & entry_line[(h*T + e)*LINE_W +: LINE_W]);
+        pick_full = pick_full | (pick[e] & entry_full[h*T + e]);
+      end
+    end
+
+    assign found = |available;
+    assign load = !candidate_valid[h] | grant_onehot[h];
+
+    logic         valid_q;
+    logic [T-1:0] select_q;
+
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        valid_q <= 1'b0;
+        select_q <= '0;
+        above_last <= '0;
+      end else if (load) begin
+        valid_q <= found;
+        if (found) begin
+          select_q <= pick;
+          for (int e = 0; e < T; e++) begin
+            above_last[e] <= |(pick & ((T)'(1 << e) - (T)'(1)));
+          end
+        end
+      end
+    end
+
+    assign candidate_valid[h] = valid_q;
+    assign candidate_select[h] = select_q;
+
+    dws_clock_gate u_candidate_gate (
+      .clk     (clk),
+      .en      (load & found),
+      .test_en (scan_en),
+      .gclk    (candidate_clk)
+    );
+
+    logic [ENTRY_W-1:0] entry_q;
+    logic [ADDR_W-1:0]  addr_q;
+    logic [LINE_W-1:0]  line_q;
+    logic               full_q;
+
+    always_ff @(posedge candidate_clk) begin
+      entry_q <= pick_entry;
+      addr_q <= pick_addr;
+      line_q <= pick_line;
+      full_q <= pick_full;
+    end
+
+    assign candidate_entry[h] = entry_q;
+    assign candidate_addr[h] = addr_q;
+    assign candidate_line[h] = line_q;
+    assign candidate_full[h] = full_q;
+  end
+
+  // CREDITS
+  // The three possible next counts are compared ahead of the grant, which then
+  // only selects one of them.
+  logic       credit_ok;
+  logic       credit_taken;
+  logic [5:0] in_use_up;
+  logic [5:0] in_use_down;
+  logic       ok_stay;
+  logic       ok_up;
+  logic       ok_down;
+
+  assign credit_taken = credit_return & !quarantine & (credits_in_use != 6'd0);
+  assign in_use_up = credits_in_use + 6'd1;
+  assign in_use_down = credits_in_use - 6'd1;
+  assign ok_stay = credits_in_use < credits_limit;
+  assign ok_up = in_use_up < credits_limit;
+  assign ok_down = in_use_down < credits_limit;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      credits_in_use <= '0;
+      credit_ok <= 1'b0;
+    end else begin
+      if (grant_valid & !credit_taken) begin
+        credits_in_use <= in_use_up;
+        credit_ok <= ok_up;
+      end else if (!grant_valid & credit_taken) begin
+        credits_in_use <= in_use_down;
+        credit_ok <= ok_down;
+      end else begin
+        credit_ok <= ok_stay;
+      end
+    end
+  end
+
+  // R1 GRANT
+  logic [HOMES-1:0] request;
+  logic [HOMES-1:0] above_granted;  // homes after the last grant
+  logic [HOMES-1:0] request_upper;
+  logic             issue_enable;
+
+  assign issue_enable = credit_ok & !quarantine & !quiesce & !rst_q;
+  assign request = candidate_valid & {HOMES{issue_enable}};
+  assign request_upper = request & above_granted;
+
+  assign grant_onehot = (|request_upper) ? first_of_homes(request_upper) : first_of_homes(request);
+
+  assign grant_valid = |request;
+
+  logic [ADDR_W-1:0] grant_addr;
+  logic [LINE_W-1:0] grant_line;
+  logic              grant_full;
+
+  always_comb begin
+    grant_home = '0;
+    grant_entry = '0;
+    grant_addr = '0;
+    grant_line = '0;
+    grant_full = 1'b0;
+    for (int h = 0; h < HOMES; h++) begin
+      grant_home = grant_home | ({HOME_W{grant_onehot[h]}} & HOME_W'(h));
+      grant_entry = grant_entry | ({ENTRY_W{grant_onehot[h]}} & candidate_entry[h]);
+      grant_addr = grant_addr | ({ADDR_W{grant_onehot[h]}} & candidate_addr[h]);
+      grant_line = grant_line | ({LINE_W{grant_onehot[h]}} & candidate_line[h]);
+      grant_full = grant_full | (grant_onehot[h] & candidate_full[h]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      above_granted <= '0;
+    end else if (grant_valid) begin
+      for (int h = 0; h < HOMES; h++) begin
+        above_granted[h] <= |(grant_onehot & ((HOMES)'(1 << h) - (HOMES)'(1)));
+      end
+    end
+  end
+
+  // REQUEST REGISTER
+  logic request_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      fab_req_valid <= 1'b0;
+      issue_valid <= 1'b0;
+    end else begin
+      fab_req_valid <= grant_valid;
+      issue_valid <= grant_valid;
+    end
+  end
+
+  dws_clock_gate u_request_gate (
+    .clk     (clk),
+    .en      (grant_valid),
+    .test_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  // The chunk table gets its own copy so that the pin registers drive only the pins.
+  always_ff @(posedge request_clk) begin
+    fab_req_home <= grant_home;
+    fab_req_addr <= grant_addr;
+    fab_req_id <= grant_line;
+    fab_req_full <= grant_full;
+    issue_line <= grant_line;
+    issue_entry <= grant_entry;
+  end
+
+endmodule

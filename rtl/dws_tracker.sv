@@ -1,0 +1,270 @@
+// Per-home line queues and tracker entries with the one-cycle S5 compare and allocate.
+module dws_tracker
+  import dws_pkg::*;
+(
+  input  logic                                      clk,
+  input  logic                                      rst,
+  input  logic                                      scan_en,
+
+  // PUSH FROM S4
+  input  logic                                      push_valid,
+  input  logic [HOME_W-1:0]                         push_home,
+  input  logic [LINE_W-1:0]                         push_line,
+  input  logic [ADDR_W-1:0]                         push_addr,
+  input  logic                                      push_full,
+  output logic [HOMES-1:0]                          queue_full,
+
+  // RESPONSE DECISIONS
+  input  logic                                      rsp_free_valid,
+  input  logic [HOME_W-1:0]                         rsp_free_home,
+  input  logic [ENTRY_W-1:0]                        rsp_free_entry,
+  input  logic                                      rsp_ready_valid,
+  input  logic [HOME_W-1:0]                         rsp_ready_home,
+  input  logic [ENTRY_W-1:0]                        rsp_ready_entry,
+
+  // GRANT FROM R1
+  input  logic                                      grant_valid,
+  input  logic [HOME_W-1:0]                         grant_home,
+  input  logic [ENTRY_W-1:0]                        grant_entry,
+
+  // ENTRIES FOR R0
+  output logic [HOMES*TRACKERS_PER_HOME-1:0]        entry_ready,
+  output logic [HOMES*TRACKERS_PER_HOME*ADDR_W-1:0] entry_addr,
+  output logic [HOMES*TRACKERS_PER_HOME*LINE_W-1:0] entry_line,
+  output logic [HOMES*TRACKERS_PER_HOME-1:0]        entry_full
+);
+
+  localparam int T = TRACKERS_PER_HOME;
+  localparam int SLOT_W = (QUEUE_DEPTH > 1) ? $clog2(QUEUE_DEPTH) : 1;
+  localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
+
+  localparam logic [1:0] FREE = 2'd0;
+  localparam logic [1:0] WAIT = 2'd1;
+  localparam logic [1:0] READY = 2'd2;
+  localparam logic [1:0] ISSUED = 2'd3;
+
+  function automatic logic [T-1:0] first_of(input logic [T-1:0] vector);
+    logic [T-1:0] taken;
+    taken[0] = 1'b0;
+    for (int i = 1; i < T; i++) begin
+      taken[i] = taken[i-1] | vector[i-1];
+    end
+    return vector & ~taken;
+  endfunction
+
+  // LOCAL RESET
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
+  for (genvar h = 0; h < HOMES; h++) begin : gen_home
+
+    // HOME EVENTS
+    logic         push_here;
+    logic [T-1:0] freed;
+    logic [T-1:0] retried;
+    logic [T-1:0] granted;
+
+    assign push_here = push_valid & (push_home == HOME_W'(h));
+
+    always_comb begin
+      for (int e = 0; e < T; e++) begin
+        freed[e] = rsp_free_valid & (rsp_free_home == HOME_W'(h)) & (rsp_free_entry == ENTRY_W'(e));
+        retried[e] = rsp_ready_valid & (rsp_ready_home == HOME_W'(h)) & (rsp_ready_entry == ENTRY_W'(e));
+        granted[e] = grant_valid & (grant_home == HOME_W'(h)) & (grant_entry == ENTRY_W'(e));
+      end
+    end
+
+    // QUEUE
+    logic [ADDR_W-1:0]  slot_addr [QUEUE_DEPTH];
+    logic [LINE_W-1:0]  slot_line [QUEUE_DEPTH];
+    logic               slot_full [QUEUE_DEPTH];
+    logic [SLOT_W-1:0]  write_slot;
+    logic [SLOT_W-1:0]  read_slot;
+    logic [COUNT_W-1:0] count;
+    logic [COUNT_W-1:0] count_next;
+    logic               head_valid;
+    logic               pop;
+
+    for (genvar s = 0; s < QUEUE_DEPTH; s++) begin : gen_slot
+      logic slot_clk;
+
+      dws_clock_gate u_slot_gate (
+        .clk     (clk),
+        .en      (push_here & (write_slot == SLOT_W'(s))),
+        .test_en (scan_en),
+        .gclk    (slot_clk)
+      );
+
+      logic [ADDR_W-1:0] addr_q;
+      logic [LINE_W-1:0] line_q;
+      logic              full_q;
+
+      always_ff @(posedge slot_clk) begin
+        addr_q <= push_addr;
+        line_q <= push_line;
+        full_q <= push_full;
+      end
+
+      assign slot_addr[s] = addr_q;
+      assign slot_line[s] = line_q;
+      assign slot_full[s] = full_q;
+    end
+
+    assign count_next = count + COUNT_W'(push_here) - COUNT_W'(pop);
+
+    // queue_full ignores a pop in the same cycle, so S4 sees it from a flop.
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        write_slot <= '0;
+        read_slot <= '0;
+        count <= '0;
+        head_valid <= 1'b0;
+        queue_full[h] <= 1'b0;
+      end else begin
+        if (push_here) begin
+          write_slot <= (write_slot == SLOT_W'(QUEUE_DEPTH - 1)) ? '0 : write_slot + SLOT_W'(1);
+        end
+        if (pop) begin
+          read_slot <= (read_slot == SLOT_W'(QUEUE_DEPTH - 1)) ? '0 : read_slot + SLOT_W'(1);
+        end
+        count <= count_next;
+        head_valid <= (count_next != '0);
+        queue_full[h] <= (count_next == COUNT_W'(QUEUE_DEPTH));
+      end
+    end
+
+    // QUEUE HEAD
+    logic [ADDR_W-1:0] head_addr;
+    logic [LINE_W-1:0] head_line;
+    logic              head_full;
+
+    assign head_addr = slot_addr[read_slot];
+    assign head_line = slot_line[read_slot];
+    assign head_full = slot_full[read_slot];
+
+    // ENTRY STATE
+    logic [1:0]         state [T];
+    logic [ADDR_W-1:0]  addr [T];
+    logic [LINE_W-1:0]  line [T];
+    logic               full [T];
+    logic [ENTRY_W-1:0] dependency [T];
+    logic [T-1:0]       valid;
+    logic [T-1:0]       waiting;
+    logic [T-1:0]       has_waiter;
+    logic [T-1:0]       released;
+
+    // An entry is the tail of its line while no waiting entry depends on it, so the
+    // tail needs no flop of its own and the compare never updates an older entry.
+    always_comb begin
+      for (int e = 0; e < T; e++) begin
+        valid[e] = (state[e] != FREE);
+        waiting[e] = (state[e] == WAIT);
+      end
+      for (int e = 0; e < T; e++) begin
+        has_waiter[e] = 1'b0;
+        released[e] = 1'b0;
+        for (int w = 0; w < T; w++) begin
+          has_waiter[e] = has_waiter[e] | (waiting[w] & (dependency[w] == ENTRY_W'(e)));
+          released[e] = released[e] | (freed[w] & (dependency[e] == ENTRY_W'(w)));
+        end
+        released[e] = released[e] & waiting[e];
+      end
+    end
+
+    // S5 COMPARE
+    logic [T-1:0]       match;
+    logic               any_match;
+    logic [ENTRY_W-1:0] match_index;
+
+    always_comb begin
+      for (int e = 0; e < T; e++) begin
+        match[e] = valid[e] & !has_waiter[e] & !freed[e] & (addr[e] == head_addr);
+      end
+      any_match = |match;
+      match_index = '0;
+      for (int e = 0; e < T; e++) begin
+        match_index = match_index | ({ENTRY_W{match[e]}} & ENTRY_W'(e));
+      end
+    end
+
+    // FREE PICK
+    // A free in this cycle makes its entry available to the head at once.
+    logic [T-1:0] available;
+    logic [T-1:0] pick;
+
+    assign available = ~valid | freed;
+    assign pick = first_of(available) & {T{head_valid}};
+
+    assign pop = |pick;
+
+    // ENTRY UPDATE
+    for (genvar e = 0; e < T; e++) begin : gen_entry
+      logic entry_clk;
+
+      dws_clock_gate u_entry_gate (
+        .clk     (clk),
+        .en      (pick[e]),
+        .test_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      logic [ADDR_W-1:0]  addr_q;
+      logic [LINE_W-1:0]  line_q;
+      logic               full_q;
+      logic [ENTRY_W-1:0] dependency_q;
+
+      always_ff @(posedge entry_clk) begin
+        addr_q <= head_addr;
+        line_q <= head_line;
+        full_q <= head_full;
+        dependency_q <= match_index;
+      end
+
+      assign addr[e] = addr_q;
+      assign line[e] = line_q;
+      assign full[e] = full_q;
+      assign dependency[e] = dependency_q;
+
+      always_ff @(posedge clk) begin
+        if (rst_q) begin
+          state[e] <= FREE;
+        end else if (pick[e]) begin
+          state[e] <= any_match ? WAIT : READY;
+        end else if (freed[e]) begin
+          state[e] <= FREE;
+        end else begin
+          case (state[e])
+            WAIT: begin
+              if (released[e]) begin
+                state[e] <= READY;
+              end
+            end
+            READY: begin
+              if (granted[e]) begin
+                state[e] <= ISSUED;
+              end
+            end
+            ISSUED: begin
+              if (retried[e]) begin
+                state[e] <= READY;
+              end
+            end
+            default: begin
+              state[e] <= state[e];
+            end
+          endcase
+        end
+      end
+
+      // OUTPUTS
+      assign entry_ready[h*T + e] = (state[e] == READY);
+      assign entry_addr[(h*T + e)*ADDR_W +: ADDR_W] = addr[e];
+      assign entry_line[(h*T + e)*LINE_W +: LINE_W] = line[e];
+      assign entry_full[h*T + e] = full[e];
+    end
+  end
+
+endmodule
