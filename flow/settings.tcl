@@ -1,0 +1,50 @@
+# LIBRARIES
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set vt_list {LVT RVT SLVT}
+set macro_masters {fakeram7_128x64 fakeregfile_64x64}
+set thread_count 4
+
+# FLOORPLAN
+set site asap7sc7p5t
+set target_utilization 0.62
+set max_placed_utilization 0.72     ;# after taps, port buffers and repair
+set aspect_ratio 1.5                 ;# die height over width
+set die_size {}                      ;# {width height} once the outline is frozen
+set core_margin 2.16                 ;# 8 rows, 40 sites
+set macro_grid 2.16                  ;# common multiple of the row height and the M4 pitch
+set macro_step_x 0.432               ;# common multiple of the site width and the M5 pitch
+set macro_halo {1.08 0.54}           ;# row keep-out around each macro, x and y
+set egress_strip 15.0
+set bank_channel 12.0
+set join_west_strip 20.0
+
+# PINS
+set pin_layer_side M4                ;# west and east edges
+set pin_layer_south M5
+set clock_corner_reach 5.0
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25                 ;# taps fall every 50 um in a row, offset by half in the next
+
+# POWER
+set rail_width 0.018
+set m8_strap {width 0.36 pitch 10.26 offset 2.7}   ;# kept clear of the other net's rail stacks
+set m9_strap {width 1.2 pitch 10.8 offset 2.7}
+set supply_cut_pitch 0.114
+set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# SCAN
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude_clocks {tck}
+set scan_exclude {*sync.stage_q\[0\]*}   ;# first synchroniser stage
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.70
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
+set routing_adjustment 0.25
+
+# TIMING
+set clock_wire_layer M5
