@@ -1,0 +1,1653 @@
+module dws_tb;
+
+  import dws_bench_pkg::*;
+  import dws_ref_model_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [15:0] REG_ID = 16'h000;
+  localparam logic [15:0] REG_CTRL = 16'h004;
+  localparam logic [15:0] REG_CREDITS = 16'h008;
+  localparam logic [15:0] REG_RETRY_LIMIT = 16'h00C;
+  localparam logic [15:0] REG_STATUS = 16'h010;
+  localparam logic [15:0] REG_PROTOCOL_ERRORS = 16'h014;
+  localparam logic [15:0] REG_CORRECTED = 16'h018;
+  localparam logic [15:0] REG_UNCORRECTABLE = 16'h01C;
+  localparam logic [15:0] REG_RETRIES = 16'h020;
+  localparam logic [15:0] REG_FAILED = 16'h024;
+  localparam logic [15:0] REG_COMPLETIONS = 16'h028;
+
+  localparam logic [31:0] ID_VALUE = 32'h44575301;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1D550001;
+
+  // reset pipeline seen from the pins, in clk_core cycles
+  localparam int QUIESCE_AFTER = 7;     // pin low to in_ready, pull and response ready low
+  localparam int RESET_AFTER = 15;      // pin low to every listed output low
+  localparam int RELEASE_AFTER = 10;    // pin high to the end of the core reset, at the earliest
+  localparam int QUARANTINE_END = 1030; // pin high to the end of the quarantine, at the earliest
+  localparam int READY_LIMIT = 1070;    // pin high to in_ready high, at the latest
+
+  // CLOCKS
+  real  core_period = 0.714;
+  logic clk_core = 0;
+  logic clk_cfg = 0;
+  logic tck = 0;
+  bit   tck_run = 1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      clk_core = 1;
+      cycle++;
+      #(core_period / 2.0);
+      clk_core = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      #1.25;
+      clk_cfg = ~clk_cfg;
+    end
+  end
+
+  // tck stops low when tck_run falls and restarts on its 10 ns grid
+  initial begin
+    forever begin
+      #5;
+      if (tck_run) tck = 1;
+      #5;
+      tck = 0;
+    end
+  end
+
+  // PINS
+  logic         rst_core_n = 0;
+  logic         rst_cfg_n = 0;
+  logic         trst_n = 0;
+  logic         in_valid;
+  logic         in_ready;
+  logic         in_sop;
+  logic         in_eop;
+  logic [511:0] in_data;
+  logic [63:0]  in_be;
+  logic [51:0]  in_addr;
+  logic [12:0]  in_len;
+  logic [7:0]   in_tag;
+  logic [5:0]   in_stream;
+  logic         cpl_valid;
+  logic         cpl_ready = 0;
+  logic [7:0]   cpl_tag;
+  logic [5:0]   cpl_stream;
+  logic [1:0]   cpl_status;
+  logic         fab_req_valid;
+  logic [3:0]   fab_req_home;
+  logic [45:0]  fab_req_addr;
+  logic [7:0]   fab_req_id;
+  logic         fab_req_full;
+  logic         fab_req_credit;
+  logic         fab_dat_valid;
+  logic [7:0]   fab_dat_id;
+  logic [511:0] fab_dat_data;
+  logic [63:0]  fab_dat_mask;
+  logic         fab_dat_poison;
+  logic         fab_pull_valid;
+  logic [7:0]   fab_pull_id;
+  logic         fab_pull_ready;
+  logic         fab_rsp_valid;
+  logic [7:0]   fab_rsp_id;
+  logic         fab_rsp_kind;
+  logic         fab_rsp_ready;
+  logic         cfg_req;
+  logic         cfg_we;
+  logic [15:0]  cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+  logic         cfg_err;
+  logic         scan_en = 0;
+  logic         test_mode = 0;
+  logic [31:0]  scan_in = '0;
+  logic [31:0]  scan_out;
+  logic         tms;
+  logic         tdi;
+  logic         tdo;
+
+  dws dut (
+    .clk_core       (clk_core),
+    .clk_cfg        (clk_cfg),
+    .tck            (tck),
+    .rst_core_n     (rst_core_n),
+    .rst_cfg_n      (rst_cfg_n),
+    .trst_n         (trst_n),
+    .in_valid       (in_valid),
+    .in_ready       (in_ready),
+    .in_sop         (in_sop),
+    .in_eop         (in_eop),
+    .in_data        (in_data),
+    .in_be          (in_be),
+    .in_addr        (in_addr),
+    .in_len         (in_len),
+    .in_tag         (in_tag),
+    .in_stream      (in_stream),
+    .cpl_valid      (cpl_valid),
+    .cpl_ready      (cpl_ready),
+    .cpl_tag        (cpl_tag),
+    .cpl_stream     (cpl_stream),
+    .cpl_status     (cpl_status),
+    .fab_req_valid  (fab_req_valid),
+    .fab_req_home   (fab_req_home),
+    .fab_req_addr   (fab_req_addr),
+    .fab_req_id     (fab_req_id),
+    .fab_req_full   (fab_req_full),
+    .fab_req_credit (fab_req_credit),
+    .fab_dat_valid  (fab_dat_valid),
+    .fab_dat_id     (fab_dat_id),
+    .fab_dat_data   (fab_dat_data),
+    .fab_dat_mask   (fab_dat_mask),
+    .fab_dat_poison (fab_dat_poison),
+    .fab_pull_valid (fab_pull_valid),
+    .fab_pull_id    (fab_pull_id),
+    .fab_pull_ready (fab_pull_ready),
+    .fab_rsp_valid  (fab_rsp_valid),
+    .fab_rsp_id     (fab_rsp_id),
+    .fab_rsp_kind   (fab_rsp_kind),
+    .fab_rsp_ready  (fab_rsp_ready),
+    .cfg_req        (cfg_req),
+    .cfg_we         (cfg_we),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_ack        (cfg_ack),
+    .cfg_rdata      (cfg_rdata),
+    .cfg_err        (cfg_err),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo)
+  );
+
+  dws_in_driver u_in (
+    .clk       (clk_core),
+    .in_ready  (in_ready),
+    .in_valid  (in_valid),
+    .in_sop    (in_sop),
+    .in_eop    (in_eop),
+    .in_data   (in_data),
+    .in_be     (in_be),
+    .in_addr   (in_addr),
+    .in_len    (in_len),
+    .in_tag    (in_tag),
+    .in_stream (in_stream)
+  );
+
+  dws_home_model u_homes (
+    .clk            (clk_core),
+    .fab_req_valid  (fab_req_valid),
+    .fab_req_home   (fab_req_home),
+    .fab_req_addr   (fab_req_addr),
+    .fab_req_id     (fab_req_id),
+    .fab_req_full   (fab_req_full),
+    .fab_req_credit (fab_req_credit),
+    .fab_dat_valid  (fab_dat_valid),
+    .fab_dat_id     (fab_dat_id),
+    .fab_dat_data   (fab_dat_data),
+    .fab_dat_mask   (fab_dat_mask),
+    .fab_dat_poison (fab_dat_poison),
+    .fab_pull_valid (fab_pull_valid),
+    .fab_pull_id    (fab_pull_id),
+    .fab_pull_ready (fab_pull_ready),
+    .fab_rsp_valid  (fab_rsp_valid),
+    .fab_rsp_id     (fab_rsp_id),
+    .fab_rsp_kind   (fab_rsp_kind),
+    .fab_rsp_ready  (fab_rsp_ready)
+  );
+
+  dws_cfg_host u_cfg (
+    .clk_cfg   (clk_cfg),
+    .rst_cfg_n (rst_cfg_n),
+    .cfg_req   (cfg_req),
+    .cfg_we    (cfg_we),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_ack   (cfg_ack),
+    .cfg_rdata (cfg_rdata),
+    .cfg_err   (cfg_err)
+  );
+
+  dws_tap_host u_tap (
+    .tck (tck),
+    .tms (tms),
+    .tdi (tdi),
+    .tdo (tdo)
+  );
+
+  // RUN CONTROL
+  string  test_name = "workload";
+  int     seed = 1;
+  longint cycle_budget = 30000;
+  int     cpl_ready_percent = 100;
+  int     tag_counter = 0;
+  int     stream_counter = 0;
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL");
+      $error("%0d checks failed in run %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  // WATCHDOG
+  always @(posedge clk_core) begin
+    if (cycle > cycle_budget) begin
+      fail($sformatf("watchdog: run %s passed its budget of %0d cycles", test_name, cycle_budget));
+      finish_run();
+    end
+    if (error_count >= error_limit) begin
+      note("too many errors, run stopped");
+      finish_run();
+    end
+  end
+
+  always @(posedge clk_core) begin
+    cpl_ready <= int'($urandom_range(99)) < cpl_ready_percent;
+  end
+
+  // CORE RESET WINDOWS
+  longint core_fall = 0;
+  longint core_rise = -1;
+  bit     core_low = 1;
+  bit     in_core_reset;
+  bit     in_quiesce;
+  bit     in_quarantine;
+  longint ready_seen = 0;
+
+  always @(posedge clk_core) begin
+    longint since_fall;
+    longint since_rise;
+    since_fall = cycle - core_fall;
+    since_rise = cycle - core_rise;
+    in_core_reset = since_fall >= RESET_AFTER && (core_low || since_rise <= RELEASE_AFTER);
+    in_quiesce = since_fall >= QUIESCE_AFTER && (core_low || since_rise <= RELEASE_AFTER);
+    in_quarantine = since_fall >= QUIESCE_AFTER && (core_low || since_rise <= QUARANTINE_END);
+
+    if (core_low && since_fall == RESET_AFTER) begin
+      scoreboard.core_reset();
+      u_homes.core_reset();
+      core_down = 1;
+      credits_ignored = 1;
+    end
+    if (!core_low && since_rise == QUARANTINE_END + 1) begin
+      core_down = 0;
+      credits_ignored = 0;
+    end
+
+    if (in_core_reset) begin
+      if (in_ready !== 1'b0 || cpl_valid !== 1'b0 || fab_req_valid !== 1'b0 || fab_dat_valid !== 1'b0
+          || fab_pull_ready !== 1'b0 || fab_rsp_ready !== 1'b0) begin
+        fail($sformatf("core reset: outputs not low (in_ready %b cpl_valid %b fab_req_valid %b fab_dat_valid %b fab_pull_ready %b fab_rsp_ready %b)",
+                       in_ready, cpl_valid, fab_req_valid, fab_dat_valid, fab_pull_ready, fab_rsp_ready));
+      end
+    end
+    else if (in_quiesce) begin
+      if (in_ready !== 1'b0 || fab_pull_ready !== 1'b0 || fab_rsp_ready !== 1'b0) begin
+        fail("core reset: in_ready, fab_pull_ready or fab_rsp_ready high while the core drains");
+      end
+      if (fab_req_valid !== 1'b0) fail("fab_req_valid high while the core drains");
+    end
+    else if (in_quarantine) begin
+      if (in_ready !== 1'b0) fail("in_ready high during the quarantine");
+      if (fab_req_valid !== 1'b0) fail("fab_req_valid high during the quarantine");
+    end
+
+    if (!core_low && since_rise > QUARANTINE_END && ready_seen < core_rise) begin
+      if (in_ready === 1'b1) ready_seen = cycle;
+      else if (since_rise > READY_LIMIT) begin
+        fail($sformatf("in_ready still low %0d cycles after the core reset ended", since_rise));
+        ready_seen = cycle;
+      end
+    end
+
+    if (cycle > RESET_AFTER) begin
+      if ($isunknown({in_ready, cpl_valid, fab_req_valid, fab_dat_valid, fab_pull_ready, fab_rsp_ready})) begin
+        fail("unknown value on a valid or ready output");
+      end
+    end
+  end
+
+  task automatic core_reset_pulse(int low_cycles);
+    @(posedge clk_core);
+    rst_core_n <= 0;
+    core_fall = cycle;
+    core_low = 1;
+    u_homes.pause_responses = 1;
+    u_homes.reset_fall = cycle;
+    repeat (low_cycles) @(posedge clk_core);
+    rst_core_n <= 1;
+    core_rise = cycle;
+    core_low = 0;
+  endtask
+
+  // SCOREBOARD MONITORS
+  logic       cpl_waiting = 0;
+  logic [7:0] cpl_tag_q;
+  logic [5:0] cpl_stream_q;
+  logic [1:0] cpl_status_q;
+  longint     window_requests = 0;
+  longint     window_stalls = 0;
+
+  always @(posedge clk_core) begin
+    if (in_valid && in_ready) begin
+      scoreboard.observe_beat(in_sop, in_eop, in_data, in_be, in_addr, in_len, in_tag, in_stream);
+    end
+    if (cpl_valid && cpl_ready) begin
+      scoreboard.observe_completion(cpl_tag, cpl_stream, cpl_status);
+      last_progress = cycle;
+    end
+    if (cpl_waiting && !in_quiesce) begin
+      if (cpl_valid !== 1'b1 || cpl_tag !== cpl_tag_q || cpl_stream !== cpl_stream_q || cpl_status !== cpl_status_q) begin
+        fail("completion changed while cpl_valid was high and cpl_ready low");
+      end
+    end
+    cpl_waiting = cpl_valid === 1'b1 && !cpl_ready && !in_quiesce;
+    cpl_tag_q = cpl_tag;
+    cpl_stream_q = cpl_stream;
+    cpl_status_q = cpl_status;
+    if (cycle >= window_start && cycle < window_end) begin
+      if (fab_req_valid) window_requests++;
+      if (in_valid && !in_ready) window_stalls++;
+    end
+  end
+
+  // STIMULUS HELPERS
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  function automatic logic [51:0] random_address();
+    logic [51:0] address;
+    address = {$urandom, $urandom};
+    address[51] = 1'b0;
+    return address;
+  endfunction
+
+  function automatic logic [45:0] random_line();
+    logic [51:0] address;
+    address = random_address();
+    return address[51:6];
+  endfunction
+
+  function automatic dws_burst make_burst(logic [51:0] address, int length, int stream = -1, int enables = 0);
+    dws_burst burst;
+    if (stream < 0) begin
+      stream = stream_counter % 64;
+      stream_counter++;
+    end
+    burst = new(address, length, 8'(tag_counter), 6'(stream), enables);
+    tag_counter++;
+    return burst;
+  endfunction
+
+  function automatic dws_burst line_burst(logic [45:0] line, int stream = -1, int enables = 0);
+    return make_burst({line, 6'b0}, 64, stream, enables);
+  endfunction
+
+  task automatic send(dws_burst burst);
+    u_in.push(burst);
+  endtask
+
+  // wait for every burst to be taken and completed and every request finished
+  task automatic drain(int limit = 6000);
+    longint start;
+    start = cycle;
+    while (u_in.busy() || scoreboard.open_txns != 0 || u_homes.outstanding() != 0) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("drain: %0d bursts queued, %0d open, %0d requests outstanding after %0d cycles",
+                       u_in.queued(), scoreboard.open_txns, u_homes.outstanding(), limit));
+        return;
+      end
+      wait_cycles(8);
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic wait_in_ready();
+    longint start;
+    start = cycle;
+    while (in_ready !== 1'b1) begin
+      if (cycle - start > 3000) begin
+        fail("in_ready never rose");
+        return;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_requests(int count, int limit = 4000);
+    longint start;
+    start = cycle;
+    while (u_homes.requests < count) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("only %0d of %0d requests seen", u_homes.requests, count));
+        return;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_line_requested(logic [45:0] line, output int id, input int limit = 2000);
+    longint start;
+    start = cycle;
+    id = u_homes.id_of_line(line);
+    while (id < 0) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("line 0x%0h never requested", line));
+        return;
+      end
+      @(posedge clk_core);
+      id = u_homes.id_of_line(line);
+    end
+  endtask
+
+  task automatic wait_data(int id, int limit = 200);
+    longint start;
+    start = cycle;
+    while (u_homes.busy[id] && !u_homes.data_in[id]) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("no data for id 0x%02h", id));
+        return;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_free(int id, int limit = 200);
+    longint start;
+    start = cycle;
+    while (u_homes.busy[id]) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("id 0x%02h never answered", id));
+        return;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  // pull a manual request, wait for its data and send its done
+  task automatic pull_and_done(int id);
+    u_homes.force_pull(id, cycle);
+    wait_data(id);
+    u_homes.force_response(id, 1, cycle);
+    wait_free(id);
+  endtask
+
+  // REGISTER ACCESS
+  task automatic reg_access(bit write, logic [15:0] address, logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+    u_cfg.access(write, address, wdata, rdata, error);
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] value);
+    bit error;
+    reg_access(0, address, '0, value, error);
+    if (error) fail($sformatf("register read 0x%03h: cfg_err", address));
+  endtask
+
+  task automatic reg_expect(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, value, expected, mask));
+    end
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] value);
+    logic [31:0] rdata;
+    bit          error;
+    int          old_limit;
+    if (address == REG_CREDITS) begin
+      old_limit = credits_limit;
+      if (int'(value[5:0]) > credits_limit) credits_limit = int'(value[5:0]);
+    end
+    if (address == REG_RETRY_LIMIT) retry_limit = int'(value[3:0]);
+    reg_access(1, address, value, rdata, error);
+    if (error) fail($sformatf("register write 0x%03h: cfg_err", address));
+    if (rdata !== '0) fail($sformatf("register write 0x%03h: rdata 0x%08h, expected 0", address, rdata));
+    if (address == REG_CREDITS) credits_limit = int'(value[5:0]);
+  endtask
+
+  task automatic reg_error(bit write, logic [15:0] address, logic [31:0] value = 32'hA5A5_5A5A);
+    logic [31:0] rdata;
+    bit          error;
+    reg_access(write, address, value, rdata, error);
+    if (!error) fail($sformatf("register %s 0x%04h: no cfg_err", write ? "write" : "read", address));
+    if (rdata !== '0) fail($sformatf("register %s 0x%04h with cfg_err: rdata 0x%08h", write ? "write" : "read", address, rdata));
+  endtask
+
+  // FEEDER
+  int feed_kind = 0;                    // 0 off, 1 workload, 2 peak, 3 random, 4 long bursts
+  logic [45:0] line_pool[$];
+
+  function automatic dws_burst feed_burst();
+    int roll;
+    roll = int'($urandom_range(99));
+    case (feed_kind)
+      1: return make_burst({random_line(), 6'b0}, 4096);
+      2: begin
+        int length;
+        length = roll < 30 ? int'($urandom_range(1, 256)) : int'($urandom_range(257, 4096));
+        return make_burst(random_address(), length, int'($urandom_range(63)), roll < 70 ? 1 : 3);
+      end
+      3: begin
+        if (roll < 5) return make_burst(random_address(), int'($urandom_range(1, 300)), int'($urandom_range(63)), 2);
+        if (roll < 45 && line_pool.size() != 0) begin
+          logic [45:0] line;
+          int offset;
+          line = line_pool[$urandom_range(line_pool.size() - 1)];
+          offset = int'($urandom_range(63));
+          return make_burst({line, 6'(offset)}, int'($urandom_range(1, 128)), int'($urandom_range(63)), roll < 25 ? 1 : 0);
+        end
+        begin
+          dws_burst burst;
+          int       shape;
+          burst = make_burst(random_address(), int'($urandom_range(1, 2048)), int'($urandom_range(63)), roll < 70 ? 1 : 3);
+          shape = int'($urandom_range(99));
+          if (shape < 3) burst.open_end = 1;
+          else if (shape < 8) burst.add_beats(int'($urandom_range(1, 2)), 0);
+          else if (shape < 13) burst.drop_beats(int'($urandom_range(1, 3)));
+          return burst;
+        end
+      end
+      default: return make_burst({random_line(), 6'b0}, 4096, -1, 1);
+    endcase
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (feed_kind != 0 && u_in.queued() < 3) u_in.push(feed_burst());
+  end
+
+  // POWER-UP
+  task automatic power_up();
+    repeat (40) @(posedge clk_core);
+    rst_cfg_n <= 1;
+    trst_n <= 1;
+    rst_core_n <= 1;
+    core_rise = cycle;
+    core_low = 0;
+    wait_in_ready();
+  endtask
+
+  // RUNS
+  // WORKLOAD: full load, figures
+  task automatic test_workload();
+    longint first;
+    real    lines_per_cycle;
+    real    round_trip;
+    policy = '{pull_min: 140, pull_max: 140, done_min: 1, done_max: 1, round_trip: 160,
+               retry_percent: 0, early_done_percent: 0, retry_delay: 10,
+               credit_min: 2, credit_max: 2, credit_hold: 0, hold: 0};
+    feed_kind = 1;
+    wait_requests(1);
+    first = cycle;
+    window_start = first + 600;
+    window_end = window_start + 8000;
+    while (cycle < window_end) wait_cycles(64);
+    feed_kind = 0;
+    drain();
+    lines_per_cycle = real'(window_requests) / real'(window_end - window_start);
+    round_trip = u_homes.round_trip_count == 0 ? 0.0 : real'(u_homes.round_trip_sum) / real'(u_homes.round_trip_count);
+    if (u_homes.round_trip_count == 0) fail("workload: no round trip measured");
+    note($sformatf("workload: %0d requests and %0d cycles with a beat waiting on in_ready in the window",
+                   window_requests, window_stalls));
+    $display("FIGURE lines_per_cycle %0.4f", lines_per_cycle);
+    $display("FIGURE trackers_per_home %0d", dws_pkg::TRACKERS_PER_HOME);
+    $display("FIGURE round_trip_cycles %0.2f", round_trip);
+  endtask
+
+  // PEAK: unaligned partial bursts at full rate, with retries
+  task automatic test_peak();
+    policy = '{pull_min: 8, pull_max: 40, done_min: 2, done_max: 12, round_trip: 0,
+               retry_percent: 10, early_done_percent: 0, retry_delay: 6,
+               credit_min: 2, credit_max: 6, credit_hold: 0, hold: 0};
+    feed_kind = 2;
+    wait_cycles(5000);
+    feed_kind = 0;
+    drain();
+    if (u_homes.retry_count == 0) fail("peak: no retry was answered");
+  endtask
+
+  // QUARTER: the workload at a quarter of the beat rate
+  task automatic test_quarter();
+    policy = '{pull_min: 140, pull_max: 140, done_min: 1, done_max: 1, round_trip: 160,
+               retry_percent: 0, early_done_percent: 0, retry_delay: 10,
+               credit_min: 2, credit_max: 2, credit_hold: 0, hold: 0};
+    u_in.beat_gap = 3;
+    feed_kind = 1;
+    wait_cycles(6000);
+    feed_kind = 0;
+    drain();
+  endtask
+
+  // IDLE: nothing moves
+  task automatic test_idle();
+    for (int i = 0; i < 4000; i++) begin
+      @(posedge clk_core);
+      if (fab_req_valid !== 1'b0 || fab_dat_valid !== 1'b0 || cpl_valid !== 1'b0) begin
+        fail("idle: an output became valid with no traffic");
+      end
+      if (in_ready !== 1'b1) fail("idle: in_ready low");
+    end
+    reg_expect(REG_STATUS, 32'h0000_0002);
+  endtask
+
+  // LATENCY: isolated line and isolated pull
+  task automatic test_latency();
+    int request_latency;
+    int data_latency;
+    request_latency = 0;
+    data_latency = 0;
+    policy.hold = 1;
+    for (int k = 0; k < 6; k++) begin
+      logic [45:0] line;
+      int          id;
+      int          requests_before;
+      int          latency;
+      line = line_for_home(random_line() >> 4, 4'(3 * k));
+      requests_before = u_homes.requests;
+      send(line_burst(line));
+      wait_line_requested(line, id);
+      latency = int'(u_homes.request_cycle[id] - u_in.last_accept);
+      note($sformatf("latency: line 0x%0h request after %0d cycles", line, latency));
+      if (latency > request_latency) request_latency = latency;
+      wait_cycles(200);
+      if (u_homes.requests != requests_before + 1) begin
+        fail($sformatf("latency: %0d requests for one isolated write", u_homes.requests - requests_before));
+      end
+      wait_cycles(int'($urandom_range(3)));
+      u_homes.force_pull(id, cycle);
+      wait_data(id);
+      latency = u_homes.last_data_latency;
+      note($sformatf("latency: pull of id 0x%02h answered after %0d cycles", id, latency));
+      if (latency > data_latency) data_latency = latency;
+      u_homes.force_response(id, 1, cycle);
+      wait_free(id);
+      drain();
+    end
+
+    // a second write to a line, its compare timed around the first one's free
+    for (int offset = -4; offset <= 6; offset++) begin
+      logic [45:0] line;
+      int          id;
+      dws_burst    burst;
+      longint      start;
+      line = random_line();
+      u_homes.manual_lines[longint'(line)] = 1;
+      send(line_burst(line));
+      wait_line_requested(line, id);
+      u_homes.force_pull(id, cycle);
+      wait_data(id);
+      burst = line_burst(line, -1, 1);
+      start = cycle + 10;
+      burst.start_cycle = start;
+      send(burst);
+      u_homes.force_response(id, 1, start + offset);
+      wait_free(id);
+      wait_line_requested(line, id);
+      pull_and_done(id);
+      u_homes.manual_lines.delete(longint'(line));
+      drain();
+      if (u_homes.line_requests[longint'(line)] != 2) begin
+        fail($sformatf("latency: %0d requests for two writes to one line", u_homes.line_requests[longint'(line)]));
+      end
+    end
+
+    if (request_latency > 10) fail($sformatf("request latency %0d cycles, limit 10", request_latency));
+    if (data_latency > 8) fail($sformatf("data latency %0d cycles, limit 8", data_latency));
+    $display("FIGURE request_latency_cycles %0d", request_latency);
+    $display("FIGURE data_latency_cycles %0d", data_latency);
+    policy.hold = 0;
+  endtask
+
+  // CONFLICT: one line, one home, bank exhaustion, join collisions
+  task automatic test_conflict();
+    logic [45:0] line;
+    logic [45:0] other;
+    policy = '{pull_min: 5, pull_max: 30, done_min: 2, done_max: 10, round_trip: 0,
+               retry_percent: 5, early_done_percent: 0, retry_delay: 4,
+               credit_min: 2, credit_max: 6, credit_hold: 0, hold: 0};
+
+    // back to back to one line
+    note("conflict: one line");
+    line = random_line();
+    for (int i = 0; i < 8; i++) send(line_burst(line, 5, i % 2 == 0 ? 0 : 1));
+
+    // interleaved partial writes to two lines of one home
+    other = line_for_home(random_line() >> 4, home_of(line));
+    for (int i = 0; i < 16; i++) begin
+      logic [45:0] target;
+      int          offset;
+      target = i % 2 == 0 ? line : other;
+      offset = int'($urandom_range(63));
+      send(make_burst({target, 6'(offset)}, int'($urandom_range(1, 64 - offset)), i % 3, 3));
+    end
+    send(make_burst({other, 6'd40}, 100, 7, 1));
+    drain();
+
+    // one hot home
+    note("conflict: one hot home");
+    begin
+      logic [45:0] hot[$];
+      for (int i = 0; i < 96; i++) hot.push_back(line_for_home(random_line() >> 4, 4'd7));
+      for (int i = 0; i < 160; i++) begin
+        logic [45:0] target;
+        target = i < 96 ? hot[i] : hot[$urandom_range(95)];
+        send(line_burst(target, -1, i % 4 == 0 ? 1 : 0));
+      end
+      drain();
+    end
+
+    note("conflict: bank exhaustion");
+    bank_exhaustion();
+    note("conflict: join collisions");
+    join_collisions();
+    note("conflict: dependency chains");
+    dependency_storm();
+    entry_chains();
+    note("conflict: stream order");
+    stream_order();
+    note("conflict: transaction pool");
+    pool_exhaustion();
+    note("conflict: line reuse");
+    line_reuse();
+  endtask
+
+  // every line held, then half of them answered and refilled while the rest stay unpulled
+  task automatic line_reuse();
+    int ids[$];
+    int freed[16];
+    int most;
+    policy.retry_percent = 0;
+    policy.hold = 1;
+    for (int i = 0; i < 16; i++) send(make_burst({random_line() & ~46'hF, 6'b0}, 1024));
+    wait_requests(u_homes.requests + 192);
+    for (int round = 0; round < 3; round++) begin
+      while (u_in.busy()) wait_cycles(8);
+      wait_cycles(20);
+      ids.delete();
+      foreach (freed[h]) freed[h] = 0;
+      foreach (u_homes.busy[id]) begin
+        if (u_homes.busy[id] && !u_homes.data_in[id] && $urandom_range(1) == 1) begin
+          ids.push_back(id);
+          freed[home_of(u_homes.line_of[id])]++;
+        end
+      end
+      foreach (ids[i]) begin
+        u_homes.force_pull(ids[i], cycle);
+        @(posedge clk_core);
+      end
+      foreach (ids[i]) wait_data(ids[i]);
+      foreach (ids[i]) u_homes.force_response(ids[i], 1, cycle);
+      foreach (ids[i]) wait_free(ids[i], 400);
+
+      // refill each home with as many lines as it freed, one line per home in each burst
+      most = 0;
+      foreach (freed[h]) if (freed[h] > most) most = freed[h];
+      for (int g = 0; g < most; g++) begin
+        logic [45:0] base;
+        dws_burst    burst;
+        base = random_line() & ~46'hF;
+        burst = make_burst({base, 6'b0}, 1024);
+        for (int k = 0; k < 16; k++) begin
+          if (g >= freed[home_of(base + k)]) burst.be[k] = '0;
+        end
+        send(burst);
+      end
+    end
+    while (u_in.busy()) wait_cycles(8);
+    wait_cycles(100);
+    policy.hold = 0;
+    u_homes.release_hold();
+    drain();
+    policy.retry_percent = 5;
+  endtask
+
+  // random writes to six lines in every home, so that entries of every index wait on each other
+  task automatic dependency_storm();
+    logic [45:0] lines[$];
+    policy.pull_min = 10;
+    policy.pull_max = 60;
+    policy.done_max = 20;
+    for (int h = 0; h < 16; h++) begin
+      for (int i = 0; i < 6; i++) lines.push_back(line_for_home(random_line() >> 4, 4'(h)));
+    end
+    for (int i = 0; i < 1200; i++) begin
+      send(line_burst(lines[$urandom_range(lines.size() - 1)], int'($urandom_range(63)), i % 2 == 0 ? 0 : 3));
+      if (i % 100 == 99) begin
+        while (u_in.queued() > 20) wait_cycles(8);
+      end
+    end
+    drain();
+    policy.pull_min = 5;
+    policy.pull_max = 30;
+    policy.done_max = 10;
+  endtask
+
+  // a chain of three writes to one line starting at every entry of every home
+  task automatic entry_chains();
+    for (int fill = 0; fill < 12; fill++) begin
+      logic [45:0] base;
+      policy.hold = 1;
+      for (int g = 0; g < fill; g++) send(make_burst({random_line() & ~46'hF, 6'b0}, 1024));
+      base = random_line() & ~46'hF;
+      for (int k = 0; k < 3; k++) send(make_burst({base, 6'b0}, 1024, -1, k == 0 ? 0 : 3));
+      while (u_in.busy()) wait_cycles(4);
+      wait_cycles(30);
+      policy.hold = 0;
+      u_homes.release_hold();
+      drain();
+    end
+  endtask
+
+  // every stream's head held back while the bursts behind it finish
+  task automatic stream_order();
+    logic [45:0] heads[64];
+    int          ids[64];
+    int          completions;
+    policy.retry_percent = 0;
+    completions = scoreboard.completions;
+    for (int s = 0; s < 64; s++) begin
+      heads[s] = random_line();
+      u_homes.manual_lines[longint'(heads[s])] = 1;
+      send(line_burst(heads[s], s));
+      send(line_burst(random_line(), s, 1));
+      send(make_burst(random_address(), 100, s, 3));
+    end
+    for (int s = 0; s < 64; s++) wait_line_requested(heads[s], ids[s]);
+    while (u_in.busy() || scoreboard.open_chunks != 64) wait_cycles(8);
+    wait_cycles(50);
+    if (scoreboard.completions != completions) fail("stream order: a completion left ahead of its stream's head");
+    for (int s = 0; s < 64; s++) begin
+      u_homes.force_pull(ids[s], cycle);
+      @(posedge clk_core);
+    end
+    for (int s = 0; s < 64; s++) wait_data(ids[s]);
+
+    // one head at a time, so that each stream's completions leave alone
+    for (int s = 0; s < 64; s++) begin
+      u_homes.force_response(ids[s], 1, cycle + 8 * s);
+      u_homes.manual_lines.delete(longint'(heads[s]));
+    end
+    drain();
+
+    // one stream alone: its completions leave on consecutive cycles
+    foreach (heads[s]) begin
+      int stream;
+      if (s >= 8) break;
+      stream = 8 * s + 1 + s % 7;
+      heads[s] = random_line();
+      u_homes.manual_lines[longint'(heads[s])] = 1;
+      send(line_burst(heads[s], stream));
+      for (int i = 0; i < 5; i++) send(line_burst(random_line(), stream, i % 2));
+      wait_line_requested(heads[s], ids[s]);
+      while (u_in.busy() || scoreboard.open_chunks != 1) wait_cycles(4);
+      wait_cycles(20);
+      u_homes.manual_lines.delete(longint'(heads[s]));
+      pull_and_done(ids[s]);
+      drain();
+    end
+    policy.retry_percent = 5;
+  endtask
+
+  // all 256 transactions open while completions wait
+  task automatic pool_exhaustion();
+    int taken;
+    cpl_ready_percent = 0;
+    for (int i = 0; i < 300; i++) begin
+      send(line_burst(random_line(), int'($urandom_range(63)), i % 3 == 0 ? 2 : i % 3));
+    end
+    taken = 0;
+    for (int i = 0; i < 400 && taken < 256; i++) begin
+      wait_cycles(8);
+      taken = scoreboard.open_txns;
+    end
+    wait_cycles(200);
+    if (scoreboard.open_txns < 256) fail($sformatf("transaction pool: ingress stopped with %0d bursts open, expected 256 or more", scoreboard.open_txns));
+    if (!u_in.busy()) fail("transaction pool: every burst was taken while completions waited");
+    cpl_ready_percent = 60;
+    drain();
+    cpl_ready_percent = 100;
+  endtask
+
+  // 192 lines held by the homes, then bank 0 read every cycle while new lines arrive
+  task automatic bank_exhaustion();
+    int held;
+    int base;
+    int pulls[$];
+    longint start;
+    dws_burst burst;
+    policy.retry_percent = 0;
+    policy.hold = 1;
+    base = u_homes.requests;
+    for (int i = 0; i < 12; i++) begin
+      send(make_burst({random_line() & ~46'hF, 6'b0}, 1024));
+    end
+    wait_requests(base + 192);
+    wait_cycles(20);
+    held = u_homes.outstanding();
+    if (held != 192) fail($sformatf("bank exhaustion: %0d lines held by the homes, expected 192", held));
+    foreach (u_homes.busy[id]) begin
+      if (u_homes.busy[id] && id < 128 && pulls.size() < 60) pulls.push_back(id);
+    end
+    note($sformatf("bank exhaustion: %0d held, %0d bank 0 lines pulled", held, pulls.size()));
+    burst = make_burst({random_line() & ~46'hF, 6'b0}, 48 * 64);
+    start = cycle + 6;
+    burst.start_cycle = start;
+    send(burst);
+    foreach (pulls[k]) u_homes.force_pull(pulls[k], start - 2 + k);
+    wait_cycles(120);
+    policy.hold = 0;
+    u_homes.release_hold();
+    drain();
+    policy.retry_percent = 5;
+  endtask
+
+  // dones meeting eop and init operations in one join macro
+  task automatic join_collisions();
+    logic [45:0] held_lines[4][16];
+    int          held_ids[4][16];
+    int          attempt;
+    policy.retry_percent = 0;
+    attempt = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int a = 0; a < 4; a++) begin
+        logic [45:0] base;
+        base = random_line() & ~46'hF;
+        for (int i = 0; i < 16; i++) begin
+          held_lines[a][i] = base + i;
+          u_homes.manual_lines[longint'(base + i)] = 1;
+        end
+        send(make_burst({base, 6'b0}, 1024, 60 + a));
+      end
+      for (int a = 0; a < 4; a++) begin
+        for (int i = 0; i < 16; i++) begin
+          wait_line_requested(held_lines[a][i], held_ids[a][i]);
+          u_homes.force_pull(held_ids[a][i], cycle);
+          @(posedge clk_core);
+        end
+      end
+      for (int a = 0; a < 4; a++) begin
+        for (int i = 0; i < 16; i++) wait_data(held_ids[a][i]);
+      end
+      for (int i = 0; i < 16; i++) begin
+        for (int a = 0; a < 4; a++) begin
+          dws_burst burst;
+          longint   start;
+          int       offset;
+          offset = attempt % 9 - 3;
+          attempt++;
+          burst = line_burst(random_line(), int'($urandom_range(59)));
+          start = cycle + 8;
+          burst.start_cycle = start;
+          send(burst);
+          u_homes.force_response(held_ids[a][i], 1, start + offset);
+          wait_cycles(14);
+        end
+      end
+      drain();
+      foreach (held_lines[a, i]) u_homes.manual_lines.delete(longint'(held_lines[a][i]));
+    end
+
+    // 64 dones in a row to one burst while another burst starts
+    for (int round = 0; round < 4; round++) begin
+      logic [45:0] base;
+      int          ids[64];
+      dws_burst    burst;
+      longint      start;
+      base = random_line() & ~46'h3F;
+      for (int i = 0; i < 64; i++) u_homes.manual_lines[longint'(base + i)] = 1;
+      send(make_burst({base, 6'b0}, 4096, 40 + round));
+      for (int i = 0; i < 64; i++) begin
+        wait_line_requested(base + i, ids[i]);
+        u_homes.force_pull(ids[i], cycle);
+      end
+      for (int i = 0; i < 64; i++) wait_data(ids[i]);
+      start = cycle + 10;
+      burst = make_burst({random_line(), 6'b0}, 256 * (round + 1), 50 + round);
+      burst.start_cycle = start + 8 * round;
+      send(burst);
+      for (int i = 0; i < 64; i++) u_homes.force_response(ids[i], 1, start + i);
+      drain();
+      for (int i = 0; i < 64; i++) u_homes.manual_lines.delete(longint'(base + i));
+    end
+    policy.retry_percent = 5;
+  endtask
+
+  // RETRY: limits, failures, early done, protocol violations
+  task automatic test_retry();
+    logic [45:0] lines[4];
+    int          ids[4];
+    int          id;
+    int          violations;
+    logic [31:0] value;
+    policy = '{pull_min: 5, pull_max: 20, done_min: 2, done_max: 10, round_trip: 0,
+               retry_percent: 30, early_done_percent: 0, retry_delay: 5,
+               credit_min: 2, credit_max: 6, credit_hold: 0, hold: 0};
+
+    // random retries at the reset limit
+    for (int i = 0; i < 40; i++) begin
+      send(make_burst(random_address(), int'($urandom_range(1, 1024)), int'($urandom_range(7)), 1));
+    end
+    drain();
+    if (u_homes.retry_count == 0) fail("retry: no retry answered");
+    reg_expect(REG_RETRIES, 32'(u_homes.retry_count));
+    reg_expect(REG_FAILED, 32'(u_homes.failed_count));
+    policy.retry_percent = 0;
+
+    // limit 0: two chunks of one burst fail on their first retry
+    reg_write(REG_RETRY_LIMIT, 0);
+    reg_expect(REG_RETRY_LIMIT, 0);
+    reg_write(REG_FAILED, 0);
+    reg_write(REG_RETRIES, 0);
+    begin
+      logic [45:0] base;
+      base = random_line() & ~46'h3;
+      for (int i = 0; i < 4; i++) begin
+        lines[i] = base + i;
+        u_homes.manual_lines[longint'(lines[i])] = 1;
+      end
+      send(make_burst({base, 6'b0}, 256, 9));
+      send(line_burst(random_line(), 9));
+      for (int i = 0; i < 4; i++) wait_line_requested(lines[i], ids[i]);
+      u_homes.force_response(ids[0], 0, cycle);
+      u_homes.force_response(ids[2], 0, cycle + 1);
+      pull_and_done(ids[1]);
+      pull_and_done(ids[3]);
+      drain();
+      for (int i = 0; i < 4; i++) begin
+        if (u_homes.line_requests[longint'(lines[i])] != 1) begin
+          fail($sformatf("retry limit 0: line %0d requested %0d times", i, u_homes.line_requests[longint'(lines[i])]));
+        end
+        u_homes.manual_lines.delete(longint'(lines[i]));
+      end
+    end
+    reg_expect(REG_FAILED, 2);
+    reg_expect(REG_RETRIES, 2);
+
+    // limit 2: retried three times, then a waiting write to the same line goes out
+    reg_write(REG_RETRY_LIMIT, 2);
+    reg_expect(REG_RETRY_LIMIT, 2);
+    begin
+      logic [45:0] line;
+      line = random_line();
+      u_homes.manual_lines[longint'(line)] = 1;
+      send(line_burst(line, 10));
+      send(line_burst(line, 10, 3));
+      for (int attempt = 0; attempt < 3; attempt++) begin
+        wait_line_requested(line, id);
+        if (attempt == 2) u_homes.manual_lines.delete(longint'(line));
+        u_homes.force_response(id, 0, cycle + 2);
+        wait_free(id);
+      end
+      drain();
+      if (u_homes.line_requests[longint'(line)] != 4) begin
+        fail($sformatf("retry limit 2: line requested %0d times, expected 3 and 1", u_homes.line_requests[longint'(line)]));
+      end
+    end
+    reg_expect(REG_FAILED, 3);
+    reg_write(REG_RETRY_LIMIT, 15);
+    reg_expect(REG_RETRY_LIMIT, 15);
+    reg_write(REG_RETRY_LIMIT, 8);
+
+    // done before data, then status priority
+    reg_write(REG_PROTOCOL_ERRORS, 0);
+    begin
+      logic [45:0] base;
+      base = random_line() & ~46'h3;
+      for (int i = 0; i < 4; i++) lines[i] = base + i;
+      u_homes.manual_lines[longint'(lines[1])] = 1;
+      send(make_burst({base, 6'b0}, 256, 12));
+      wait_line_requested(lines[1], id);
+      wait_cycles(5);
+      u_homes.force_response(id, 1, cycle);
+      wait_free(id);
+      u_homes.manual_lines.delete(longint'(lines[1]));
+      send(make_burst({lines[1], 6'd8}, 16, 12, 1));
+      send(line_burst(random_line(), 12));
+      drain();
+
+      reg_write(REG_RETRY_LIMIT, 0);
+      base = random_line() & ~46'h3;
+      for (int i = 0; i < 3; i++) lines[i] = base + i;
+      u_homes.manual_lines[longint'(lines[0])] = 1;
+      u_homes.manual_lines[longint'(lines[1])] = 1;
+      send(make_burst({base, 6'b0}, 192, 13));
+      wait_line_requested(lines[0], ids[0]);
+      wait_line_requested(lines[1], ids[1]);
+      u_homes.force_response(ids[1], 0, cycle);
+      wait_free(ids[1]);
+      u_homes.force_response(ids[0], 1, cycle);
+      wait_free(ids[0]);
+      u_homes.manual_lines.delete(longint'(lines[0]));
+      u_homes.manual_lines.delete(longint'(lines[1]));
+      send(line_burst(random_line(), 13));
+      drain();
+      reg_write(REG_RETRY_LIMIT, 8);
+    end
+    if (scoreboard.status_count[3] != 2) fail($sformatf("early done: %0d completions with status 3, expected 2", scoreboard.status_count[3]));
+
+    // retry after pull, pull twice, done for a free line: each dropped and counted
+    violations = 0;
+    begin
+      logic [45:0] line;
+      line = random_line();
+      u_homes.manual_lines[longint'(line)] = 1;
+      send(line_burst(line, 14));
+      wait_line_requested(line, id);
+      u_homes.force_pull(id, cycle);
+      wait_data(id);
+      u_homes.force_response(id, 0, cycle, 0);
+      violations++;
+      wait_cycles(10);
+      u_homes.force_pull(id, cycle, 0);
+      violations++;
+      wait_cycles(12);
+      u_homes.force_response(id, 1, cycle);
+      wait_free(id);
+      u_homes.manual_lines.delete(longint'(line));
+      drain();
+      u_homes.force_response(8'h5A, 1, cycle, 0);
+      violations++;
+      wait_cycles(20);
+
+      // pull and done in one cycle: the pull goes first
+      line = random_line();
+      u_homes.manual_lines[longint'(line)] = 1;
+      send(line_burst(line, 15));
+      wait_line_requested(line, id);
+      u_homes.force_pull(id, cycle + 2);
+      u_homes.force_response(id, 1, cycle + 2);
+      wait_free(id);
+      wait_cycles(12);
+      u_homes.manual_lines.delete(longint'(line));
+
+      // pull and retry in one cycle: the retry is dropped and the data still sent
+      line = random_line();
+      u_homes.manual_lines[longint'(line)] = 1;
+      send(line_burst(line, 15));
+      wait_line_requested(line, id);
+      u_homes.force_pull(id, cycle + 2);
+      u_homes.force_response(id, 0, cycle + 2, 0);
+      violations++;
+      wait_data(id);
+      u_homes.force_response(id, 1, cycle + 1);
+      wait_free(id);
+      u_homes.manual_lines.delete(longint'(line));
+      drain();
+    end
+    reg_expect(REG_PROTOCOL_ERRORS, 32'(2 + violations));
+    transaction_slots();
+  endtask
+
+  // every transaction slot completes by each path with each status and both values of every tag bit
+  task automatic transaction_slots();
+    policy.retry_percent = 0;
+    policy.early_done_percent = 0;
+    for (int round = 0; round < 5; round++) begin
+      cpl_ready_percent = 0;
+      case (round)
+        1: begin
+          reg_write(REG_RETRY_LIMIT, 0);
+          policy.retry_percent = 100;
+        end
+        3: policy.early_done_percent = 100;
+        default: ;
+      endcase
+      for (int i = 0; i < 256; i++) begin
+        dws_burst burst;
+        burst = line_burst(random_line(), int'($urandom_range(63)), round % 2 == 0 ? 2 : 0);
+        burst.tag = round % 2 == 0 ? 8'(i) : ~8'(i);
+        if (round == 4) burst.tag = ~8'(i);
+        send(burst);
+      end
+      while (u_in.busy()) wait_cycles(8);
+      wait_cycles(round % 2 == 0 ? 20 : 200);
+      cpl_ready_percent = 100;
+      drain();
+      policy.retry_percent = 0;
+      policy.early_done_percent = 0;
+      reg_write(REG_RETRY_LIMIT, 8);
+    end
+  endtask
+
+  // RESET: each reset alone in mid-traffic
+  task automatic test_reset();
+    logic [31:0] value;
+    bit          error;
+    int          discarded_before;
+    policy = '{pull_min: 2, pull_max: 12, done_min: 2, done_max: 10, round_trip: 0,
+               retry_percent: 5, early_done_percent: 0, retry_delay: 4,
+               credit_min: 2, credit_max: 4, credit_hold: 0, hold: 0};
+    reg_write(REG_RETRY_LIMIT, 5);
+    reg_write(REG_CREDITS, 40);
+    feed_kind = 2;
+    wait_cycles(300);
+
+    // cfg reset alone: registers and traffic untouched
+    @(posedge clk_cfg);
+    rst_cfg_n <= 0;
+    repeat (6) @(posedge clk_cfg);
+    for (int i = 0; i < 10; i++) begin
+      @(posedge clk_cfg);
+      if (cfg_ack !== 1'b0) fail("cfg reset: cfg_ack high");
+    end
+    @(posedge clk_cfg);
+    rst_cfg_n <= 1;
+    u_cfg.access(0, REG_RETRY_LIMIT, '0, value, error, 1);
+    if (error || value !== 32'd5) fail($sformatf("cfg reset: RETRY_LIMIT reads 0x%08h err %0d, expected 5", value, error));
+    reg_expect(REG_CREDITS, 40);
+    wait_cycles(200);
+
+    // TAP reset alone with tck stopped, then Shift-IR from the first edge
+    begin
+      logic [63:0] out;
+      logic [3:0]  captured;
+      u_tap.reset_by_tms();
+      u_tap.step(1);
+      u_tap.step(0);
+      u_tap.step(0);
+      repeat (10) u_tap.step(0, 1);
+      @(negedge tck);
+      tck_run = 0;
+      u_tap.tms <= 0;
+      #20;
+      trst_n <= 0;
+      #30;
+      trst_n <= 1;
+      #20;
+      tck_run = 1;
+      u_tap.scan_ir(u_tap.IR_IDCODE, captured);
+      if (captured !== u_tap.IR_CAPTURE) fail($sformatf("TAP reset: IR capture %b right after trst_n, expected 0101", captured));
+      u_tap.scan_dr(32, '0, out);
+      if (out[31:0] !== IDCODE_VALUE) fail($sformatf("TAP reset: IDCODE 0x%08h", out[31:0]));
+    end
+    wait_cycles(200);
+
+    // core reset in mid-burst with pulls in flight
+    feed_kind = 4;
+    do begin
+      @(posedge clk_core);
+    end while (!(u_in.busy() && u_in.bursts[0].data.size() == 64 && u_in.position() >= 20));
+    feed_kind = 0;
+    if (u_in.queued() < 2) send(feed_burst());
+    discarded_before = scoreboard.discarded_beats;
+    fork
+      core_reset_pulse(60);
+      begin
+        wait_cycles(25);
+        reg_write(REG_RETRY_LIMIT, 3);
+        if (u_cfg.ack_cycle <= core_rise + RELEASE_AFTER) begin
+          fail($sformatf("core reset: cfg access acknowledged in cycle %0d, the core reset ends after %0d",
+                         u_cfg.ack_cycle, core_rise + RELEASE_AFTER));
+        end
+      end
+    join
+    wait_cycles(150);
+    reg_expect(REG_STATUS, 32'h3);
+    reg_expect(REG_RETRY_LIMIT, 3);
+    reg_expect(REG_CREDITS, 32);
+    credits_limit = 32;
+    while (!core_down) @(posedge clk_core);
+    while (core_down) @(posedge clk_core);
+    wait_in_ready();
+    reg_expect(REG_PROTOCOL_ERRORS, 32'(u_homes.quarantine_responses));
+    note($sformatf("core reset: %0d pulls and %0d answers in quarantine, %0d beats discarded",
+                   u_homes.quarantine_pulls, u_homes.quarantine_responses, scoreboard.discarded_beats - discarded_before));
+    if (u_homes.quarantine_pulls == 0) fail("core reset: no pull was answered during the quarantine");
+    drain();
+    if (scoreboard.discarded_beats == discarded_before) fail("core reset: no beat of the cut burst reached the block after the reset");
+    feed_kind = 2;
+    wait_cycles(1000);
+    feed_kind = 0;
+  endtask
+
+  // REGS: every register
+  task automatic test_regs();
+    logic [31:0] value;
+    int          base;
+    logic [15:0] unmapped[6] = '{16'h002C, 16'h0030, 16'h0100, 16'hFFFC, 16'h0001, 16'h0006};
+
+    // reset values
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CTRL, 32'h1);
+    reg_expect(REG_CREDITS, 32'd32);
+    reg_expect(REG_RETRY_LIMIT, 32'd8);
+    reg_expect(REG_STATUS, 32'h2);
+    for (logic [15:0] address = REG_PROTOCOL_ERRORS; address <= REG_COMPLETIONS; address += 4) reg_expect(address, 0);
+
+    // write and read back
+    reg_write(REG_CTRL, 0);
+    reg_expect(REG_CTRL, 0);
+    reg_write(REG_CTRL, 32'hFFFF_FFFF);
+    reg_expect(REG_CTRL, 1);
+    reg_write(REG_CREDITS, 17);
+    reg_expect(REG_CREDITS, 17);
+    reg_error(1, REG_CREDITS, 32'h0000_0040);
+    reg_expect(REG_CREDITS, 17);
+    reg_write(REG_CREDITS, 32'hFFFF_FFC5);
+    reg_expect(REG_CREDITS, 5);
+    reg_write(REG_CREDITS, 63);
+    reg_expect(REG_CREDITS, 63);
+    reg_write(REG_RETRY_LIMIT, 32'hA);
+    reg_expect(REG_RETRY_LIMIT, 32'hA);
+    reg_write(REG_RETRY_LIMIT, 32'hFFFF_FFF3);
+    reg_expect(REG_RETRY_LIMIT, 3);
+
+    // read-only and unmapped
+    reg_error(1, REG_ID);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_error(1, REG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 32'h2);
+    foreach (unmapped[i]) begin
+      reg_error(0, unmapped[i]);
+      reg_error(1, unmapped[i]);
+    end
+
+    // counters with known events: retry limit 1, one chunk retried once, one failed
+    policy = '{pull_min: 5, pull_max: 15, done_min: 2, done_max: 6, round_trip: 0,
+               retry_percent: 0, early_done_percent: 0, retry_delay: 4,
+               credit_min: 2, credit_max: 4, credit_hold: 0, hold: 0};
+    reg_write(REG_RETRY_LIMIT, 1);
+    begin
+      logic [45:0] lines[2];
+      int          id;
+      logic [45:0] base_line;
+      base_line = random_line() & ~46'h1;
+      lines[0] = base_line;
+      lines[1] = base_line + 1;
+      u_homes.manual_lines[longint'(lines[0])] = 1;
+      u_homes.manual_lines[longint'(lines[1])] = 1;
+      send(make_burst({base_line, 6'b0}, 128, 3));
+      for (int i = 0; i < 3; i++) send(make_burst(random_address(), 300, 4, 1));
+      send(make_burst(random_address(), 130, 5, 2));
+      wait_line_requested(lines[0], id);
+      u_homes.force_response(id, 0, cycle);
+      wait_free(id);
+      wait_line_requested(lines[0], id);
+      pull_and_done(id);
+      for (int attempt = 0; attempt < 2; attempt++) begin
+        wait_line_requested(lines[1], id);
+        u_homes.force_response(id, 0, cycle);
+        wait_free(id);
+      end
+      u_homes.manual_lines.delete(longint'(lines[0]));
+      u_homes.manual_lines.delete(longint'(lines[1]));
+      drain();
+      u_homes.force_response(8'hC3, 1, cycle, 0);
+      u_homes.force_pull(8'h3C, cycle + 3, 0);
+      wait_cycles(30);
+    end
+    reg_expect(REG_PROTOCOL_ERRORS, 2);
+    reg_expect(REG_FAILED, 1);
+    reg_expect(REG_COMPLETIONS, 5);
+    reg_read(REG_RETRIES, value);
+    if (value < 2 || value > 3) fail($sformatf("RETRIES reads %0d, expected 2 (or 3 with the failing retry)", value));
+    reg_expect(REG_CORRECTED, 0);
+    reg_expect(REG_UNCORRECTABLE, 0);
+    if (scoreboard.status_count[1] != 1) fail("regs: the burst with a failed chunk did not complete with status 1");
+    for (logic [15:0] address = REG_PROTOCOL_ERRORS; address <= REG_COMPLETIONS; address += 4) begin
+      reg_write(address, 32'h1234_5678);
+      reg_expect(address, 0);
+    end
+    reg_write(REG_RETRY_LIMIT, 8);
+
+    // enable gates ingress only
+    reg_write(REG_CTRL, 0);
+    wait_cycles(4);
+    begin
+      int taken;
+      taken = u_in.accepted_beats;
+      send(line_burst(random_line()));
+      for (int i = 0; i < 60; i++) begin
+        @(posedge clk_core);
+        if (in_ready !== 1'b0) fail("CTRL.enable 0: in_ready high");
+      end
+      if (u_in.accepted_beats != taken) fail("CTRL.enable 0: a beat was taken");
+    end
+    reg_write(REG_CTRL, 1);
+    drain();
+
+    // enable toggled with every credit owed
+    reg_write(REG_CREDITS, 6);
+    policy.credit_hold = 1;
+    base = u_homes.requests;
+    for (int i = 0; i < 4; i++) send(make_burst({random_line(), 6'b0}, 1024));
+    wait_requests(base + 6);
+    wait_cycles(100);
+    if (u_homes.requests != base + 6) fail($sformatf("credits: %0d requests with 6 credits", u_homes.requests - base));
+    reg_expect(REG_STATUS, 32'h0000_0600, 32'h0000_3F03);
+    for (int i = 0; i < 4; i++) begin
+      reg_write(REG_CTRL, 0);
+      wait_cycles(int'($urandom_range(5, 40)));
+      reg_write(REG_CTRL, 1);
+    end
+    wait_cycles(50);
+    if (u_homes.requests != base + 6) fail($sformatf("credits: %0d requests after enable toggles with 6 credits", u_homes.requests - base));
+    reg_expect(REG_STATUS, 32'h0000_0600, 32'h0000_3F00);
+    reg_write(REG_CREDITS, 3);
+    reg_expect(REG_STATUS, 32'h0000_0600, 32'h0000_3F00);
+    policy.credit_hold = 0;
+    u_homes.release_credits();
+    drain();
+    reg_write(REG_CREDITS, 32);
+    wait_cycles(20);
+    reg_expect(REG_STATUS, 32'h2);
+
+    // one credit at a time with every home ready: the grants rotate over all homes
+    reg_write(REG_CREDITS, 1);
+    policy.credit_hold = 1;
+    policy.credit_min = 3;
+    policy.credit_max = 3;
+    base = u_homes.requests;
+    for (int i = 0; i < 4; i++) send(make_burst({random_line() & ~46'hF, 6'b0}, 1024));
+    wait_requests(base + 1);
+    wait_cycles(150);
+    policy.credit_hold = 0;
+    u_homes.release_credits();
+    wait_requests(base + 64);
+    for (int round = 0; round < 3; round++) begin
+      bit seen[16];
+      foreach (seen[h]) seen[h] = 0;
+      for (int k = 1; k <= 16; k++) seen[u_homes.request_homes[base + 16 * round + k]] = 1;
+      foreach (seen[h]) begin
+        if (!seen[h]) fail($sformatf("round robin: home %0d missing from 16 requests with every home ready", h));
+      end
+    end
+    drain();
+    reg_write(REG_CREDITS, 32);
+    policy.credit_min = 2;
+    policy.credit_max = 4;
+  endtask
+
+  // MBIST through the TAP
+  task automatic test_mbist();
+    logic [63:0] out;
+    logic [3:0]  captured;
+    int          expect_index;
+    logic [23:0] expect_fail;
+    int          polls;
+    logic [31:0] value;
+    expect_fail = '0;
+    if ($value$plusargs("expect_fail=%d", expect_index)) expect_fail[expect_index] = 1'b1;
+
+    // IDCODE after reset, BYPASS
+    u_tap.reset_by_tms();
+    u_tap.scan_dr(32, '0, out);
+    if (out[31:0] !== IDCODE_VALUE) fail($sformatf("TAP: IDCODE 0x%08h after reset", out[31:0]));
+    u_tap.load_ir(u_tap.IR_BYPASS);
+    u_tap.scan_dr(9, 64'h1A5, out);
+    if (out[8:0] !== 9'h14A) fail($sformatf("TAP: bypass returned 0x%03h for 0x1A5", out[8:0]));
+    u_tap.load_ir(u_tap.IR_IDCODE);
+    u_tap.scan_dr(32, '0, out);
+    if (out[31:0] !== IDCODE_VALUE) fail($sformatf("TAP: IDCODE 0x%08h", out[31:0]));
+
+    // an empty IR scan updates the capture value 0101, which selects bypass
+    u_tap.empty_scans();
+    u_tap.scan_dr(3, 64'h5, out);
+    if (out[2:0] !== 3'b010) fail($sformatf("TAP: bypass after an empty IR scan returned %b", out[2:0]));
+
+    // pauses keep the instruction and the data
+    u_tap.load_ir(u_tap.IR_IDCODE);
+    u_tap.scan_dr_paused(32, 12, '0, out);
+    if (out[31:0] !== IDCODE_VALUE) fail($sformatf("TAP: IDCODE 0x%08h through Pause-DR", out[31:0]));
+    u_tap.scan_ir_paused(u_tap.IR_BYPASS, captured);
+    if (captured !== u_tap.IR_CAPTURE) fail($sformatf("TAP: IR capture %b through Pause-IR", captured));
+    u_tap.scan_dr(3, 64'h7, out);
+    if (out[2:0] !== 3'b110) fail($sformatf("TAP: bypass after a paused IR scan returned %b", out[2:0]));
+    u_tap.load_ir(u_tap.IR_IDCODE);
+
+    // BIST must be started with the block idle and ingress off
+    reg_write(REG_CTRL, 0);
+    reg_expect(REG_STATUS, 32'h2);
+
+    // no BIST without test_mode
+    u_tap.load_ir(u_tap.IR_MBIST_CTRL);
+    u_tap.scan_dr(1, 64'h1, out);
+    if (out[0] !== 1'b0) fail("TAP: MBIST_CTRL captured 1 before the start");
+    wait_cycles(1500);
+    u_tap.load_ir(u_tap.IR_MBIST_STATUS);
+    u_tap.scan_dr(25, '0, out);
+    if (out[0] !== 1'b0) fail("MBIST: done with test_mode 0");
+    u_tap.load_ir(u_tap.IR_MBIST_CTRL);
+    u_tap.scan_dr(1, 64'h0, out);
+    if (out[0] !== 1'b1) fail("TAP: MBIST_CTRL did not hold the start level");
+
+    // a TAP reset stops a running BIST
+    test_mode = 1;
+    wait_cycles(10);
+    u_tap.scan_dr(1, 64'h1, out);
+    wait_cycles(300);
+    trst_n <= 0;
+    #20;
+    trst_n <= 1;
+    u_tap.step(0);
+    wait_cycles(1500);
+    u_tap.load_ir(u_tap.IR_MBIST_STATUS);
+    u_tap.scan_dr(25, '0, out);
+    if (out[24:0] !== '0) fail($sformatf("MBIST: status 0x%07h after a TAP reset stopped the run", out[24:0]));
+
+    // a full run
+    u_tap.load_ir(u_tap.IR_MBIST_CTRL);
+    u_tap.scan_dr(1, 64'h1, out);
+    if (out[0] !== 1'b0) fail("TAP: the TAP reset did not clear the start level");
+    u_tap.load_ir(u_tap.IR_MBIST_STATUS);
+    u_tap.scan_dr(25, '0, out);
+    if (out[24:0] !== '0) fail($sformatf("MBIST: status 0x%07h right after the start", out[24:0]));
+    polls = 0;
+    do begin
+      repeat (40) @(posedge tck);
+      u_tap.scan_dr(25, '0, out);
+      polls++;
+    end while (out[0] !== 1'b1 && polls < 12);
+    if (out[0] !== 1'b1) fail("MBIST: done never rose");
+    if (out[24:1] !== expect_fail) fail($sformatf("MBIST: fail bits 0x%06h, expected 0x%06h", out[24:1], expect_fail));
+    note($sformatf("MBIST: done after %0d polls, fail bits 0x%06h", polls, out[24:1]));
+    u_tap.load_ir(u_tap.IR_MBIST_CTRL);
+    u_tap.scan_dr(1, 64'h0, out);
+    if (out[0] !== 1'b1) fail("TAP: MBIST_CTRL did not hold the start level");
+    test_mode = 0;
+    reg_write(REG_CTRL, 1);
+    wait_cycles(20);
+
+    // the macros carry traffic again
+    policy = '{pull_min: 10, pull_max: 40, done_min: 2, done_max: 10, round_trip: 0,
+               retry_percent: 0, early_done_percent: 0, retry_delay: 4,
+               credit_min: 2, credit_max: 6, credit_hold: 0, hold: 0};
+    for (int i = 0; i < 24; i++) send(make_burst({random_line(), 6'b0}, 2048, i % 8, 1));
+    drain();
+    reg_expect(REG_UNCORRECTABLE, 0);
+    reg_read(REG_CORRECTED, value);
+    if (expect_fail[19:0] != '0 && value == 0) fail("MBIST fault: a stuck buffer bit gave no corrected read");
+    if (expect_fail == '0 && value != 0) fail($sformatf("MBIST: %0d corrected reads without a fault", value));
+  endtask
+
+  // RANDOM
+  task automatic test_random();
+    int credits;
+    int limit;
+    credits = int'($urandom_range(4, 63));
+    limit = int'($urandom_range(15));
+    reg_write(REG_CREDITS, 32'(credits));
+    reg_write(REG_RETRY_LIMIT, 32'(limit));
+    policy.pull_min = int'($urandom_range(1, 30));
+    policy.pull_max = policy.pull_min + int'($urandom_range(60));
+    policy.done_min = int'($urandom_range(1, 10));
+    policy.done_max = policy.done_min + int'($urandom_range(30));
+    policy.round_trip = 0;
+    policy.retry_percent = int'($urandom_range(20));
+    policy.early_done_percent = int'($urandom_range(4));
+    policy.retry_delay = int'($urandom_range(1, 12));
+    policy.credit_min = int'($urandom_range(1, 10));
+    policy.credit_max = policy.credit_min + int'($urandom_range(20));
+    cpl_ready_percent = int'($urandom_range(40, 100));
+    u_in.valid_percent = int'($urandom_range(60, 100));
+    note($sformatf("random: CREDITS %0d, RETRY_LIMIT %0d, pull %0d-%0d, retry %0d%%, early done %0d%%, cpl_ready %0d%%",
+                   credits, limit, policy.pull_min, policy.pull_max, policy.retry_percent,
+                   policy.early_done_percent, cpl_ready_percent));
+    for (int i = 0; i < 24; i++) line_pool.push_back(line_for_home(random_line() >> 4, 4'(i % 6)));
+    u_in.withdraw_percent = 10;
+    feed_kind = 3;
+    wait_cycles(6000);
+    feed_kind = 0;
+    send(line_burst(random_line()));
+    drain();
+    cpl_ready_percent = 100;
+    reg_expect(REG_COMPLETIONS, 32'(scoreboard.completions));
+    reg_expect(REG_FAILED, 32'(u_homes.failed_count));
+    reg_expect(REG_STATUS, 32'h2);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    note($sformatf("run %s", test_name));
+    case (test_name)
+      "workload": cycle_budget = 20000;
+      "reset": cycle_budget = 20000;
+      "conflict": cycle_budget = 24000;
+      "mbist": cycle_budget = 20000;
+      "mbist_fault": cycle_budget = 20000;
+      "random": cycle_budget = 25000;
+      default: cycle_budget = 16000;
+    endcase
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "peak": test_peak();
+      "quarter": test_quarter();
+      "idle": test_idle();
+      "latency": test_latency();
+      "conflict": test_conflict();
+      "retry": test_retry();
+      "reset": test_reset();
+      "regs": test_regs();
+      "mbist": test_mbist();
+      "mbist_fault": test_mbist();
+      "random": test_random();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    drain();
+    reg_expect(REG_STATUS, 32'h2);
+    scoreboard.final_check();
+    u_homes.final_check();
+    note($sformatf("%0d bursts completed, %0d requests, %0d retries, %0d failed, %0d early dones",
+                   scoreboard.completions, u_homes.requests, u_homes.retry_count, u_homes.failed_count,
+                   u_homes.early_done_count));
+    finish_run();
+  end
+
+endmodule
