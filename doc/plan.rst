@@ -1,0 +1,1009 @@
+==========================================
+Emmonsite-DWS block plan and specification
+==========================================
+
+Emmonsite-DWS is the DMA write splitter of the server I/O die. It takes posted
+write bursts from a root port, cuts them into 64-byte lines, keeps each line in
+an ECC-protected buffer and writes it to one of 16 home agents over a credited
+fabric. Writes to one line leave in arrival order, the homes' answers are joined
+per transaction, and completions return in arrival order per stream. The die
+carries eight copies, one per x16 root-port stack.
+
+The block is one flat level (``dws``) in ASAP7, clocked at 1.4 GHz, with 24 SRAM
+macros. What is seen at the ports and registers, and the outcome wherever two
+requests meet on one resource, is given in the Emmonsite-DWS interface
+specification. This
+document covers the internals, the sizes and how they were derived, the
+floorplan, the budgets and the verification plan.
+
+Function
+========
+
+A burst arrives on the ingress port as 512-bit beats with 64 byte enables. The
+header (52-bit byte address, length of 1 to 4,096 bytes, 8-bit tag, 6-bit
+stream) comes with the first beat. The slicer rotates the bytes to line
+alignment, merges them with the residue of the previous beat and emits one line
+at a time with its 64-bit byte mask. A line with every byte enabled is a full
+write, any other line is partial, and a line with no enabled byte is dropped.
+Each emitted line is a chunk of its transaction.
+
+Every line is encoded as eight (80,72) SEC-DED codewords and written into a
+two-bank buffer of 256 lines. An XOR fold of the line address picks the home.
+The chunk then waits in its home's queue until it gets a tracker entry. The
+tracker keeps at most one request per line address outstanding, so a later chunk
+to the same line waits on the older one. The request arbiter sends ready chunks
+to the fabric while credits allow. A home answers each request with a pull or a
+retry. On a pull the buffer is read, corrected and sent as line-aligned data with
+its mask. The home then sends done. A retry puts the chunk back to ready until
+the retry limit, past which it fails.
+
+The join table counts each transaction's returned chunks. A transaction is
+complete once its last beat has been seen and every chunk has returned, and the
+completion port returns complete transactions in arrival order per stream with
+one of four status codes.
+
+Configuration is through a four-phase register port on its own clock. A TAP
+runs the memory BIST of all 24 macros.
+
+Sizes
+=====
+
+The sizing parameter is the number of tracker entries per home,
+``TRACKERS_PER_HOME`` (T). We planned T = 12, with 11 to 16 allowed after trial
+synthesis (the lower end follows from the entry lifetime below and is finding 4
+of the Design review record). The tracker is the largest unit, so T sets most of
+the area. The first synthesis at T = 12 came out far above the planned size (see
+Flop estimate per unit), and T is now 11, the smallest value that keeps one line
+per cycle. The sizes below are for T = 11. Going below the range would cost
+throughput, because the formula below then gives less than one line per cycle.
+
+.. list-table:: Derived sizes (T = 11)
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Homes
+     - 16
+     - Fixed by the fabric. A 4-bit XOR fold of line address bits [51:6]
+   * - Tracker entries
+     - 16 x T = 176
+     - One entry per in-flight chunk. See the entry lifetime below
+   * - Home queue depth
+     - 16 - T = 5
+     - Lines written but waiting for an entry of their home
+   * - Buffer lines
+     - 256 = 16 x (T + queue)
+     - Every held line is in a queue slot or an entry, so the buffer cannot
+       overflow. 256 lines are two banks of 128, the depth of one macro
+   * - Buffer macros
+     - 20 x 128x64
+     - A line is 640 bits (8 codewords of 80), so 10 slices of 64 bits per bank
+   * - Join table
+     - 256 transactions
+     - Four 64x64 register files, one 64-bit entry per transaction
+   * - Fabric ID
+     - 8 bits
+     - The buffer line {bank, index}, unique while the line is held
+   * - Chunks per transaction
+     - 0 to 65 (7 bits)
+     - 4,096 bytes at an unaligned address span 65 lines
+   * - Request credits
+     - 1 to 63 (6 bits)
+     - Register CREDITS, reset value 32
+   * - Retry limit
+     - 0 to 15 (4 bits)
+     - Register RETRY_LIMIT, reset value 8
+   * - Drain after core reset request
+     - 8 cycles
+     - Pull latency of 6 plus the unit's local reset register and one cycle
+       of margin
+   * - Quarantine after core reset
+     - 1,024 cycles
+     - Longer than any home round trip that the fabric allows
+
+Entry lifetime and T
+--------------------
+
+An entry is allocated at S5 (cycle 5 of the request plan below), its request is
+on the pins three cycles later, and the entry is freed three cycles after the
+done reaches the pins. With a home round trip R measured port to port, an entry
+lives about R + 6 cycles. Sixteen homes with T entries each sustain
+16 T / (R + 6) lines per cycle. At R = 160 that is at least one line per cycle
+only for T of 11 or more (T = 10 gives 0.96), so T is at least 11. At one line
+per cycle spread over the homes, the mean occupancy is about 10.4 entries per
+home. At T = 12 that left 1.6 spare entries per home. At T = 11 only 0.6 are left,
+and the queue of 5 must absorb the short-term imbalance of random addresses. The
+margin is small, and the ``workload`` run decides whether it holds. Its figure is
+to be measured.
+
+Join table size
+---------------
+
+A transaction holds its join entry from its first beat until the completion
+handshake. The worst case is bursts of a single line at one line per cycle,
+which keep about 170 transactions open at R = 160. 256 entries leave margin for
+transactions that are complete but wait behind an older one of their stream.
+
+Line format and ECC
+===================
+
+A buffer line is 640 bits, eight codewords of 80 bits. Codeword k is line bits
+80k to 80k + 79 and holds ``data[64k +: 64]`` in its bits 0 to 63, the mask
+bits ``mask[8k +: 8]`` in bits 64 to 71 and eight check bits in bits 72 to 79.
+The mask is protected with the data, because a flipped mask bit would write a
+byte that the root port never sent. Slice s of a bank stores line bits 64s to
+64s + 63 at the line's index, so a codeword can span two slices.
+
+The code is a SEC-DED code of the Hsiao kind. Each of the 72 protected bits has an
+odd-weight column of 8 bits: the 56 columns of weight 3 in order, then 16 of
+weight 5, chosen so that every check bit covers 31 protected bits. Check bit k
+has the unit column k. An all-zero payload therefore has all-zero check bits.
+On a read, a zero syndrome is clean, and a syndrome equal to a column flips that
+bit (a check bit's column has weight 1, so a check-bit error also counts as
+corrected). Any other syndrome is uncorrectable. The columns are defined once in
+``dws_pkg`` for encoder and decoder.
+
+Units and pipeline
+==================
+
+All units run on ``clk_core``. Every unit imports the package ``dws_pkg``, which
+holds the sizes and the BIST bus type.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Module
+     - Stages
+     - Work
+   * - ``dws_ingress``
+     - I0
+     - Port register and one skid register, registered ``in_ready``. Clears
+       bytes at or past the burst length. Takes a transaction ID from the join
+       table's free pool at the first beat
+   * - ``dws_slicer``
+     - S1, S2
+     - Byte rotator by ``addr[5:0]`` as six 2:1 levels, three per stage. Merge
+       with the held residue, line address, mask, full flag, drop of empty
+       lines, chunk count and the join table's ingress operations
+   * - ``dws_ecc_enc``, ``dws_hash``
+     - S3
+     - Eight (80,72) encoders and the home hash, into the S3 register at the
+       front of ``dws_buffer``
+   * - ``dws_buffer``
+     - S4
+     - Bank choice, free-list pop, macro write, push to the home queue,
+       chunk table row
+   * - ``dws_tracker``
+     - S5
+     - Home queues, tracker entries, compare and allocate for every home in
+       one cycle
+   * - ``dws_req_arb``
+     - R0, R1
+     - Registered candidate per home, round-robin grant under credit, request
+       register at the east edge
+   * - ``dws_egress``
+     - P0 to P6
+     - Pull port register, bank read, capture, bank mux, syndrome,
+       correction and poison, data register at the east edge
+   * - ``dws_chunk_table``
+     - J0 to J2
+     - 256 rows of flops indexed by fabric ID. Pull legality and the
+       decision on each response
+   * - ``dws_join``
+     - J3 on
+     - Join table macros, transaction pool, per-stream completion order
+   * - ``dws_regs``, ``dws_cfg_port``
+     -
+     - Registers in ``clk_core``, four-phase handshake from ``clk_cfg``
+   * - ``dws_reset_sync``, ``dws_reset_ctrl``
+     -
+     - Reset synchronisers, drain and quarantine
+   * - ``dws_mbist``, ``dws_tap``
+     -
+     - March C- controller at ``clk_core``, IEEE 1149.1 TAP on ``tck``
+   * - Wrappers
+     -
+     - ``dws_sram_128x64``, ``dws_rf_64x64`` (macro with BIST mux and
+       comparator), ``dws_clock_gate``, ``dws_sync``
+
+Request path
+------------
+
+Cycle 0 is the cycle in which the beat that completes a line is on the ingress
+pins with ``in_valid`` and ``in_ready`` high. A stage "in cycle n" holds its
+register output during cycle n.
+
+.. list-table:: Request path cycle plan
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Stage
+     - Cycle
+     - Work
+   * - I0
+     - 1
+     - Port register (or skid register)
+   * - S1
+     - 2
+     - Rotator levels 1 to 3
+   * - S2
+     - 3
+     - Rotator levels 4 to 6, merge, mask, full flag, join operation
+   * - S3
+     - 4
+     - Codewords and home held in the S3 register
+   * - S4
+     - 4
+     - Combinational from the S3 register. The macros capture the write at
+       the clock edge that ends cycle 4
+   * - S5
+     - 5
+     - Compare and allocate at the queue head. A push into an empty queue
+       bypasses it
+   * - R0
+     - 6
+     - Candidate register of the home
+   * - R1
+     - 7
+     - Grant into the request register
+   * - Pins
+     - 8
+     - ``fab_req_valid`` high. The specification's limit is 10
+
+The residue line that is flushed at the last beat takes one more cycle in S2, so
+its request reaches the pins in cycle 9.
+
+S1 to S4 and the I0 output hold on one stall signal,
+``front_stall = s4_stall | (jop_valid & !jop_ready)``. S4 raises ``s4_stall``
+when the home queue of its chunk is full, or when the bank that it must use has
+no free line. The second term holds the front while the join table cannot take
+an ingress operation. S4 writes, pops and pushes nothing while either term
+holds, so the line held in S3 is written exactly once.
+
+Both terms come from registered signals (queue-full flags, free counts, the P0
+register, the join table's response register) to keep the stall a few gates
+deep. The queue-full flag counts the queue at the start of the cycle, so S4 also
+stalls when S5 pops that queue in the same cycle, which costs a cycle.
+``in_ready`` is registered, and the single skid register takes the beat that was
+in flight when it fell, so no stage needs its own skid copy.
+
+Pull path
+---------
+
+Cycle 0 is the cycle in which the pull is on the pins.
+
+.. list-table:: Pull path cycle plan
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Stage
+     - Cycle
+     - Work
+   * - P0
+     - 1
+     - Pull port register. The macro read is issued from it, and the legality
+       lookup in the chunk table starts
+   * - P1
+     - 2
+     - Macro read data (clock to Q about 218 ps) go into the capture
+       registers beside the macros at the end of the cycle. The legality
+       answer is registered
+   * - P2
+     - 3
+     - Capture registers hold the line. Answer decision (data, poison for
+       a quarantined pull, or drop)
+   * - P3
+     - 4
+     - Bank mux register (640 bits)
+   * - P4
+     - 5
+     - Syndrome register with the codewords
+   * - P5, P6
+     - 6
+     - Correction, poison and mask into the data register at the east
+       edge. ``fab_dat_valid`` high in cycle 6, against the specification's
+       limit of 8
+
+A read is issued for every pull, because legality is known only a cycle later.
+The data of an illegal pull are discarded. Reads have priority over writes. The
+read bank is bit 7 of the pull's ID, and S4 writes the other bank in that cycle.
+
+Response path
+-------------
+
+.. list-table:: Response path cycle plan (cycle 0 is the response on the pins)
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Stage
+     - Cycle
+     - Work
+   * - J0
+     - 1
+     - Response port register
+   * - J1
+     - 2
+     - Chunk table row read and registered (state, home, entry, transaction,
+       retry count, data error)
+   * - J2
+     - 3
+     - Decision. Frees the entry and line or returns the entry to ready,
+       updates the row and registers the join table operation
+   * - J3, J4
+     - 4, 5
+     - Join table read-modify-write with forwarding from the write stage
+
+A free from J2 reaches the tracker in the same cycle as the S5 compare, and the
+compare sees it. Without this a chunk that reaches S5 as its line's older entry
+is freed would wait on that entry for ever. R0 picks one READY entry per home
+in every cycle, with a rotating priority within the home. The tracker takes
+each grant from a register one cycle later, so R0 leaves out the entry that R1
+grants in the same cycle and the one it granted in the cycle before. A grant
+clears its home's candidate, so one entry is never requested twice. R1 grants one home, round robin, while the
+credits allow, and issues nothing while the core drains, is in reset or is in
+quarantine.
+
+Buffer bank choice
+------------------
+
+One bank is read and the other can be written in each cycle. When a read is
+issued, S4 must use the other bank. If that bank has no free line, S4 stalls and
+writes nothing, even when the read bank has free lines. With no read, S4 picks
+the bank with more free lines, and bank 0 on a tie. A pop always takes the
+lowest free index of the bank. A free and a pop in the same cycle on one bank
+are both applied, but a line freed in a cycle can be written only from the next
+cycle on.
+
+Join table operations
+---------------------
+
+Each of the four macros takes one operation per cycle. Response updates come
+first. An ingress operation (initialisation at the first beat, or the final
+chunk count at the last beat) that meets a response update on the same macro
+waits, and the front stalls while it waits. A burst's dones come back to back
+and all fall in one macro, so a plain priority would hold ingress for the whole
+run of up to 65 dones. An ingress operation that has waited a cycle therefore
+takes the macro, and the displaced response waits in a held slot. A following
+response of the same transaction joins it, so one update can return up to
+three chunks, and the held slot drains as soon as the macro is free. The
+ingress operation waits longer only while the held slot holds a response that
+the displaced one cannot join. A burst's first line does not leave
+S2 before its initialisation has been accepted, so no response can reach an
+entry that is not initialised. An initialisation writes a fresh entry without a
+read but passes through the same two stages, and the final count can reach the
+join before the burst's last line is written, which is safe because that line's
+response comes much later. The macro returns the old entry when it is read in
+the cycle of a write to the same address, so the operation right behind a write
+takes the written entry by forwarding.
+
+Data-error marks stay in the chunk table row until the chunk's done, and travel
+to the join table with it. The mark is written when the data leave (cycle 6 of
+the pull), and the earliest done for that pull is looked up in J1 in cycle 9, so
+the done always sees it.
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 14 16 54
+
+   * - Clock
+     - Frequency
+     - Period
+     - Use
+   * - ``clk_core``
+     - 1.4 GHz
+     - 714 ps
+     - Every unit of the data path, the registers and the MBIST controller
+   * - ``clk_cfg``
+     - 400 MHz
+     - 2.5 ns
+     - Register port handshake only. Asynchronous to ``clk_core``
+   * - ``tck``
+     - 100 MHz
+     - 10 ns
+     - TAP. In scan shift every clock runs at 10 ns
+
+Setup uncertainty is 20 ps and hold uncertainty 8 ps. The reset pins pass three
+flops in ``dws_reset_sync``. Every other crossing is a level through the two
+flops of ``dws_sync``: the register port's request and done levels, and the BIST
+start and done levels between ``tck`` and ``clk_core``. The buses that these
+levels qualify (register command and read data, BIST fail bits) are held still
+while the level crosses. Every path between the clocks has a maximum delay of
+one ``clk_core`` period and no hold check.
+
+Clock tree and insertion budget
+-------------------------------
+
+``clk_core`` enters on the south edge within 5 um of the southwest corner, far
+from most trackers and from the buffer in the east band. A trunk on M6 and M7
+with a non-default rule runs to the centre of the core. A balanced tree on the same rule goes from there down to the clock gates,
+and each ICG sits with its registers. Clock buffers and gates are LVT or SLVT.
+The clock-gate wrapper uses ICGx4 in LVT, and the plan allows ICGx2 to ICGx4,
+never ICGx1. SLVT gates would save under 10 ps and count against the SLVT limit.
+
+.. list-table:: Insertion budget at SS, 0.63 V, 100 C
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Segment
+     - Budget
+     - Note
+   * - Trunk, corner to centre
+     - 100 ps
+     - Two BUFx12f stages
+   * - Three tree levels
+     - 120 ps
+     -
+   * - Clock gate
+     - 50 ps
+     - ICGx4 in LVT, about 50 ps into 20 fF at SS (ICGx2 about 75 ps)
+   * - Leaf buffer
+     - 50 ps
+     -
+   * - Total
+     - 320 ps
+     - Against the specification's 380 ps. Skew aim 50 ps against 60 ps
+
+The first plan used RVT clock cells and ICGx1 and came to about 440 ps, which is
+why the clock cells are LVT or SLVT. Measured insertion and skew come from the
+project's own clock script after the tree is built and are recorded in runs/.
+They are to be measured.
+
+Clock gating
+------------
+
+Wide registers (pipeline stages, tracker entries, queue entries, chunk table
+rows, capture registers) are clocked through ``dws_clock_gate`` with their load
+enable, one gate per group with a common enable. Gate enables come from
+registers or shallow logic. The gate's test enable is ``scan_en``. Macro enables
+are driven only on a real read or write, so no macro is enabled in an idle
+cycle.
+
+Resets
+======
+
+The three resets are active low and asynchronous at their pins:
+``rst_core_n``, ``rst_cfg_n`` and ``trst_n``. ``rst_core_n`` and ``rst_cfg_n`` each
+reach only their ``dws_reset_sync`` (three flops, no reset of their own). Every
+other flop in ``clk_core`` and ``clk_cfg`` has a synchronous active-high reset or,
+for pure data (data, masks, addresses), none. Each unit registers the core reset
+once more before use. The TAP is the only logic with an asynchronous reset.
+
+Core reset alone
+----------------
+
+``dws_reset_ctrl`` turns the synchronised request into three phases:
+
+#. Drain. Two cycles after the request is seen, ``in_ready``,
+   ``fab_pull_ready`` and ``fab_rsp_ready`` are low, and no new beat, pull or
+   response is accepted. No request issues. Pulls already accepted finish
+   their six-cycle path and leave with their data.
+#. Reset. Eight cycles after the request is first seen, the internal reset
+   rises. It drops every piece of in-flight state (trackers, queues, chunk rows,
+   free lists, join entries, stream order, credits in use, counters) and
+   returns the registers to their reset values. ``cpl_valid``,
+   ``fab_req_valid`` and ``fab_dat_valid`` are low while it is high. It falls
+   when the request has been released, through the same eight-cycle pipeline.
+#. Quarantine. For 1,024 cycles after the internal reset falls, ingress stays
+   closed and no request issues. Every pull is answered with poison and an
+   empty mask, dones and retries are counted as protocol errors and dropped,
+   and returned credits are ignored. An answer to a request from before the
+   reset can therefore never reach a line that has been used again.
+
+After the quarantine, ingress discards beats until one with ``in_sop``, since a
+burst cut by the reset cannot be completed. The register port holds
+``cfg_ack`` low during the internal reset, and a waiting access completes once
+the reset ends. The core side's done level has no reset, so an access that was
+performed just before the reset is acknowledged after it and never repeated.
+
+Register port reset alone
+-------------------------
+
+``rst_cfg_n`` resets only the ``clk_cfg`` flops of ``dws_cfg_port``. The core keeps
+its registers and its traffic. An access in flight when the reset is asserted
+may or may not have taken effect, and is never performed twice.
+
+TAP reset alone
+---------------
+
+``trst_n`` resets the TAP at once, with ``tck`` running or stopped, as IEEE
+1149.1 requires. The TAP then holds IDCODE and its BIST start level is low. The
+start level reaches ``clk_core`` through ``dws_sync``, the BIST stops and the
+macros return to the functional path. Core and register port are not affected.
+
+Flop estimate per unit
+======================
+
+The estimate counts storage bits at the planned T = 12, the value of the first
+synthesis, so that the two can be compared. Synthesis corrects it. The column "Synthesized" is kept for the measured count and is
+filled from the trial synthesis run record in runs/. Until that record exists
+the column says "to be measured".
+
+.. list-table:: Flops per unit
+   :header-rows: 1
+   :widths: 24 46 14 16
+
+   * - Unit
+     - Storage counted
+     - Estimate
+     - Synthesized
+   * - ``dws_ingress``
+     - Port and skid registers (658 bits each), burst state
+     - 1,340
+     - to be measured
+   * - ``dws_slicer``
+     - S1 register, residue, S2 output register, join operation
+     - 1,900
+     - to be measured
+   * - S3 register (in ``dws_buffer``)
+     - 640 codeword bits, line address, home, ID, flags
+     - 700
+     - to be measured
+   * - ``dws_buffer``
+     - Two 128-bit free vectors, free counts, next-free indices, read
+       capture of both banks (1,280)
+     - 1,570
+     - to be measured
+   * - ``dws_tracker``
+     - 192 entries of 63 bits, 64 queue slots of 55 bits, pointers
+     - 15,740
+     - to be measured
+   * - ``dws_req_arb``
+     - 16 candidates of 60 bits, request register, credits, pointer
+     - 1,040
+     - to be measured
+   * - ``dws_chunk_table``
+     - 256 rows of 23 bits, J0 to J2 and pull legality
+     - 5,970
+     - to be measured
+   * - ``dws_egress``
+     - Pull stages, bank mux (640), syndrome and codewords (704), data
+       register (586). ``dws_ecc_dec`` is logic only
+     - 2,000
+     - to be measured
+   * - ``dws_join``
+     - Transaction pool, stream head and tail, next pointers, per
+       transaction done, status and tag, read-modify-write stages
+     - 6,400
+     - to be measured
+   * - ``dws_regs``, ``dws_cfg_port``
+     - Six counters, control registers, handshake on both sides
+     - 335
+     - to be measured
+   * - Resets, MBIST and wrappers
+     - Synchronisers, drain and quarantine, controller, broadcast
+       registers, 24 fail flags
+     - 230
+     - to be measured
+   * - ``dws_tap`` (off the chains)
+     - State, instruction and data registers
+     - 75
+     - to be measured
+   * - Total
+     -
+     - 37,300
+     - to be measured
+
+The first plan counted about 31,000 flops. The difference is in the data path
+registers (port and skid, rotator stages, read capture of both banks and the
+bank mux), which we now count in full.
+
+The requirements plan about 82,000 placed instances. The first synthesis (run
+record "First synthesis and the tracker count") gave 38,198 flops and 146,583
+cells at T = 12, with 22,441 um² of standard cells. Flops are within 3% of the
+estimate, but the logic is about twice the estimate, mostly in the join table's
+per-transaction records and the chunk table's row writes and 256-way read
+multiplexers. Going from T = 12 to 11 removes 16 entries and their compare
+logic but adds 16 queue slots, so it saves little. The block therefore stays
+well above the planned instance count and above the about 110,000 synthesized
+cells that the full sign-off run is known to fit on one machine. A leaner
+structure of the join table and the chunk table is the first step to close this
+gap.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline follows from the estimate at 62% utilization, counting macros, with
+a height of 1.5 times the width:
+
+* Flops: 37,300 scan flops at 0.3645 um² (SDFHx1) give about 13,600 um².
+* Other cells: about 50,000 at a mean of 0.087 um² give about 4,350 um², and
+  about 800 clock gates add about 220 um².
+* Macros: 20 x 361.2 um² plus 4 x 234.1 um² give 8,160 um² (LEF outlines).
+* Sum: about 26,330 um², so a core of 42,470 um² at 62%.
+* W = sqrt(42,470 / 1.5) = 168.3 um, so the plan is W = 168 um and
+  H = 252 um, at 62.2%.
+
+The first plan's 160 x 240 um would sit at 69% with this estimate. The first
+synthesis gives about 193 x 289 um at 62% (run record "First synthesis and the
+tracker count").
+
+The estimate is only the starting point. The floorplan script sizes the core
+from the synthesized netlist: the standard-cell area, the growth of every flop
+swapped to its scan twin, and the macro area, at 62% and with a height of 1.5
+times the width. A margin of 2.16 um (8 rows) separates core and die on every
+side. The core width is snapped to 0.432 um (site width and M5 pitch) and the
+core height to 2.16 um (row height and M4 pitch). The outline is frozen with the
+RTL, after which the script takes the frozen size instead. The frozen outline
+and its utilization are recorded in runs/ and are to be measured.
+
+Bands
+-----
+
+The data flows from the west edge (root port) to the east edge (fabric), and the
+bands follow it.
+
+* West band, in line with the ``in_`` pins: ingress, the rotator, ECC encode and
+  the hash.
+* Centre: the tracker as 16 home groups, each with its queue and its own
+  compare, so that no address is broadcast to every entry. The request
+  arbiter sits on its east side and the chunk table beside it.
+* East band, about 65 um wide: the buffer macros and egress.
+* South: the join table macros near the ``cpl_`` pins, the register port and its
+  synchronisers, TAP and MBIST controller beside the south pins.
+
+Macro placement
+---------------
+
+The buffer is two columns of ten 128x64 macros (16.72 x 21.6 um), standing
+against the north end of the east band. Row s holds slice s of both banks side
+by side, with slice 0 at the bottom and slice 9 flush with the top of the core. The macros have all signal pins on their
+west side, so the bank 0 column (west) is mirrored (MY) to face its pins east and
+the bank 1 column stays unrotated (R0) and faces west. The 12-um channel between
+them holds the write drivers, the read capture registers and the bank mux. A
+15-um strip along the east edge holds ECC decode, correction and the data
+register. Write data crosses the bank 0 macros and read data crosses the bank 1
+macros, on M5 and M6. The space below the columns holds the request arbiter's
+east end and the fabric control ports.
+
+The four 64x64 register files (8.36 x 28 um) stand in one column against the
+south edge, macro 0 at the bottom, on a 30.24-um step. The column is about 20 um
+in from the west core edge, so that the rows beside it stay wide enough for tap
+cells. The macros are mirrored to face their pins east, toward the join logic.
+
+Every macro has a keep-out of 1.08 um (20 sites) at its sides and 0.54 um
+(2 rows) at top and bottom, where the rows are cut. Macro positions are snapped to a 2.16-um vertical grid (a multiple of
+the row height and the M4 pitch) and a 0.432-um horizontal step (a multiple of
+the site width and the M5 pitch).
+
+Tap cells are placed every 50 um along each row, offset by 25 um from row to
+row, with an end cap at both ends of every row that a macro cuts. No cell is
+then more than 25 um from a tap.
+
+Pins per edge
+-------------
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+   :widths: 14 46 12 28
+
+   * - Edge
+     - Groups
+     - Pins
+     - Placement
+   * - West
+     - ``in_`` (659), ``cpl_`` (18)
+     - 677
+     - ``in_`` over the north two thirds, ``cpl_`` on the south third
+   * - East
+     - ``fab_req_`` and credit (61), ``fab_dat_`` (586), ``fab_pull_``
+       (10), ``fab_rsp_`` (11)
+     - 668
+     - Data and mask bits beside the macro rows, control below them
+   * - South
+     - Clocks and resets (6), ``cfg_`` (84), test (69)
+     - 159
+     - ``clk_core`` within 5 um of the southwest corner
+   * - North
+     - none
+     - 0
+     -
+
+Codeword k carries ``fab_dat_data[64k +: 64]`` in its bits 0 to 63 and
+``fab_dat_mask[8k +: 8]`` in its bits 64 to 71, and it is stored in line bits
+80k to 80k + 79. A line bit b lies in macro row b / 64 (rounded down), and each
+data and mask pin is placed level with the row that holds its bit. The read
+data then run straight east from the capture registers to their pins.
+
+East and west pins are on M4, and south pins on M5, spread evenly over the
+routing tracks of their segment. 677 pins on the west edge over about 250 um
+leave about 0.37 um each, which is nearly eight M4 tracks. The pin order of
+each edge is kept in one generated list per edge in the flow folder, from south
+to north on the west and east edges and from west to east on the south edge.
+Every port has its register beside its pin, which keeps the port budgets
+independent of placement.
+
+Power grid and bumps
+====================
+
+* M1 follow-pin rails, 0.018 um wide, on every row.
+* M9 straps 1.2 um wide (M9 may not exceed 2 um), one VDD and one VSS in every
+  10.8 um. The M9 straps are the block's supply pins.
+* M8 straps 0.36 um wide, one VDD and one VSS in every 10.26 um, each centred
+  over a rail of its own net and joined to every M9 strap of that net. They run
+  parallel to the rails, so each is cut where the other net's stacks rise, and
+  0.36 um is the widest strap that keeps those stacks legal.
+* Single-cut via stacks from the M1 rails up to M9, so that the stacks block
+  few tracks on M2 to M7, and stacks from the macros' M4 power pins to M9.
+* No supply straps on M2 to M7, which are left to signals.
+* Bumps on a 50-um array above the block, VDD and VSS alternating. They are not
+  drawn in the block (a 25-um pad cannot be drawn on M9). Each bump is given to
+  the IR analysis as source points on the M9 straps under its footprint.
+
+If the IR drop misses its limit, the M9 straps are widened first, up to the
+2-um limit.
+
+The IR limit is 3% per rail at 1.25 times the peak workload's power, which is
+2.4% at the peak power itself (15.1 mV at 0.63 V). The peak workload is the
+``peak`` bench run (unaligned partial bursts at full rate across all homes, with
+retries). The macros' share is taken from the specification's figures of 1.4 mW
+for a 128x64 macro accessed every cycle, 1.1 mW for a 64x64 register file and
+0.05 mW for a disabled macro. At one write and one read per cycle the buffer
+macros come to at most 28 mW and the join macros to 4.4 mW. These figures rest
+on the abstract macro model and are estimates. The standard-cell power of the
+peak run and the IR drop are to be measured.
+
+Timing budgets
+==============
+
+S5 compare and allocate
+-----------------------
+
+This path decides whether back-to-back writes to one line are ordered, so it is
+fixed to one cycle. The available time is 714 ps less 20 ps of uncertainty, with
+a 5% late derate on the path.
+
+.. list-table:: S5 budget in RVT at SS
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Segment
+     - Budget
+   * - Queue head to the home's own T entries
+     - 50 ps
+   * - XNOR and 46-input AND
+     - 180 ps
+   * - Match, free pick and next state
+     - 145 ps
+   * - Clock to Q and setup
+     - 117 ps (170 ps with an ICG enable)
+   * - Total
+     - 492 ps (545 ps), 517 ps (572 ps) derated, against 694 ps
+
+The first plan broadcast the head address to all 192 entries (about 240 ps of
+buffering) and needed about 736 ps. Each home now compares only its own entries.
+The first placed netlist missed this budget, because the queue head was read
+through a mux ahead of the compare. The queue now keeps its head in slot 0 and
+shifts on a pop, so the compare starts from a fixed register. The status is kept
+in the Design review record, finding 12.
+
+Macro read
+----------
+
+The macro's clock to Q is 218 ps in its only (typical) view. The sign-off derate
+for an instance with a typical view only is 10%, which gives 240 ps. The
+capture register sits in the channel beside the macro, and the bank mux is in
+the next cycle. These figures rest on the abstract macro model and are
+estimates.
+
+Port budgets
+------------
+
+External delays are a share of the clock period, counted from the mean arrival
+of the clock at the block's registers (``at_mean_arrival`` in the SDC), not from
+the clock pin. The clock insertion is therefore not spent from the port budgets.
+The first plan read the budgets from the clock pin and lost about 340 ps of
+insertion, so ``fab_dat`` missed by about 150 ps.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 26 14 16 22 22
+
+   * - Ports
+     - Edge
+     - Clock
+     - Outside share
+     - Inside
+   * - ``in_``, ``cpl_``
+     - West
+     - ``clk_core``
+     - 40% (286 ps)
+     - 428 ps
+   * - ``fab_``
+     - East
+     - ``clk_core``
+     - 50% (357 ps)
+     - 357 ps
+   * - ``cfg_``
+     - South
+     - ``clk_cfg``
+     - 45% (1,125 ps)
+     - 1,375 ps
+   * - Test ports
+     - South
+     - Their clock
+     - 1,125 ps
+     - Rest of 10 ns
+
+Drivers are BUFx2_ASAP7_75t_R. Loads are 5 fF on the west and south edges and
+10 fF on the east edge. Every input goes into a register beside its pin, and
+every output comes straight from a register, except ``tdo`` (TAP falling-edge
+flop) and ``scan_out``.
+
+Latency and throughput
+======================
+
+.. list-table:: Latency budgets, without contention
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Plan
+     - Limit
+     - Measured
+   * - Full line's last beat to its request on the pins
+     - 8 cycles (9 for a residue line)
+     - 10
+     - to be measured (``latency`` run)
+   * - Pull on the pins to data on the pins
+     - 6 cycles
+     - 8
+     - to be measured (``latency`` run)
+
+The throughput in lines per cycle is
+
+   min(1, 16 x T / R)
+
+with R the home round trip in cycles, measured from the request on the pins to
+the done on the pins. The ``workload`` run sends 4 KB bursts to random
+line-aligned addresses on all streams, its homes answer at R = 160, and lines
+are counted at ``fab_req`` over a steady window of at least 8,000 cycles. The
+goal is at least 0.99 of the formula, which is 1.0 at T = 11 and R = 160. The
+measured figure is to be measured.
+
+Test
+====
+
+Scan
+----
+
+* 32 chains of the ``clk_core`` and ``clk_cfg`` flops. Synthesis maps the flops
+  to plain flops, the layout swaps them to their scan twins (SDFHx1 to x3)
+  after the floorplan, and the chains are ordered by placement and stitched
+  after global placement.
+* The TAP flops and the first flop of each synchroniser stay off the chains.
+* Where a ``clk_cfg`` segment joins a ``clk_core`` segment, a DLLx1 lockup latch
+  is inserted.
+* The clock gates' test enable is ``scan_en``.
+* The RTL has the scan ports, with ``scan_out`` tied low until stitching.
+* Equivalence checking runs with ``scan_en`` at 0 and the scan outputs taken off
+  the comparison.
+* A scan shift simulation through every chain is part of the project's own
+  checks.
+
+Memory BIST
+-----------
+
+``dws_mbist`` runs March C- on every macro at ``clk_core``: up(w0), up(r0,w1),
+up(r1,w0), down(r0,w1), down(r1,w0), up(r0). It drives the BIST bus through two
+stages of broadcast registers. Each wrapper delays the compare to its own read
+latency, compares against the expected background and keeps a sticky fail flag,
+cleared at the start. BIST runs only with ``test_mode`` at 1. Fail bits [19:0]
+are the buffer macros (bank x 10 + slice) and [23:20] the join macros 0 to 3.
+
+TAP
+---
+
+The TAP is an IEEE 1149.1 controller on ``tck`` with a 4-bit instruction register.
+It adds MBIST_CTRL and MBIST_STATUS beside BYPASS and IDCODE. The codes and data
+registers are in the Emmonsite-DWS interface specification, section TAP.
+
+Power targets
+=============
+
+.. list-table:: Power ratio targets (standard cells)
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Load
+     - Target
+     - Bench run
+     - Measured
+   * - Full load
+     - reference
+     - ``workload``
+     - to be measured
+   * - Quarter load
+     - at most 40% of full
+     - ``quarter``
+     - to be measured
+   * - Idle
+     - at most 15% of full
+     - ``idle``
+     - to be measured
+
+No macro may be enabled on an idle cycle. Power is computed from the bench's
+switching activity on the routed design. SLVT cells are held to at most 25% of
+cells, counted by the project's own script.
+
+Verification plan
+=================
+
+Reference model
+   A transaction-level model in SystemVerilog, written from this specification
+   and the Emmonsite-DWS interface specification. It predicts every request, every data
+   transfer and every completion with its status, and the testbench uses it as
+   its scoreboard.
+
+Testbench
+   A self-checking top-level testbench written from the specifications, not
+   from the RTL. Its home model flags a second outstanding request to one line,
+   a pull answered later than the limit, and data that differ from the model's.
+
+Murphi models
+   Two models check the protocol:
+
+   * the messages between the splitter and two homes, with three chunks over
+     two lines, two fabric IDs and a retry limit of one, where any message that
+     a state does not expect is an error;
+   * the tracker and join pipelines cycle by cycle, with T = 2 and a queue of 2,
+     holding the same-cycle free, the forwarding and the candidate exclusion,
+     and a core reset with answers in flight.
+
+   They check one outstanding request per line, the data a home keeps,
+   per-stream completion order and deadlock, and in the message model any
+   message that its receiver does not expect. The pipeline model runs in three
+   sizes, because no single size that holds both an exhausted bank and streams,
+   resets and ECC faults finishes within five minutes. A second set of runs
+   takes back one rule of the design each and must end in a counterexample.
+   The results, what each model leaves out and the tests made from the
+   counterexamples are in the Design review record, section Protocol models.
+
+Mutants and coverage
+   Mutants run from the first landing whose testbench passes. Surviving mutants
+   lead to better tests. Coverage runs from RTL freeze.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Purpose
+   * - ``workload``
+     - Sustained 4 KB random-address traffic. Throughput, full-load activity
+   * - ``peak``
+     - Unaligned partial bursts at full rate on all homes with retries. Power
+       and IR workload
+   * - ``quarter``
+     - Quarter-load activity
+   * - ``idle``
+     - Idle activity, no macro enable
+   * - ``latency``
+     - Request and data latency of isolated lines
+   * - ``conflict``
+     - Writes to one line and one hot home
+   * - ``retry``
+     - Retries up to and past the limit, limit 0 with two failing chunks
+   * - ``reset``
+     - Each reset alone in mid-traffic, and an access in the first cycle after
+       each reset ends
+   * - ``regs``
+     - Register map, error responses, enable toggling with credits owed
+   * - ``mbist``
+     - BIST through the TAP, all macros passing
+   * - ``mbist_fault``
+     - BIST with a stuck bit planted in one macro
+   * - ``random``
+     - Random traffic and home behaviour with ``+seed=N``
+
+The run names and the coverage of each case are tracked in the Design review
+record. The four-state simulation after reset, in which no control output may
+be unknown, and the scan shift simulation are the project's own scripts.
