@@ -270,6 +270,8 @@ module dws
   logic                                      rsp_ready_valid;
   logic [HOME_W-1:0]                         rsp_ready_home;
   logic [ENTRY_W-1:0]                        rsp_ready_entry;
+  logic                                      free_next_valid;
+  logic [HOME_W-1:0]                         free_next_home;
   logic                                      grant_valid;
   logic [HOME_W-1:0]                         grant_home;
   logic [ENTRY_W-1:0]                        grant_entry;
@@ -294,6 +296,8 @@ module dws
     .rsp_ready_valid (rsp_ready_valid),
     .rsp_ready_home  (rsp_ready_home),
     .rsp_ready_entry (rsp_ready_entry),
+    .free_next_valid (free_next_valid),
+    .free_next_home  (free_next_home),
     .grant_valid     (grant_valid),
     .grant_home      (grant_home),
     .grant_entry     (grant_entry),
@@ -435,6 +439,8 @@ module dws
     .rsp_ready_valid (rsp_ready_valid),
     .rsp_ready_home  (rsp_ready_home),
     .rsp_ready_entry (rsp_ready_entry),
+    .free_next_valid (free_next_valid),
+    .free_next_home  (free_next_home),
     .free_valid      (free_valid),
     .free_line       (free_line),
     .jrsp_valid      (jrsp_valid),

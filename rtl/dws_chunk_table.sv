@@ -38,6 +38,8 @@ module dws_chunk_table
   output logic               rsp_ready_valid,
   output logic [HOME_W-1:0]  rsp_ready_home,
   output logic [ENTRY_W-1:0] rsp_ready_entry,
+  output logic               free_next_valid,
+  output logic [HOME_W-1:0]  free_next_home,
   output logic               free_valid,
   output logic [LINE_W-1:0]  free_line,
   output logic               jrsp_valid,
@@ -73,15 +75,43 @@ module dws_chunk_table
   logic               row_data_err [LINES];
 
   // J1 REGISTER
+  // The raw row and the writes that met it in the lookup cycle are registered, and
+  // the writes are applied behind the register, so that J2 decides on the state the
+  // row has after the previous message.
   logic               j1_valid;
   logic               j1_kind;
   logic [LINE_W-1:0]  j1_line;
-  logic [1:0]         j1_state;
+  logic [1:0]         j1_raw_state;
   logic [HOME_W-1:0]  j1_home;
-  logic [ENTRY_W-1:0] j1_entry;
+  logic [ENTRY_W-1:0] j1_raw_entry;
   logic [TXN_W-1:0]   j1_txn;
+  logic [3:0]         j1_raw_retry;
+  logic               j1_raw_data_err;
+  logic               j1_met_decision;
+  logic [1:0]         j1_decided_state;
+  logic [3:0]         j1_decided_retry;
+  logic               j1_met_issue;
+  logic [ENTRY_W-1:0] j1_issued_entry;
+  logic               j1_met_pull;
+  logic [1:0]         j1_state;
+  logic [ENTRY_W-1:0] j1_entry;
   logic [3:0]         j1_retry;
   logic               j1_data_err;
+
+  always_comb begin
+    j1_state = j1_raw_state;
+    j1_retry = j1_raw_retry;
+    if (j1_met_decision) begin
+      j1_state = j1_decided_state;
+      j1_retry = j1_decided_retry;
+    end else if (j1_met_issue & (j1_raw_state == HELD)) begin
+      j1_state = ISSUED;
+    end else if (j1_met_pull) begin
+      j1_state = PULLED;
+    end
+  end
+
+  assign j1_entry = j1_met_issue ? j1_issued_entry : j1_raw_entry;
 
   // J2 DECISION
   logic       done_ok;
@@ -95,6 +125,7 @@ module dws_chunk_table
   logic [3:0] j2_retry;
   logic       j2_data_err;
 
+  assign j1_data_err = j1_raw_data_err;
   assign j2_data_err = j1_data_err | (data_err_valid & (data_err_line == j1_line));
   assign done_ok = j1_valid & !quarantine & j1_kind & (j1_state == PULLED);
   assign done_early = j1_valid & !quarantine & j1_kind & (j1_state == ISSUED);
@@ -105,13 +136,18 @@ module dws_chunk_table
   assign j2_write = chunk_end | retry_again;
   assign j2_state = retry_again ? HELD : FREE;
   assign j2_retry = j1_retry + 4'd1;
+  assign free_next_valid = chunk_end;
+  assign free_next_home = j1_home;
 
   // PULL LEGALITY
   // A response decided in this cycle takes its line out of ISSUED before the pull
-  // can move it to PULLED, so the earlier message on the pins wins.
-  logic pull_legal;
+  // can move it to PULLED, so the earlier message on the pins wins. The row is
+  // written PULLED one cycle after the check, from the registered answer, and a
+  // second pull to the line in that cycle sees the pending write.
+  logic              pull_legal;
+  logic [LINE_W-1:0] pulled_line;
 
-  assign pull_legal = pull_valid & !quarantine & (row_state[pull_line] == ISSUED) & !(j2_write & (j1_line == pull_line));
+  assign pull_legal = pull_valid & !quarantine & (row_state[pull_line] == ISSUED) & !(j2_write & (j1_line == pull_line)) & !(pull_ok & (pulled_line == pull_line));
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -119,6 +155,42 @@ module dws_chunk_table
     end else begin
       pull_ok <= pull_legal;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pull_valid) begin
+      pulled_line <= pull_line;
+    end
+  end
+
+  // PUSH REGISTER
+  // The row is written one cycle after S4, which is long before any message for
+  // the line can arrive.
+  logic              pushed_valid;
+  logic [LINE_W-1:0] pushed_line;
+  logic [HOME_W-1:0] pushed_home;
+  logic [TXN_W-1:0]  pushed_txn;
+  logic              push_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      pushed_valid <= 1'b0;
+    end else begin
+      pushed_valid <= push_valid;
+    end
+  end
+
+  dws_clock_gate u_push_gate (
+    .clk     (clk),
+    .en      (push_valid),
+    .test_en (scan_en),
+    .gclk    (push_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
+    pushed_line <= push_line;
+    pushed_home <= push_home;
+    pushed_txn <= push_txn;
   end
 
   // ROW UPDATE
@@ -129,10 +201,11 @@ module dws_chunk_table
     logic error_hit;
     logic decide_hit;
     logic row_clk;
+    logic owner_clk;
 
-    assign push_hit = push_valid & (push_line == LINE_W'(r));
+    assign push_hit = pushed_valid & (pushed_line == LINE_W'(r));
     assign issue_hit = issue_valid & (issue_line == LINE_W'(r));
-    assign pull_hit = pull_valid & (pull_line == LINE_W'(r));
+    assign pull_hit = pull_ok & (pulled_line == LINE_W'(r));
     assign error_hit = data_err_valid & (data_err_line == LINE_W'(r));
     assign decide_hit = j2_write & (j1_line == LINE_W'(r));
 
@@ -159,15 +232,27 @@ module dws_chunk_table
         state_q <= j2_state;
       end else if (issue_hit & (state_q == HELD)) begin
         state_q <= ISSUED;
-      end else if (pull_hit & !quarantine & (state_q == ISSUED)) begin
+      end else if (pull_hit) begin
         state_q <= PULLED;
       end
     end
 
+    // Home and transaction are written only by the push, so they get a gate of
+    // their own and need no hold multiplexer.
+    dws_clock_gate u_owner_gate (
+      .clk     (clk),
+      .en      (push_hit),
+      .test_en (scan_en),
+      .gclk    (owner_clk)
+    );
+
+    always_ff @(posedge owner_clk) begin
+      home_q <= pushed_home;
+      txn_q <= pushed_txn;
+    end
+
     always_ff @(posedge row_clk) begin
       if (push_hit) begin
-        home_q <= push_home;
-        txn_q <= push_txn;
         retry_q <= '0;
         data_err_q <= 1'b0;
       end else begin
@@ -192,31 +277,7 @@ module dws_chunk_table
   end
 
   // J1 LOOKUP
-  // The looked-up row is corrected for every write of this cycle, so J2 always
-  // decides on the state the row has after the previous message.
-  logic [1:0]         lookup_state;
-  logic [ENTRY_W-1:0] lookup_entry;
-  logic [3:0]         lookup_retry;
-  logic               lookup_data_err;
-  logic               j1_clk;
-
-  always_comb begin
-    lookup_state = row_state[rsp_id];
-    lookup_entry = row_entry[rsp_id];
-    lookup_retry = row_retry[rsp_id];
-    lookup_data_err = row_data_err[rsp_id] | (data_err_valid & (data_err_line == rsp_id));
-    if (j2_write & (j1_line == rsp_id)) begin
-      lookup_state = j2_state;
-      lookup_retry = j2_retry;
-    end else if (issue_valid & (issue_line == rsp_id) & (lookup_state == HELD)) begin
-      lookup_state = ISSUED;
-    end else if (pull_legal & (pull_line == rsp_id)) begin
-      lookup_state = PULLED;
-    end
-    if (issue_valid & (issue_line == rsp_id)) begin
-      lookup_entry = issue_entry;
-    end
-  end
+  logic j1_clk;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -236,12 +297,18 @@ module dws_chunk_table
   always_ff @(posedge j1_clk) begin
     j1_kind <= rsp_kind;
     j1_line <= rsp_id;
-    j1_state <= lookup_state;
+    j1_raw_state <= row_state[rsp_id];
     j1_home <= row_home[rsp_id];
-    j1_entry <= lookup_entry;
+    j1_raw_entry <= row_entry[rsp_id];
     j1_txn <= row_txn[rsp_id];
-    j1_retry <= lookup_retry;
-    j1_data_err <= lookup_data_err;
+    j1_raw_retry <= row_retry[rsp_id];
+    j1_raw_data_err <= row_data_err[rsp_id] | (data_err_valid & (data_err_line == rsp_id));
+    j1_met_decision <= j2_write & (j1_line == rsp_id);
+    j1_decided_state <= j2_state;
+    j1_decided_retry <= j2_retry;
+    j1_met_issue <= issue_valid & (issue_line == rsp_id);
+    j1_issued_entry <= issue_entry;
+    j1_met_pull <= (pull_legal & (pull_line == rsp_id)) | (pull_ok & (pulled_line == rsp_id));
   end
 
   // J2 REGISTER

@@ -8,7 +8,10 @@ module dws_ecc_dec
 
   // CORRECTION
   // Fed from the registered syndrome and protected bits of the next pipeline stage.
+  // status_q is a second registered copy of the syndrome that feeds only the result
+  // flags.
   input  logic [ECC_CHECK_W-1:0]     syndrome_q,
+  input  logic [ECC_CHECK_W-1:0]     status_q,
   input  logic [ECC_PROTECTED_W-1:0] protected_q,
   output logic [ECC_PROTECTED_W-1:0] protected_bits,
   output logic                       corrected,
@@ -25,7 +28,6 @@ module dws_ecc_dec
 
   // COLUMN MATCH
   logic [ECC_PROTECTED_W-1:0] flip;
-  logic                       check_bit_error;
 
   always_comb begin
     for (int j = 0; j < ECC_PROTECTED_W; j++) begin
@@ -33,11 +35,28 @@ module dws_ecc_dec
     end
   end
 
-  assign check_bit_error = (syndrome_q != 8'd0) & ((syndrome_q & (syndrome_q - 8'd1)) == 8'd0);
+  assign protected_bits = protected_q ^ flip;
+
+  // UNCORRECTABLE TABLE
+  // The flags come from one constant table indexed by the syndrome, not from the OR of
+  // the 72 column matches, so that synthesis builds a shallow 8-input function for the
+  // poison path. A syndrome is uncorrectable when it is nonzero, not a unit vector and
+  // no column.
+  logic [255:0] uncorrectable_table;
+
+  always_comb begin
+    for (int value = 0; value < 256; value++) begin
+      uncorrectable_table[value] = (value != 0) & ((value & (value - 1)) != 0);
+      for (int j = 0; j < ECC_PROTECTED_W; j++) begin
+        if (ECC_COLUMN[j] == value[ECC_CHECK_W-1:0]) begin
+          uncorrectable_table[value] = 1'b0;
+        end
+      end
+    end
+  end
 
   // RESULT
-  assign protected_bits = protected_q ^ flip;
-  assign corrected = (|flip) | check_bit_error;
-  assign uncorrectable = (syndrome_q != 8'd0) & !corrected;
+  assign uncorrectable = uncorrectable_table[status_q];
+  assign corrected = (status_q != 8'd0) & !uncorrectable;
 
 endmodule

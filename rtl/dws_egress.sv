@@ -44,8 +44,11 @@ module dws_egress
   end
 
   // P0 PORT REGISTER
+  // The chunk table gets its own copy of the pull id, so that its row decode does not
+  // share a driver with the address pins of the 20 macros.
   logic              p0_valid;
   logic [LINE_W-1:0] p0_id;
+  logic [LINE_W-1:0] p0_pull_line;
   logic              accept;
 
   assign accept = fab_pull_valid & fab_pull_ready;
@@ -63,13 +66,14 @@ module dws_egress
   always_ff @(posedge clk) begin
     if (accept) begin
       p0_id <= fab_pull_id;
+      p0_pull_line <= fab_pull_id;
     end
   end
 
   assign rd_valid = p0_valid;
   assign rd_line = p0_id;
   assign pull_valid = p0_valid;
-  assign pull_line = p0_id;
+  assign pull_line = p0_pull_line;
 
   // P1 LEGALITY WAIT
   // The quarantine state is taken with the pull, and every quarantined pull is
@@ -149,11 +153,14 @@ module dws_egress
   end
 
   // P4 SYNDROME REGISTER
+  // p4_status is a second copy of the syndrome that drives only the result flags, so
+  // the column decoders of the correction do not load the poison path.
   logic              p4_valid;
   logic              p4_quarantine;
   logic [LINE_W-1:0] p4_id;
   logic [63:0]       syndrome;
   logic [63:0]       p4_syndrome;
+  logic [63:0]       p4_status;
   logic [575:0]      p4_protected;
   logic              p4_clk;
 
@@ -181,6 +188,7 @@ module dws_egress
 
   always_ff @(posedge p4_clk) begin
     p4_syndrome <= syndrome;
+    p4_status <= syndrome;
     for (int i = 0; i < LINE_CODEWORDS; i++) begin
       p4_protected[72*i +: 72] <= p3_line[80*i +: 72];
     end
@@ -196,6 +204,7 @@ module dws_egress
       .codeword       (p3_line[80*i +: 80]),
       .syndrome       (syndrome[8*i +: 8]),
       .syndrome_q     (p4_syndrome[8*i +: 8]),
+      .status_q       (p4_status[8*i +: 8]),
       .protected_q    (p4_protected[72*i +: 72]),
       .protected_bits (corrected_bits[72*i +: 72]),
       .corrected      (corrected[i]),

@@ -106,92 +106,174 @@ module dws_join
     return result;
   endfunction
 
-  function automatic logic [TXN_W-1:0] index_of_first_256(input logic [TXNS-1:0] vector);
-    logic [15:0] group_any;
-    logic [15:0] group_first;
-    logic [15:0] group_bits;
-    logic [15:0] bit_first;
-    logic [3:0]  group_index;
-    logic [3:0]  bit_index;
+  function automatic logic [TXNS-1:0] first_of_256(input logic [TXNS-1:0] vector);
+    logic [15:0]     group_any;
+    logic [15:0]     group_first;
+    logic [TXNS-1:0] result;
     for (int g = 0; g < 16; g++) begin
       group_any[g] = |vector[16*g +: 16];
     end
     group_first = first_of_16(group_any);
-    group_bits = '0;
-    group_index = '0;
     for (int g = 0; g < 16; g++) begin
-      group_bits = group_bits | ({16{group_first[g]}} & vector[16*g +: 16]);
-      group_index = group_index | ({4{group_first[g]}} & 4'(g));
+      result[16*g +: 16] = {16{group_first[g]}} & first_of_16(vector[16*g +: 16]);
     end
-    bit_first = first_of_16(group_bits);
-    bit_index = '0;
-    for (int i = 0; i < 16; i++) begin
-      bit_index = bit_index | ({4{bit_first[i]}} & 4'(i));
+    return result;
+  endfunction
+
+  function automatic logic [TXN_W-1:0] index_of_256(input logic [TXNS-1:0] onehot);
+    logic [TXN_W-1:0] index;
+    index = '0;
+    for (int t = 0; t < TXNS; t++) begin
+      index = index | ({TXN_W{onehot[t]}} & TXN_W'(t));
     end
-    return {group_index, bit_index};
+    return index;
   endfunction
 
   // TRANSACTION POOL
-  // The offered ID stays marked free until it is taken, and the next one is found
-  // from flops only, so the take from ingress just selects it.
+  // Two IDs are kept ready (offered and spare), both out of the free vector, so the
+  // search runs on flops alone and a take only moves the spare up.
   logic [TXNS-1:0]  txn_free;
-  logic [TXNS-1:0]  txn_offered;
-  logic [TXNS-1:0]  txn_search;
-  logic [TXN_W-1:0] txn_candidate;
-  logic             txn_candidate_found;
+  logic [TXNS-1:0]  search_onehot;
+  logic [TXN_W-1:0] search_id;
+  logic             search_found;
+  logic             search_used;
+  logic             need_id;
+  logic             spare_valid;
+  logic [TXN_W-1:0] spare_id;
   logic             release_valid;
   logic [TXN_W-1:0] release_txn;
+  logic [TXNS-1:0]  release_onehot;
+
+  assign search_onehot = first_of_256(txn_free);
+  assign search_id = index_of_256(search_onehot);
+  assign search_found = |txn_free;
+  assign need_id = !txn_avail | txn_take;
+  assign search_used = search_found & (need_id | !spare_valid);
 
   always_comb begin
     for (int t = 0; t < TXNS; t++) begin
-      txn_offered[t] = txn_avail & (txn_id == TXN_W'(t));
+      release_onehot[t] = release_valid & (release_txn == TXN_W'(t));
     end
   end
-
-  assign txn_search = txn_free & ~txn_offered;
-  assign txn_candidate = index_of_first_256(txn_search);
-  assign txn_candidate_found = |txn_search;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       txn_free <= '1;
       txn_avail <= 1'b0;
-      txn_id <= '0;
+      spare_valid <= 1'b0;
     end else begin
-      for (int t = 0; t < TXNS; t++) begin
-        if (txn_take & txn_offered[t]) begin
-          txn_free[t] <= 1'b0;
-        end else if (release_valid & (release_txn == TXN_W'(t))) begin
-          txn_free[t] <= 1'b1;
-        end
-      end
-      if (!txn_avail | txn_take) begin
-        txn_avail <= txn_candidate_found;
-        txn_id <= txn_candidate;
+      txn_free <= (txn_free & ~({TXNS{search_used}} & search_onehot)) | release_onehot;
+      if (need_id) begin
+        txn_avail <= spare_valid | search_found;
+        spare_valid <= spare_valid & search_found;
+      end else if (!spare_valid) begin
+        spare_valid <= search_found;
       end
     end
   end
 
-  // STAGE A: OPERATION SELECT
-  // A response owns its macro for the cycle, so an ingress operation on the same
-  // macro waits. Both come from flops, so jop_ready is two gates deep.
-  logic             jop_fire;
-  logic [MACROS-1:0] macro_ren;
-  logic [5:0]       macro_raddr [MACROS];
+  always_ff @(posedge clk) begin
+    if (need_id) begin
+      txn_id <= spare_valid ? spare_id : search_id;
+    end
+    if (need_id ? spare_valid : !spare_valid) begin
+      spare_id <= search_id;
+    end
+  end
 
-  assign jop_ready = !(jrsp_valid & (jrsp_txn[1:0] == jop_txn[1:0]));
+  // STAGE A: OPERATION SELECT
+  // A response owns its macro for the cycle. An ingress op that has already waited
+  // a cycle takes the macro instead, and the response then waits in the held slot,
+  // where the next response of the same transaction joins it (up to three chunks
+  // in one update). A burst's dones come back to back on one macro, so without
+  // this an ingress op on that macro would wait for the whole run of dones.
+  logic              held_valid;
+  logic [TXN_W-1:0]  held_txn;
+  logic [1:0]        held_count;
+  logic              held_failed;
+  logic              held_data_err;
+  logic              held_prot_err;
+  logic              jop_waited;
+  logic              combine;
+  logic              rsp_valid;
+  logic [TXN_W-1:0]  rsp_txn;
+  logic [1:0]        rsp_count;
+  logic              rsp_failed;
+  logic              rsp_data_err;
+  logic              rsp_prot_err;
+  logic              rsp_conflict;
+  logic              jop_first;
+  logic              rsp_issue;
+  logic              jop_fire;
+  logic [MACROS-1:0] macro_ren;
+  logic [5:0]        macro_raddr [MACROS];
+
+  assign combine = held_valid & jrsp_valid & (held_txn == jrsp_txn);
+  assign rsp_valid = held_valid | jrsp_valid;
+  assign rsp_txn = held_valid ? held_txn : jrsp_txn;
+  assign rsp_count = held_valid ? (held_count + 2'(combine)) : 2'd1;
+  assign rsp_failed = held_valid ? (held_failed | (combine & jrsp_failed)) : jrsp_failed;
+  assign rsp_data_err = held_valid ? (held_data_err | (combine & jrsp_data_err)) : jrsp_data_err;
+  assign rsp_prot_err = held_valid ? (held_prot_err | (combine & jrsp_prot_err)) : jrsp_prot_err;
+
+  // The waiting op wins when the response it displaces has a place in the held slot.
+  // A new response in that cycle would need a second place, so it keeps the macro.
+  assign rsp_conflict = rsp_valid & (rsp_txn[1:0] == jop_txn[1:0]);
+  assign jop_first = jop_valid & jop_waited & rsp_conflict & (!held_valid | ((held_count == 2'd1) & !jrsp_valid));
+  assign jop_ready = !rsp_conflict | jop_first;
   assign jop_fire = jop_valid & jop_ready;
+  assign rsp_issue = rsp_valid & !jop_first;
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
-      macro_ren[m] = (jrsp_valid & (jrsp_txn[1:0] == 2'(m))) | (jop_fire & !jop_init & (jop_txn[1:0] == 2'(m)));
-      macro_raddr[m] = (jrsp_valid & (jrsp_txn[1:0] == 2'(m))) ? jrsp_txn[7:2] : jop_txn[7:2];
+      macro_ren[m] = (rsp_issue & (rsp_txn[1:0] == 2'(m))) | (jop_fire & !jop_init & (jop_txn[1:0] == 2'(m)));
+      macro_raddr[m] = (rsp_issue & (rsp_txn[1:0] == 2'(m))) ? rsp_txn[7:2] : jop_txn[7:2];
+    end
+  end
+
+  logic held_keep;
+  logic held_take_new;
+  logic held_clk;
+
+  assign held_keep = jop_first & held_valid;
+  assign held_take_new = (jop_first & !held_valid) | (!jop_first & held_valid & jrsp_valid & !combine);
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      held_valid <= 1'b0;
+      jop_waited <= 1'b0;
+    end else begin
+      held_valid <= held_keep | held_take_new;
+      jop_waited <= jop_valid & !jop_ready;
+    end
+  end
+
+  dws_clock_gate u_held_gate (
+    .clk     (clk),
+    .en      (held_keep | held_take_new),
+    .test_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (held_keep) begin
+      held_count <= rsp_count;
+      held_failed <= rsp_failed;
+      held_data_err <= rsp_data_err;
+      held_prot_err <= rsp_prot_err;
+    end else begin
+      held_txn <= jrsp_txn;
+      held_count <= 2'd1;
+      held_failed <= jrsp_failed;
+      held_data_err <= jrsp_data_err;
+      held_prot_err <= jrsp_prot_err;
     end
   end
 
   // STAGE B REGISTERS
   logic             rb_valid;
   logic [TXN_W-1:0] rb_txn;
+  logic [1:0]       rb_count;
   logic             rb_failed;
   logic             rb_data_err;
   logic             rb_prot_err;
@@ -210,23 +292,24 @@ module dws_join
       rb_valid <= 1'b0;
       jb_valid <= 1'b0;
     end else begin
-      rb_valid <= jrsp_valid;
+      rb_valid <= rsp_issue;
       jb_valid <= jop_fire;
     end
   end
 
   dws_clock_gate u_rb_gate (
     .clk     (clk),
-    .en      (jrsp_valid),
+    .en      (rsp_issue),
     .test_en (scan_en),
     .gclk    (rb_clk)
   );
 
   always_ff @(posedge rb_clk) begin
-    rb_txn <= jrsp_txn;
-    rb_failed <= jrsp_failed;
-    rb_data_err <= jrsp_data_err;
-    rb_prot_err <= jrsp_prot_err;
+    rb_txn <= rsp_txn;
+    rb_count <= rsp_count;
+    rb_failed <= rsp_failed;
+    rb_data_err <= rsp_data_err;
+    rb_prot_err <= rsp_prot_err;
   end
 
   dws_clock_gate u_jb_gate (
@@ -288,7 +371,7 @@ module dws_join
       rb_base = macro_rdata[rb_txn[1:0]];
     end
     rb_entry = rb_base;
-    rb_entry.returned = rb_base.returned + 7'd1;
+    rb_entry.returned = rb_base.returned + 7'(rb_count);
     rb_entry.failed = rb_base.failed | rb_failed;
     rb_entry.data_err = rb_base.data_err | rb_data_err;
     rb_entry.prot_err = rb_base.prot_err | rb_prot_err;
@@ -450,10 +533,16 @@ module dws_join
   logic [1:0]         txn_status [TXNS];
 
   // SELECT
-  // A stream that has just sent sits out one cycle while its next head is looked up.
-  logic               adv_valid;
-  logic [5:0]         adv_stream;
-  logic [TXN_W-1:0]   adv_txn;
+  // A stream that has just sent sits out two cycles: one to read its next pointer,
+  // one to read the next transaction's record.
+  logic               look_valid;
+  logic [5:0]         look_stream;
+  logic [TXN_W-1:0]   look_txn;
+  logic               move_valid;
+  logic [5:0]         move_stream;
+  logic [TXN_W-1:0]   move_txn;
+  logic [TXN_W-1:0]   move_next;
+  logic               move_last;
   logic [STREAMS-1:0] eligible;
   logic [STREAMS-1:0] above_last;
   logic [STREAMS-1:0] eligible_upper;
@@ -468,7 +557,7 @@ module dws_join
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      eligible[s] = stream_valid[s] & head_done[s] & !(adv_valid & (adv_stream == 6'(s)));
+      eligible[s] = stream_valid[s] & head_done[s] & !(look_valid & (look_stream == 6'(s))) & !(move_valid & (move_stream == 6'(s)));
     end
   end
 
@@ -492,10 +581,10 @@ module dws_join
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      adv_valid <= 1'b0;
+      look_valid <= 1'b0;
       above_last <= '0;
     end else begin
-      adv_valid <= src_fire;
+      look_valid <= src_fire;
       if (src_fire) begin
         for (int s = 0; s < STREAMS; s++) begin
           above_last[s] <= |(select & ((64'd1 << s) - 64'd1));
@@ -506,54 +595,108 @@ module dws_join
 
   always_ff @(posedge clk) begin
     if (src_fire) begin
-      adv_stream <= src_stream;
-      adv_txn <= src_txn;
+      look_stream <= src_stream;
+      look_txn <= src_txn;
+    end
+  end
+
+  // NEXT POINTER
+  // A transaction appended to the stream in this cycle becomes the successor
+  // directly, because its link is written only at the end of the cycle.
+  logic append;
+  logic look_last;
+  logic look_append;
+
+  assign append = jb_valid & jb_init;
+  assign look_last = (tail[look_stream] == look_txn);
+  assign look_append = append & (jb_stream == look_stream);
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      move_valid <= 1'b0;
+    end else begin
+      move_valid <= look_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (look_valid) begin
+      move_stream <= look_stream;
+      move_txn <= look_txn;
+      move_next <= (look_last & look_append) ? jb_txn : txn_next[look_txn];
+      move_last <= look_last & !look_append;
     end
   end
 
   // ADVANCE
-  logic             adv_last;
-  logic [TXN_W-1:0] adv_next;
-  logic             adv_next_done;
-  logic [7:0]       adv_next_tag;
-  logic [1:0]       adv_next_status;
-
-  assign adv_last = (tail[adv_stream] == adv_txn);
-  assign adv_next = txn_next[adv_txn];
+  logic       move_next_done;
+  logic [7:0] move_next_tag;
+  logic [1:0] move_next_status;
 
   always_comb begin
-    adv_next_done = txn_done[adv_next];
-    adv_next_tag = txn_tag[adv_next];
-    adv_next_status = txn_status[adv_next];
+    move_next_done = txn_done[move_next];
+    move_next_tag = txn_tag[move_next];
+    move_next_status = txn_status[move_next];
     for (int p = 0; p < 2; p++) begin
-      if (c_valid[p] & (c_txn[p] == adv_next)) begin
-        adv_next_done = 1'b1;
-        adv_next_tag = c_tag[p];
-        adv_next_status = c_status[p];
+      if (c_valid[p] & (c_txn[p] == move_next)) begin
+        move_next_done = 1'b1;
+        move_next_tag = c_tag[p];
+        move_next_status = c_status[p];
       end
     end
   end
 
-  assign release_valid = adv_valid;
-  assign release_txn = adv_txn;
+  assign release_valid = move_valid;
+  assign release_txn = move_txn;
 
   // COMPLETION AT A HEAD
-  logic [1:0] c_at_head;
+  // The head compare is registered and applied one cycle later. A head that moves to
+  // the completed transaction in between takes the done from the record write.
+  logic       head_hit [2];
+  logic [5:0] hit_stream [2];
+  logic [7:0] hit_tag [2];
+  logic [1:0] hit_status [2];
 
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      c_at_head[p] = c_valid[p] & stream_valid[c_stream[p]] & (head[c_stream[p]] == c_txn[p]);
+  for (genvar p = 0; p < 2; p++) begin : gen_head_hit
+    logic       valid_q;
+    logic [5:0] stream_q;
+    logic [7:0] tag_q;
+    logic [1:0] status_q;
+    logic       hit_clk;
+
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= c_valid[p] & stream_valid[c_stream[p]] & (head[c_stream[p]] == c_txn[p]);
+      end
     end
+
+    dws_clock_gate u_hit_gate (
+      .clk     (clk),
+      .en      (c_valid[p]),
+      .test_en (scan_en),
+      .gclk    (hit_clk)
+    );
+
+    always_ff @(posedge hit_clk) begin
+      stream_q <= c_stream[p];
+      tag_q <= c_tag[p];
+      status_q <= c_status[p];
+    end
+
+    assign head_hit[p] = valid_q;
+    assign hit_stream[p] = stream_q;
+    assign hit_tag[p] = tag_q;
+    assign hit_status[p] = status_q;
   end
 
   // APPEND
-  logic             append;
   logic             append_link;
   logic [TXN_W-1:0] append_tail;
 
-  assign append = jb_valid & jb_init;
   assign append_tail = tail[jb_stream];
-  assign append_link = append & stream_valid[jb_stream] & !(adv_valid & adv_last & (adv_stream == jb_stream));
+  assign append_link = append & stream_valid[jb_stream] & !(move_valid & move_last & (move_stream == jb_stream));
 
   // STREAM UPDATE
   for (genvar s = 0; s < STREAMS; s++) begin : gen_stream
@@ -565,11 +708,11 @@ module dws_join
     logic stream_clk;
 
     assign appended = append & (jb_stream == 6'(s));
-    assign advanced = adv_valid & (adv_stream == 6'(s));
-    assign emptied = advanced & adv_last;
+    assign advanced = move_valid & (move_stream == 6'(s));
+    assign emptied = advanced & move_last;
     assign new_head = appended & (!stream_valid[s] | emptied);
-    assign completed[0] = c_at_head[0] & (c_stream[0] == 6'(s));
-    assign completed[1] = c_at_head[1] & (c_stream[1] == 6'(s));
+    assign completed[0] = head_hit[0] & (hit_stream[0] == 6'(s));
+    assign completed[1] = head_hit[1] & (hit_stream[1] == 6'(s));
 
     logic valid_q;
     logic done_q;
@@ -586,8 +729,8 @@ module dws_join
         end
         if (new_head) begin
           done_q <= 1'b0;
-        end else if (advanced & !adv_last) begin
-          done_q <= adv_next_done;
+        end else if (advanced & !move_last) begin
+          done_q <= move_next_done;
         end else if (completed[0] | completed[1]) begin
           done_q <= 1'b1;
         end else if (advanced) begin
@@ -617,16 +760,16 @@ module dws_join
       end
       if (new_head) begin
         head_q <= jb_txn;
-      end else if (advanced & !adv_last) begin
-        head_q <= adv_next;
-        head_tag_q <= adv_next_tag;
-        head_status_q <= adv_next_status;
+      end else if (advanced & !move_last) begin
+        head_q <= move_next;
+        head_tag_q <= move_next_tag;
+        head_status_q <= move_next_status;
       end else if (completed[0]) begin
-        head_tag_q <= c_tag[0];
-        head_status_q <= c_status[0];
+        head_tag_q <= hit_tag[0];
+        head_status_q <= hit_status[0];
       end else if (completed[1]) begin
-        head_tag_q <= c_tag[1];
-        head_status_q <= c_status[1];
+        head_tag_q <= hit_tag[1];
+        head_status_q <= hit_status[1];
       end
     end
 
@@ -734,11 +877,15 @@ module dws_join
   end
 
   // IDLE
+  logic [8:0] txns_in_use;
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
+      txns_in_use <= '0;
       txn_open <= 1'b0;
     end else begin
-      txn_open <= !(&txn_free) | cpl_valid | skid_valid;
+      txns_in_use <= txns_in_use + 9'(txn_take) - 9'(release_valid);
+      txn_open <= (txns_in_use != 9'd0) | cpl_valid | skid_valid;
     end
   end
 

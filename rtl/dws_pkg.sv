@@ -2,7 +2,7 @@
 package dws_pkg;
 
   // SIZES
-  localparam int TRACKERS_PER_HOME = 12;
+  localparam int TRACKERS_PER_HOME = 11;
   localparam int HOMES = 16;
   localparam int QUEUE_DEPTH = 16 - TRACKERS_PER_HOME;
   localparam int LINES = 256;

@@ -64,6 +64,8 @@ module dws_req_arb
   end
 
   // R0 CANDIDATES
+  // A candidate is only a one-hot entry select. Its entry stays ready and unchanged
+  // until granted, so R1 reads the address and line from the tracker directly.
   logic [HOMES-1:0]   candidate_valid;
   logic [T-1:0]       candidate_select [HOMES];
   logic [ENTRY_W-1:0] candidate_entry [HOMES];
@@ -71,42 +73,38 @@ module dws_req_arb
   logic [LINE_W-1:0]  candidate_line [HOMES];
   logic               candidate_full [HOMES];
   logic [HOMES-1:0]   grant_onehot;
+  logic               grant_any;
+
+  // The tracker takes the grant one cycle later from a register, so R0 also masks
+  // the entry granted in the previous cycle.
+  logic               granted_valid;
+  logic [HOME_W-1:0]  granted_home;
+  logic [ENTRY_W-1:0] granted_entry;
 
   for (genvar h = 0; h < HOMES; h++) begin : gen_home
-    logic [T-1:0]       ready;
-    logic [T-1:0]       available;
-    logic [T-1:0]       above_last;  // rotating priority within the home
-    logic [T-1:0]       upper;
-    logic [T-1:0]       pick;
-    logic [ENTRY_W-1:0] pick_entry;
-    logic [ADDR_W-1:0]  pick_addr;
-    logic [LINE_W-1:0]  pick_line;
-    logic               pick_full;
-    logic               load;
-    logic               found;
-    logic               candidate_clk;
+    logic [T-1:0] ready;
+    logic [T-1:0] in_flight;
+    logic [T-1:0] available;
+    logic [T-1:0] above_last;  // rotating priority within the home
+    logic [T-1:0] upper;
+    logic [T-1:0] pick;
+    logic         load;
+    logic         found;
 
     assign ready = entry_ready[h*T +: T];
 
+    always_comb begin
+      for (int e = 0; e < T; e++) begin
+        in_flight[e] = granted_valid & (granted_home == HOME_W'(h)) & (granted_entry == ENTRY_W'(e));
+      end
+    end
+
     // The held candidate is masked, so an entry granted this cycle is never loaded
     // again while its state still reads ready.
-    assign available = ready & ~(candidate_select[h] & {T{candidate_valid[h]}});
+    assign available = ready & ~(candidate_select[h] & {T{candidate_valid[h]}}) & ~in_flight;
     assign upper = available & above_last;
 
     assign pick = (|upper) ? first_of_entries(upper) : first_of_entries(available);
-
-    always_comb begin
-      pick_entry = '0;
-      pick_addr = '0;
-      pick_line = '0;
-      pick_full = 1'b0;
-      for (int e = 0; e < T; e++) begin
-        pick_entry = pick_entry | ({ENTRY_W{pick[e]}} & ENTRY_W'(e));
-        pick_addr = pick_addr | ({ADDR_W{pick[e]}} & entry_addr[(h*T + e)*ADDR_W +: ADDR_W]);
-        pick_line = pick_line | ({LINE_W{pick[e]}} & entry_line[(h*T + e)*LINE_W +: LINE_W]);
-        pick_full = pick_full | (pick[e] & entry_full[h*T + e]);
-      end
-    end
 
     assign found = |available;
     assign load = !candidate_valid[h] | grant_onehot[h];
@@ -133,29 +131,18 @@ module dws_req_arb
     assign candidate_valid[h] = valid_q;
     assign candidate_select[h] = select_q;
 
-    dws_clock_gate u_candidate_gate (
-      .clk     (clk),
-      .en      (load & found),
-      .test_en (scan_en),
-      .gclk    (candidate_clk)
-    );
-
-    logic [ENTRY_W-1:0] entry_q;
-    logic [ADDR_W-1:0]  addr_q;
-    logic [LINE_W-1:0]  line_q;
-    logic               full_q;
-
-    always_ff @(posedge candidate_clk) begin
-      entry_q <= pick_entry;
-      addr_q <= pick_addr;
-      line_q <= pick_line;
-      full_q <= pick_full;
+    always_comb begin
+      candidate_entry[h] = '0;
+      candidate_addr[h] = '0;
+      candidate_line[h] = '0;
+      candidate_full[h] = 1'b0;
+      for (int e = 0; e < T; e++) begin
+        candidate_entry[h] = candidate_entry[h] | ({ENTRY_W{select_q[e]}} & ENTRY_W'(e));
+        candidate_addr[h] = candidate_addr[h] | ({ADDR_W{select_q[e]}} & entry_addr[(h*T + e)*ADDR_W +: ADDR_W]);
+        candidate_line[h] = candidate_line[h] | ({LINE_W{select_q[e]}} & entry_line[(h*T + e)*LINE_W +: LINE_W]);
+        candidate_full[h] = candidate_full[h] | (select_q[e] & entry_full[h*T + e]);
+      end
     end
-
-    assign candidate_entry[h] = entry_q;
-    assign candidate_addr[h] = addr_q;
-    assign candidate_line[h] = line_q;
-    assign candidate_full[h] = full_q;
   end
 
   // CREDITS
@@ -181,10 +168,10 @@ module dws_req_arb
       credits_in_use <= '0;
       credit_ok <= 1'b0;
     end else begin
-      if (grant_valid & !credit_taken) begin
+      if (grant_any & !credit_taken) begin
         credits_in_use <= in_use_up;
         credit_ok <= ok_up;
-      end else if (!grant_valid & credit_taken) begin
+      end else if (!grant_any & credit_taken) begin
         credits_in_use <= in_use_down;
         credit_ok <= ok_down;
       end else begin
@@ -199,37 +186,43 @@ module dws_req_arb
   logic [HOMES-1:0] request_upper;
   logic             issue_enable;
 
-  assign issue_enable = credit_ok & !quarantine & !quiesce & !rst_q;
+  assign issue_enable = credit_ok & !quarantine & !quiesce;
   assign request = candidate_valid & {HOMES{issue_enable}};
   assign request_upper = request & above_granted;
 
   assign grant_onehot = (|request_upper) ? first_of_homes(request_upper) : first_of_homes(request);
 
-  assign grant_valid = |request;
+  logic [HOME_W-1:0]  grant_index;
+  logic [ENTRY_W-1:0] grant_slot;
+  logic [ADDR_W-1:0]  grant_addr;
+  logic [LINE_W-1:0]  grant_line;
+  logic               grant_full;
 
-  logic [ADDR_W-1:0] grant_addr;
-  logic [LINE_W-1:0] grant_line;
-  logic              grant_full;
+  assign grant_any = |request;
 
   always_comb begin
-    grant_home = '0;
-    grant_entry = '0;
+    grant_index = '0;
+    grant_slot = '0;
     grant_addr = '0;
     grant_line = '0;
     grant_full = 1'b0;
     for (int h = 0; h < HOMES; h++) begin
-      grant_home = grant_home | ({HOME_W{grant_onehot[h]}} & HOME_W'(h));
-      grant_entry = grant_entry | ({ENTRY_W{grant_onehot[h]}} & candidate_entry[h]);
+      grant_index = grant_index | ({HOME_W{grant_onehot[h]}} & HOME_W'(h));
+      grant_slot = grant_slot | ({ENTRY_W{grant_onehot[h]}} & candidate_entry[h]);
       grant_addr = grant_addr | ({ADDR_W{grant_onehot[h]}} & candidate_addr[h]);
       grant_line = grant_line | ({LINE_W{grant_onehot[h]}} & candidate_line[h]);
       grant_full = grant_full | (grant_onehot[h] & candidate_full[h]);
     end
   end
 
+  assign grant_valid = granted_valid;
+  assign grant_home = granted_home;
+  assign grant_entry = granted_entry;
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       above_granted <= '0;
-    end else if (grant_valid) begin
+    end else if (grant_any) begin
       for (int h = 0; h < HOMES; h++) begin
         above_granted[h] <= |(grant_onehot & ((HOMES)'(1 << h) - (HOMES)'(1)));
       end
@@ -243,27 +236,32 @@ module dws_req_arb
     if (rst_q) begin
       fab_req_valid <= 1'b0;
       issue_valid <= 1'b0;
+      granted_valid <= 1'b0;
     end else begin
-      fab_req_valid <= grant_valid;
-      issue_valid <= grant_valid;
+      fab_req_valid <= grant_any;
+      issue_valid <= grant_any;
+      granted_valid <= grant_any;
     end
   end
 
   dws_clock_gate u_request_gate (
     .clk     (clk),
-    .en      (grant_valid),
+    .en      (grant_any),
     .test_en (scan_en),
     .gclk    (request_clk)
   );
 
-  // The chunk table gets its own copy so that the pin registers drive only the pins.
+  // The chunk table and the tracker get their own copies so that the pin registers
+  // drive only the pins.
   always_ff @(posedge request_clk) begin
-    fab_req_home <= grant_home;
+    fab_req_home <= grant_index;
     fab_req_addr <= grant_addr;
     fab_req_id <= grant_line;
     fab_req_full <= grant_full;
     issue_line <= grant_line;
-    issue_entry <= grant_entry;
+    issue_entry <= grant_slot;
+    granted_home <= grant_index;
+    granted_entry <= grant_slot;
   end
 
 endmodule

@@ -21,6 +21,8 @@ module dws_tracker
   input  logic                                      rsp_ready_valid,
   input  logic [HOME_W-1:0]                         rsp_ready_home,
   input  logic [ENTRY_W-1:0]                        rsp_ready_entry,
+  input  logic                                      free_next_valid,  // J2 decision, free in the next cycle
+  input  logic [HOME_W-1:0]                         free_next_home,
 
   // GRANT FROM R1
   input  logic                                      grant_valid,
@@ -35,7 +37,6 @@ module dws_tracker
 );
 
   localparam int T = TRACKERS_PER_HOME;
-  localparam int SLOT_W = (QUEUE_DEPTH > 1) ? $clog2(QUEUE_DEPTH) : 1;
   localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
 
   localparam logic [1:0] FREE = 2'd0;
@@ -78,34 +79,56 @@ module dws_tracker
     end
 
     // QUEUE
+    // Slot 0 is always the head, so the compare reads it without a multiplexer. A
+    // pop moves the other slots down, and a push fills the first empty slot.
     logic [ADDR_W-1:0]  slot_addr [QUEUE_DEPTH];
     logic [LINE_W-1:0]  slot_line [QUEUE_DEPTH];
     logic               slot_full [QUEUE_DEPTH];
-    logic [SLOT_W-1:0]  write_slot;
-    logic [SLOT_W-1:0]  read_slot;
     logic [COUNT_W-1:0] count;
     logic [COUNT_W-1:0] count_next;
+    logic [COUNT_W-1:0] write_slot;
     logic               head_valid;
     logic               pop;
 
+    assign write_slot = count - COUNT_W'(pop);
+    assign count_next = count + COUNT_W'(push_here) - COUNT_W'(pop);
+
     for (genvar s = 0; s < QUEUE_DEPTH; s++) begin : gen_slot
-      logic slot_clk;
-
-      dws_clock_gate u_slot_gate (
-        .clk     (clk),
-        .en      (push_here & (write_slot == SLOT_W'(s))),
-        .test_en (scan_en),
-        .gclk    (slot_clk)
-      );
-
+      logic              take_push;
+      logic              take_shift;
+      logic              slot_clk;
       logic [ADDR_W-1:0] addr_q;
       logic [LINE_W-1:0] line_q;
       logic              full_q;
 
-      always_ff @(posedge slot_clk) begin
-        addr_q <= push_addr;
-        line_q <= push_line;
-        full_q <= push_full;
+      assign take_push = push_here & (write_slot == COUNT_W'(s));
+      assign take_shift = pop & (COUNT_W'(s + 1) < count);
+
+      dws_clock_gate u_slot_gate (
+        .clk     (clk),
+        .en      (take_push | take_shift),
+        .test_en (scan_en),
+        .gclk    (slot_clk)
+      );
+
+      if (s == QUEUE_DEPTH - 1) begin : gen_top
+        always_ff @(posedge slot_clk) begin
+          addr_q <= push_addr;
+          line_q <= push_line;
+          full_q <= push_full;
+        end
+      end else begin : gen_shift
+        always_ff @(posedge slot_clk) begin
+          if (take_push) begin
+            addr_q <= push_addr;
+            line_q <= push_line;
+            full_q <= push_full;
+          end else begin
+            addr_q <= slot_addr[s + 1];
+            line_q <= slot_line[s + 1];
+            full_q <= slot_full[s + 1];
+          end
+        end
       end
 
       assign slot_addr[s] = addr_q;
@@ -113,37 +136,14 @@ module dws_tracker
       assign slot_full[s] = full_q;
     end
 
-    assign count_next = count + COUNT_W'(push_here) - COUNT_W'(pop);
-
-    // queue_full ignores a pop in the same cycle, so S4 sees it from a flop.
-    always_ff @(posedge clk) begin
-      if (rst_q) begin
-        write_slot <= '0;
-        read_slot <= '0;
-        count <= '0;
-        head_valid <= 1'b0;
-        queue_full[h] <= 1'b0;
-      end else begin
-        if (push_here) begin
-          write_slot <= (write_slot == SLOT_W'(QUEUE_DEPTH - 1)) ? '0 : write_slot + SLOT_W'(1);
-        end
-        if (pop) begin
-          read_slot <= (read_slot == SLOT_W'(QUEUE_DEPTH - 1)) ? '0 : read_slot + SLOT_W'(1);
-        end
-        count <= count_next;
-        head_valid <= (count_next != '0);
-        queue_full[h] <= (count_next == COUNT_W'(QUEUE_DEPTH));
-      end
-    end
-
     // QUEUE HEAD
     logic [ADDR_W-1:0] head_addr;
     logic [LINE_W-1:0] head_line;
     logic              head_full;
 
-    assign head_addr = slot_addr[read_slot];
-    assign head_line = slot_line[read_slot];
-    assign head_full = slot_full[read_slot];
+    assign head_addr = slot_addr[0];
+    assign head_line = slot_line[0];
+    assign head_full = slot_full[0];
 
     // ENTRY STATE
     logic [1:0]         state [T];
@@ -155,6 +155,7 @@ module dws_tracker
     logic [T-1:0]       waiting;
     logic [T-1:0]       has_waiter;
     logic [T-1:0]       released;
+    logic [T-1:0]       valid_next;
 
     // An entry is the tail of its line while no waiting entry depends on it, so the
     // tail needs no flop of its own and the compare never updates an older entry.
@@ -198,7 +199,27 @@ module dws_tracker
     assign available = ~valid | freed;
     assign pick = first_of(available) & {T{head_valid}};
 
-    assign pop = |pick;
+    assign pop = head_valid & (|available);
+    assign valid_next = pick | (valid & ~freed);
+
+    // queue_full is a flop for S4. A full queue still takes a push when its head is
+    // sure to leave in the same cycle: an entry will be free at the start of the
+    // cycle, or one frees in it (the chunk table decides that free a cycle ahead).
+    logic room_next;
+
+    assign room_next = !(&valid_next) | (free_next_valid & (free_next_home == HOME_W'(h)));
+
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        count <= '0;
+        head_valid <= 1'b0;
+        queue_full[h] <= 1'b0;
+      end else begin
+        count <= count_next;
+        head_valid <= (count_next != '0);
+        queue_full[h] <= (count_next == COUNT_W'(QUEUE_DEPTH)) & !room_next;
+      end
+    end
 
     // ENTRY UPDATE
     for (genvar e = 0; e < T; e++) begin : gen_entry
