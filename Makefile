@@ -71,3 +71,33 @@ signoff-early: $(SYNTH_NETLIST)
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
+
+# CONTINUOUS INTEGRATION
+# The README's test command. Each step runs even when an earlier one failed, so that one landing
+# shows every problem; the last line counts the steps.
+CI_STEPS := ci-signoff-function ci-synth ci-layout ci-signoff-early ci-check-floorplan
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff-function
+
+ci-synth: synth
+
+ci-layout: place placed-timing
+	cat $(BUILD)/reports/placed_summary.txt
+
+ci-signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def -j 4 --out build/signoff-early-placed
+
+ci-check-floorplan: check-floorplan

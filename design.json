@@ -27,14 +27,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.714, "target_ns": 0.714},
-    {"port": "clk_cfg", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "tck", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk_core",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "tck",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dws_tb",
@@ -61,18 +85,32 @@
       "+test=reset",
       "+test=regs",
       "+test=mbist",
-      "+test=mbist_fault +stuck_macro=u_buffer.g_bank[1].g_slice[3] +stuck_bit=5 +expect_fail=13",
+      "+test=mbist_fault +stuck_macro=u_buffer.gen_bank[1].gen_slice[3] +stuck_bit=5 +expect_fail=13",
       "+test=random +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/dws_ref_model.sv",
-  "macros": ["fakeram7_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",
-    "sdc": ["constraints/dws_func.sdc", "constraints/dws_shift.sdc", "constraints/dws_mbist.sdc"]
+    "sdc": [
+      "constraints/dws_func.sdc",
+      "constraints/dws_shift.sdc",
+      "constraints/dws_mbist.sdc"
+    ]
   },
-  "goal": {"figure": "throughput_ratio", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "throughput_ratio",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -36,12 +36,17 @@ Decision
 
 The placed count follows the synthesized one closely (160,546 placed instances
 with taps and repair buffers in the first placement). The aim is the nearest
-value to 82,000 placed instances with ``TRACKERS_PER_HOME`` between 11 and 16. One
-step of the parameter moves 16 entries of about 63 flops each, about 3,500 cells,
-so even 11 stays near 143,000 synthesized cells and far over the size. We set
-``TRACKERS_PER_HOME`` = 11, the smallest value that keeps the throughput
-(T = 10 falls short, as the design review's finding on entry lifetime shows), and
-neither pad nor cut function. The gap is stated in the plan and the README.
+value to 82,000 placed instances with ``TRACKERS_PER_HOME`` between 11 and 16.
+The parameter moves little: the buffer holds 16 x (T + queue) = 256 lines for
+every T, so a step trades 16 tracker entries for 16 queue slots and saves only
+the compare and allocation logic. A second synthesis of the same RTL at T = 11
+gave 143,184 cells (38,117 flops, 104,143 logic cells, tracker 39,656 cells
+against 42,235), 2.3% fewer than at T = 12, and its placement held 166,692
+instances (8,722 of them taps). We set ``TRACKERS_PER_HOME`` = 11, the value
+nearest the size within the range, and neither pad nor cut function. T = 10 and
+below would fall short of one line per cycle (the design review's finding on
+entry lifetime). The gap to the planned size is stated in the plan and the
+README.
 
 What follows from it:
 
