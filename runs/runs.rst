@@ -1,0 +1,72 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at the SS corner with
+5% derates and 20 ps uncertainty, ideal clocks and placement parasitics; hold is
+at the same corner. Overflow is the global placer's final density overflow. DRC is
+the router's count, which stays empty until the design is routed. Area is the
+standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cells / area
+     - record
+   * - first synthesis, T = 12
+     - fb822c2
+     - synthesis
+     - estimate -0.100
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 146,583 cells, 22,441 um2
+     - First synthesis and the tracker count
+   * - first placement, T = 12
+     - fb822c2
+     - detailed placement
+     - -0.170
+     - -97.7
+     - +0.010
+     - 0.098
+     - not routed
+     - 160,546 instances, 64.5%
+     - First placement
+   * - same RTL at T = 11
+     - fb822c2 with T = 11
+     - detailed placement
+     - -0.168
+     - -128.7
+     - +0.010
+     - 0.0995
+     - not routed
+     - 143,184 cells, 166,692 instances
+     - First synthesis and the tracker count
+   * - control paths pipelined
+     - c884980
+     - detailed placement
+     - -0.115
+     - -4.23
+     - +0.010
+     - 0.0997
+     - not routed
+     - 140,151 cells, 160,392 instances, 64%
+     - Second placement
+   * - setup repair during placement (trial, dropped)
+     - c884980
+     - detailed placement
+     - -0.455
+     - -330.4
+     - +0.021
+     - 0.0997
+     - not routed
+     - 140,151 cells
+     - Second placement
