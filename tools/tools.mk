@@ -61,6 +61,8 @@ build/%/equiv.pass: build/%/synth.v build/%/rtl.f
 	    "verilog_design2_top: $(DESIGN)" \
 	    "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(shell cat build/$*/synth_liberty.txt))))]" \
 	    "mode: replace" \
+	    "reset: {$(subst @,$(space),$(subst $(space),$(comma) ,$(patsubst %,%:@0,$(strip $(RESET_PORTS)))))}" \
+	    "reset_cycles: 16" \
 	    "golden_x: free" \
 	    "coarse_cells: true" \
 	    "clock: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(CLOCK_PORTS))))]" \
