@@ -101,3 +101,7 @@ ci-signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def -j 4 --out build/signoff-early-placed
 
 ci-check-floorplan: check-floorplan
+
+# PROTOCOL MODELS
+# Outside CI: the Murphi models take about four minutes.
+include model/model.mk

@@ -1,0 +1,83 @@
+# Emmonsite-DWS
+
+Emmonsite-DWS is the multi-home DMA write splitter of a chiplet server I/O die. It
+takes posted write bursts from a root port on a 512-bit valid/ready port, cuts them
+into 64-byte lines, keeps each line in an ECC-protected two-bank buffer of 20 SRAM
+macros, and writes it to one of 16 home agents over a credited fabric. Per-home
+trackers keep writes to one line in arrival order, a join table over four
+register-file macros gathers the homes' answers, and completions return in arrival
+order per stream. The block is one flat level (`dws`) in ASAP7 at 1.4 GHz, with a
+four-phase register port on its own clock, full scan, clock gating, memory BIST for
+all 24 macros and an IEEE 1149.1 TAP.
+
+<img src="doc/layout_placed.png" width="240" alt="placed layout">
+
+The picture shows the placed design: the buffer's two macro columns on the east
+side, the join's register files in the south-west, standard cells elsewhere.
+
+## State
+
+The design is at the trial-netlist step: full RTL, testbench, models, constraints and
+the flow through detailed placement at full size. It is **not signed off**. Nothing
+has been routed yet, and RTL freeze has not been declared.
+
+Figures below come from commit `c884980` (RTL) unless the row says otherwise; each
+names its run (bench runs by `+test`, layout runs by their record in `runs/`).
+
+| target (the specification's) | limit | measured | run |
+|---|---|---|---|
+| clk_core setup at SS, placed, ideal clocks | WNS 0 (trial step: -36 ps or better) | -115 ps, TNS -4.2 ns | runs/second_placement.rst |
+| hold at SS, placed | 0 | +10 ps | runs/second_placement.rst |
+| throughput ratio | at least 0.99 | 0.9925 / min(1, 16 x 11 / 160) = 0.9925 | bench `workload` (sign-off bench) |
+| request latency | at most 10 cycles | 8 | bench `latency` |
+| data latency | at most 8 cycles | 6 | bench `latency` |
+| size | about 82,000 placed instances | 140,151 synthesized cells, 160,392 placed instances (T = 11) | runs/first_synthesis.rst, runs/second_placement.rst |
+| outline | height 1.5 x width at 62% | 190.5 x 285.1 um (not frozen) | runs/second_placement.rst |
+| SLVT share | at most 25% of cells | 6.9% of synthesized cells (before any repair) | synthesis of c884980 |
+| clock skew, insertion delay | 60 ps, 380 ps | not measured (no clock tree yet) | |
+| idle and quarter-load power | 15% and 40% of full load | not measured | |
+| static IR drop | 2.4% at the peak workload | not measured | |
+| MBIST on the final netlist | passes | passes on RTL only | bench `mbist`, `mbist_fault` |
+| scan | 32 chains, placement-ordered | flops swapped to scan flops; chains not stitched | |
+
+Sign-off's function checks on the RTL: lock, design and all twelve bench runs pass,
+and coverage passes; see `signoff/pending` for what is still open.
+
+## What is closed and what is open
+
+Closed:
+
+* Specification (`doc/plan.rst`), interface (`doc/interface.rst`), review table
+  (`doc/design_review.rst`) and integration notes (`doc/integration.rst`).
+* The two Murphi models (`make model`, outside CI).
+* Full RTL at full size with `TRACKERS_PER_HOME` = 11, chosen from the first
+  synthesis count.
+* The self-checking testbench with its reference model, twelve runs.
+* Constraints for the func, shift and mbist modes.
+* Flow from floorplan to detailed placement, with the committed pin order and the
+  floorplan check.
+
+Open:
+
+* Placed setup at SS misses the trial target of -36 ps (runs/second_placement.rst).
+* The size is far above the planned 82,000 instances even at the smallest allowed
+  `TRACKERS_PER_HOME`; a full sign-off run may not fit this machine's memory at this
+  size.
+* Scan stitching, clock tree, routing, GDS, the whole sign-off run, power, IR drop,
+  equivalence of the netlist with the RTL, and gate-level MBIST.
+
+## Building and testing
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs sign-off's lock, design, bench and mutant checks, synthesis, the flow to
+detailed placement, the early sign-off of the placed design and the floorplan check,
+and ends with a count of passed and failed steps. Other targets: `make synth`,
+`make place`, `make placed-timing`, `make picture`, `make model`, `make signoff`.
+
+The project needs the sign-off command `signoff` (the project's sign-off: only
+SIGNOFF PASS is signed off), the ASAP7 platform of the OpenROAD flow scripts under
+`$FLOW_HOME`, and the implementation tools named in `tools/README.rst`, which also
+says which tool runs each step. Open items stand in `signoff/pending`.
