@@ -14,7 +14,7 @@ module dws_chunk_table
   input  logic [HOME_W-1:0]  push_home,
   input  logic [TXN_W-1:0]   push_txn,
 
-  // ISSUE FROM R1
+  // ISSUE FROM R2
   input  logic               issue_valid,
   input  logic [LINE_W-1:0]  issue_line,
   input  logic [ENTRY_W-1:0] issue_entry,
@@ -77,7 +77,8 @@ module dws_chunk_table
   // J1 REGISTER
   // The raw row and the writes that met it in the lookup cycle are registered, and
   // the writes are applied behind the register, so that J2 decides on the state the
-  // row has after the previous message.
+  // row has after the previous message. A pull that meets the lookup is registered
+  // without its row read: the raw state of the same row completes its legality.
   logic               j1_valid;
   logic               j1_kind;
   logic [LINE_W-1:0]  j1_line;
@@ -106,7 +107,7 @@ module dws_chunk_table
       j1_retry = j1_decided_retry;
     end else if (j1_met_issue & (j1_raw_state == HELD)) begin
       j1_state = ISSUED;
-    end else if (j1_met_pull) begin
+    end else if (j1_met_pull & (j1_raw_state == ISSUED)) begin
       j1_state = PULLED;
     end
   end
@@ -147,7 +148,10 @@ module dws_chunk_table
   logic              pull_legal;
   logic [LINE_W-1:0] pulled_line;
 
-  assign pull_legal = pull_valid & !quarantine & (row_state[pull_line] == ISSUED) & !(j2_write & (j1_line == pull_line)) & !(pull_ok & (pulled_line == pull_line));
+  logic pull_allowed;
+
+  assign pull_allowed = pull_valid & !quarantine & !(j2_write & (j1_line == pull_line)) & !(pull_ok & (pulled_line == pull_line));
+  assign pull_legal = pull_allowed & (row_state[pull_line] == ISSUED);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -308,7 +312,7 @@ module dws_chunk_table
     j1_decided_retry <= j2_retry;
     j1_met_issue <= issue_valid & (issue_line == rsp_id);
     j1_issued_entry <= issue_entry;
-    j1_met_pull <= (pull_legal & (pull_line == rsp_id)) | (pull_ok & (pulled_line == rsp_id));
+    j1_met_pull <= (pull_allowed & (pull_line == rsp_id)) | (pull_ok & (pulled_line == rsp_id));
   end
 
   // J2 REGISTER

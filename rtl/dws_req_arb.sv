@@ -1,4 +1,4 @@
-// Fabric request arbiter: per-home candidates, round-robin grant and request credits.
+// Fabric request arbiter: per-home candidates, round-robin grant, payload read and request credits.
 module dws_req_arb
   import dws_pkg::*;
 (
@@ -65,13 +65,10 @@ module dws_req_arb
 
   // R0 CANDIDATES
   // A candidate is only a one-hot entry select. Its entry stays ready and unchanged
-  // until granted, so R1 reads the address and line from the tracker directly.
+  // until the request register loads, so R2 reads the address and line from the
+  // tracker directly.
   logic [HOMES-1:0]   candidate_valid;
   logic [T-1:0]       candidate_select [HOMES];
-  logic [ENTRY_W-1:0] candidate_entry [HOMES];
-  logic [ADDR_W-1:0]  candidate_addr [HOMES];
-  logic [LINE_W-1:0]  candidate_line [HOMES];
-  logic               candidate_full [HOMES];
   logic [HOMES-1:0]   grant_onehot;
   logic               grant_any;
 
@@ -130,19 +127,6 @@ module dws_req_arb
 
     assign candidate_valid[h] = valid_q;
     assign candidate_select[h] = select_q;
-
-    always_comb begin
-      candidate_entry[h] = '0;
-      candidate_addr[h] = '0;
-      candidate_line[h] = '0;
-      candidate_full[h] = 1'b0;
-      for (int e = 0; e < T; e++) begin
-        candidate_entry[h] = candidate_entry[h] | ({ENTRY_W{select_q[e]}} & ENTRY_W'(e));
-        candidate_addr[h] = candidate_addr[h] | ({ADDR_W{select_q[e]}} & entry_addr[(h*T + e)*ADDR_W +: ADDR_W]);
-        candidate_line[h] = candidate_line[h] | ({LINE_W{select_q[e]}} & entry_line[(h*T + e)*LINE_W +: LINE_W]);
-        candidate_full[h] = candidate_full[h] | (select_q[e] & entry_full[h*T + e]);
-      end
-    end
   end
 
   // CREDITS
@@ -193,31 +177,23 @@ module dws_req_arb
   assign grant_onehot = (|request_upper) ? first_of_homes(request_upper) : first_of_homes(request);
 
   logic [HOME_W-1:0]  grant_index;
+  logic [T-1:0]       grant_select;
   logic [ENTRY_W-1:0] grant_slot;
-  logic [ADDR_W-1:0]  grant_addr;
-  logic [LINE_W-1:0]  grant_line;
-  logic               grant_full;
 
   assign grant_any = |request;
 
   always_comb begin
     grant_index = '0;
-    grant_slot = '0;
-    grant_addr = '0;
-    grant_line = '0;
-    grant_full = 1'b0;
+    grant_select = '0;
     for (int h = 0; h < HOMES; h++) begin
       grant_index = grant_index | ({HOME_W{grant_onehot[h]}} & HOME_W'(h));
-      grant_slot = grant_slot | ({ENTRY_W{grant_onehot[h]}} & candidate_entry[h]);
-      grant_addr = grant_addr | ({ADDR_W{grant_onehot[h]}} & candidate_addr[h]);
-      grant_line = grant_line | ({LINE_W{grant_onehot[h]}} & candidate_line[h]);
-      grant_full = grant_full | (grant_onehot[h] & candidate_full[h]);
+      grant_select = grant_select | ({T{grant_onehot[h]}} & candidate_select[h]);
+    end
+    grant_slot = '0;
+    for (int e = 0; e < T; e++) begin
+      grant_slot = grant_slot | ({ENTRY_W{grant_select[e]}} & ENTRY_W'(e));
     end
   end
-
-  assign grant_valid = granted_valid;
-  assign grant_home = granted_home;
-  assign grant_entry = granted_entry;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -229,6 +205,63 @@ module dws_req_arb
     end
   end
 
+  // GRANT REGISTER
+  // R1 registers the granted entry as a one-hot over all entries, so that R2 reads
+  // the payload with one select level. The entry is still READY and unchanged in
+  // R2: its ISSUED state is written at the end of R2.
+  logic [HOMES*T-1:0] granted_row;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      granted_valid <= 1'b0;
+    end else begin
+      granted_valid <= grant_any;
+    end
+  end
+
+  logic grant_clk;
+
+  dws_clock_gate u_grant_gate (
+    .clk     (clk),
+    .en      (grant_any),
+    .test_en (scan_en),
+    .gclk    (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
+    for (int h = 0; h < HOMES; h++) begin
+      granted_row[h*T +: T] <= {T{grant_onehot[h]}} & candidate_select[h];
+    end
+    granted_home <= grant_index;
+    granted_entry <= grant_slot;
+  end
+
+  assign grant_valid = granted_valid;
+  assign grant_home = granted_home;
+  assign grant_entry = granted_entry;
+
+  // R2 PAYLOAD
+  // A grant of the last cycle before the drain is dropped here, so that no request
+  // reaches the pins while the core drains. Its entry and credit are cleared by the
+  // core reset that follows.
+  logic              issue_next;
+  logic [ADDR_W-1:0] payload_addr;
+  logic [LINE_W-1:0] payload_line;
+  logic              payload_full;
+
+  assign issue_next = granted_valid & !quiesce;
+
+  always_comb begin
+    payload_addr = '0;
+    payload_line = '0;
+    payload_full = 1'b0;
+    for (int n = 0; n < HOMES*T; n++) begin
+      payload_addr = payload_addr | ({ADDR_W{granted_row[n]}} & entry_addr[n*ADDR_W +: ADDR_W]);
+      payload_line = payload_line | ({LINE_W{granted_row[n]}} & entry_line[n*LINE_W +: LINE_W]);
+      payload_full = payload_full | (granted_row[n] & entry_full[n]);
+    end
+  end
+
   // REQUEST REGISTER
   logic request_clk;
 
@@ -236,32 +269,28 @@ module dws_req_arb
     if (rst_q) begin
       fab_req_valid <= 1'b0;
       issue_valid <= 1'b0;
-      granted_valid <= 1'b0;
     end else begin
-      fab_req_valid <= grant_any;
-      issue_valid <= grant_any;
-      granted_valid <= grant_any;
+      fab_req_valid <= issue_next;
+      issue_valid <= issue_next;
     end
   end
 
   dws_clock_gate u_request_gate (
     .clk     (clk),
-    .en      (grant_any),
+    .en      (issue_next),
     .test_en (scan_en),
     .gclk    (request_clk)
   );
 
-  // The chunk table and the tracker get their own copies so that the pin registers
-  // drive only the pins.
+  // The chunk table gets its own copies so that the pin registers drive only the
+  // pins.
   always_ff @(posedge request_clk) begin
-    fab_req_home <= grant_index;
-    fab_req_addr <= grant_addr;
-    fab_req_id <= grant_line;
-    fab_req_full <= grant_full;
-    issue_line <= grant_line;
-    issue_entry <= grant_slot;
-    granted_home <= grant_index;
-    granted_entry <= grant_slot;
+    fab_req_home <= granted_home;
+    fab_req_addr <= payload_addr;
+    fab_req_id <= payload_line;
+    fab_req_full <= payload_full;
+    issue_line <= payload_line;
+    issue_entry <= granted_entry;
   end
 
 endmodule
