@@ -12,11 +12,16 @@ set_dont_use $dont_use_cells
 global_placement -timing_driven -routability_driven -density $place_density
 
 # REPAIR
-# Repair sees the test inputs free, so that scan_en gets its buffer tree; global placement
-# kept them at their functional values, so that shift paths did not steer it.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# Setup repair runs while the test inputs still hold their functional values. With them free it
+# worked on test-mode paths that func never times and left WNS at -455 ps (second placement
+# record); held, it closed the functional paths.
 estimate_parasitics -placement
 buffer_ports
+repair_design
+repair_timing -setup -max_passes 10
+
+# The second design repair sees the test inputs free, so that scan_en gets its buffer tree.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 
 # DETAILED PLACEMENT
