@@ -331,6 +331,8 @@ it fails past the retry limit.
 * Completions of one stream leave in the order in which their bursts' first
   beats were taken.
 * Completions of different streams are not ordered against each other.
+* One stream returns at most one completion every 3 cycles. Across streams the
+  port can return one completion per cycle.
 * A burst waits behind an older incomplete burst of its stream, even when it
   is complete itself.
 * While ``cpl_ready`` is low, completions wait. Ingress goes on until the
@@ -455,7 +457,10 @@ pull by the state of the chunk that holds the ID:
      - Dropped. PROTOCOL_ERRORS counts one
 
 With a RETRY_LIMIT of L a chunk is requested at most L + 1 times, and with L = 0
-the first retry fails it. The limit in force at the time of each retry is used.
+the first retry fails it. The limit in force at the time of each retry is used,
+so a chunk that has already had more retries than a newly lowered limit fails
+at its next retry. A retried chunk's new request is on the pins 7 cycles after
+the retry at the earliest.
 
 An uncorrectable codeword in a pulled line sends the data with poison and marks
 the chunk. The mark reaches the transaction when the chunk's done arrives.

@@ -51,7 +51,8 @@ Sizes
 The sizing parameter is the number of tracker entries per home,
 ``TRACKERS_PER_HOME`` (T). We planned T = 12, with 11 to 16 allowed after trial
 synthesis (the lower end follows from the entry lifetime below and is finding 4
-of the Design review record). The tracker is the largest unit, so T sets most of
+of the Design review record). The RTL takes T up to 15 only, because each home
+needs at least one queue slot (16 - T). The tracker is the largest unit, so T sets most of
 the area. The first synthesis at T = 12 came out far above the planned size (see
 Flop estimate per unit), and T is now 11, the smallest value that keeps one line
 per cycle. The sizes below are for T = 11. Going below the range would cost
@@ -181,9 +182,9 @@ holds the sizes and the BIST bus type.
      - Home queues, tracker entries, compare and allocate for every home in
        one cycle
    * - ``dws_req_arb``
-     - R0, R1
-     - Registered candidate per home, round-robin grant under credit, request
-       register at the east edge
+     - R0 to R2
+     - Registered candidate per home, round-robin grant under credit, payload
+       read into the request register at the east edge
    * - ``dws_egress``
      - P0 to P6
      - Pull port register, bank read, capture, bank mux, syndrome,
@@ -248,13 +249,16 @@ register output during cycle n.
      - Candidate register of the home
    * - R1
      - 7
-     - Grant into the request register
-   * - Pins
+     - Grant into the grant register
+   * - R2
      - 8
+     - Address and line of the granted entry into the request register
+   * - Pins
+     - 9
      - ``fab_req_valid`` high. The specification's limit is 10
 
 The residue line that is flushed at the last beat takes one more cycle in S2, so
-its request reaches the pins in cycle 9.
+its request reaches the pins in cycle 10.
 
 S1 to S4 and the I0 output hold on one stall signal,
 ``front_stall = s4_stall | (jop_valid & !jop_ready)``. S4 raises ``s4_stall``
@@ -336,6 +340,13 @@ Response path
      - 4, 5
      - Join table read-modify-write with forwarding from the write stage
 
+A done frees its tracker entry and buffer line 3 cycles after it is on the
+pins. A retry returns the entry to ready at the same point, and the new request
+reaches the pins 7 cycles after the retry. The last done of a burst that heads
+its stream gives ``cpl_valid`` 7 cycles after it is on the pins. The tracker entry index is
+written into the chunk table row at issue, from the request register, so the
+table needs one write port for it instead of one per home.
+
 A free from J2 reaches the tracker in the same cycle as the S5 compare, and the
 compare sees it. Without this a chunk that reaches S5 as its line's older entry
 is freed would wait on that entry for ever. R0 picks one READY entry per home
@@ -344,7 +355,8 @@ each grant from a register one cycle later, so R0 leaves out the entry that R1
 grants in the same cycle and the one it granted in the cycle before. A grant
 clears its home's candidate, so one entry is never requested twice. R1 grants one home, round robin, while the
 credits allow, and issues nothing while the core drains, is in reset or is in
-quarantine.
+quarantine. R2 reads the granted entry's address and line, which do not change
+while the entry is issued, and drops a grant that meets the start of the drain.
 
 Buffer bank choice
 ------------------
@@ -850,7 +862,7 @@ Latency and throughput
      - Limit
      - Measured
    * - Full line's last beat to its request on the pins
-     - 8 cycles (9 for a residue line)
+     - 9 cycles (10 for a residue line)
      - 10
      - to be measured (``latency`` run)
    * - Pull on the pins to data on the pins

@@ -41,6 +41,20 @@ module fakeram7_128x64 (
     end
   end
 
+  // SECOND FAULT
+  // +stuck_bit2=<n> holds one more bit of the same instances at 1. Two stuck bits in
+  // one codeword make an uncorrectable read whenever both stored bits are 0.
+  initial begin
+    string stuck_macro;
+    int stuck_bit2;
+    if ($value$plusargs("stuck_macro=%s", stuck_macro) && $value$plusargs("stuck_bit2=%d", stuck_bit2)) begin
+      if (path_contains($sformatf("%m"), stuck_macro)) begin
+        stuck_mask[stuck_bit2] = 1'b1;
+        $display("%m: bit %0d stuck at 1", stuck_bit2);
+      end
+    end
+  end
+
   // ACCESS
   always_ff @(posedge clk) begin
     if (ce_in) begin

@@ -86,6 +86,7 @@ module dws_home_model (
   int          round_trip_count = 0;
   int          line_requests[longint];
   int          request_homes[$];
+  logic [45:0] request_lines[$];
 
   // HOME MEMORY
   logic [511:0] memory_data[longint];
@@ -243,6 +244,7 @@ module dws_home_model (
     key = longint'(line);
     requests++;
     request_homes.push_back(int'(home));
+    request_lines.push_back(line);
     last_progress = cycle;
     if (line_requests.exists(key)) line_requests[key]++;
     else line_requests[key] = 1;
@@ -343,7 +345,7 @@ module dws_home_model (
       stale_data++;
     end
     else if (chunk >= 0) begin
-      if (scoreboard.check_data(chunk, data, mask, poison, $sformatf("fab_dat id 0x%02h", id))) begin
+      if (scoreboard.check_data(chunk, data, mask, poison, $sformatf("fab_dat id 0x%02h", id), id)) begin
         if (!memory_data.exists(key)) begin
           memory_data[key] = '0;
           memory_written[key] = '0;

@@ -20,6 +20,7 @@ package dws_ref_model_pkg;
       int           retries;
       bit           resolved;
       bit           dropped;
+      bit           poisoned;
     } chunk_t;
 
     typedef struct {
@@ -137,7 +138,7 @@ package dws_ref_model_pkg;
       if (pending_mask[line] != '0) begin
         chunk_t chunk;
         chunk = '{txn: burst_txn, line: line[45:0], data: pending_data[line], mask: pending_mask[line],
-                  retries: 0, resolved: 0, dropped: 0};
+                  retries: 0, resolved: 0, dropped: 0, poisoned: 0};
         chunks.push_back(chunk);
         line_order[line].push_back(chunks.size() - 1);
         txns[burst_txn].expected++;
@@ -146,6 +147,13 @@ package dws_ref_model_pkg;
       pending_data.delete(line);
       pending_mask.delete(line);
     endfunction
+
+    // BUFFER FAULT
+    int fault_bank = -1;
+    int fault_slice = 0;
+    int fault_bits[$];
+    int expected_corrected = 0;
+    int expected_uncorrectable = 0;
 
     // CHUNK QUERIES FROM THE HOMES
     function int head_chunk(logic [45:0] line);
@@ -160,12 +168,88 @@ package dws_ref_model_pkg;
       return chunks[index].mask == '1;
     endfunction
 
+    // codeword k of a chunk as the encoder stores it
+    function logic [79:0] stored_codeword(int index, int k);
+      logic [71:0] payload;
+      logic [7:0]  check;
+      payload = {chunks[index].mask[8 * k +: 8], chunks[index].data[64 * k +: 64]};
+      check = '0;
+      for (int j = 0; j < 72; j++) begin
+        if (payload[j]) check ^= dws_pkg::ECC_COLUMN[j];
+      end
+      return {check, payload};
+    endfunction
+
+    // codewords that the stuck bits leave uncorrectable in a pulled line, and the
+    // CORRECTED and UNCORRECTABLE counts that the pull adds
+    function logic [7:0] fault_codewords(int index, int id);
+      int         flips[8];
+      logic [7:0] bad;
+      bit         corrected;
+      if (fault_bank < 0 || id / 128 != fault_bank) return '0;
+
+      // A disabled byte and the check bits over it hold no defined value, so only
+      // a full line tells which stuck bits flip.
+      if (chunks[index].mask != '1) begin
+        fail($sformatf("bench error: partial line 0x%0h read from the faulted bank", chunks[index].line));
+        return '0;
+      end
+      foreach (flips[k]) flips[k] = 0;
+      foreach (fault_bits[i]) begin
+        int          position;
+        logic [79:0] codeword;
+        position = 64 * fault_slice + fault_bits[i];
+        codeword = stored_codeword(index, position / 80);
+        if (!codeword[position % 80]) flips[position / 80]++;
+      end
+      bad = '0;
+      corrected = 0;
+      foreach (flips[k]) begin
+        if (flips[k] > 1) bad[k] = 1'b1;
+        if (flips[k] == 1) corrected = 1;
+      end
+      if (bad != '0) expected_uncorrectable++;
+      else if (corrected) expected_corrected++;
+      return bad;
+    endfunction
+
     // enabled bytes only: the value of a disabled byte is not specified
-    function bit check_data(int index, logic [511:0] data, logic [63:0] mask, bit poison, string where);
+    function bit check_data(int index, logic [511:0] data, logic [63:0] mask, bit poison, string where,
+                            int id = -1);
       logic [511:0] byte_mask;
+      logic [63:0]  mask_kept;
+      logic [7:0]   bad;
       for (int j = 0; j < 64; j++) begin
         byte_mask[8 * j +: 8] = {8{chunks[index].mask[j]}};
       end
+
+      // an uncorrectable codeword: poison, and every other codeword still corrected
+      bad = fault_codewords(index, id);
+      if (bad != '0) begin
+        if (!poison) begin
+          fail($sformatf("%s: line 0x%0h sent without poison, codewords 0x%02h uncorrectable", where,
+                         chunks[index].line, bad));
+          return 0;
+        end
+        chunks[index].poisoned = 1;
+        mask_kept = '1;
+        for (int k = 0; k < 8; k++) begin
+          if (bad[k]) begin
+            byte_mask[64 * k +: 64] = '0;
+            mask_kept[8 * k +: 8] = '0;
+          end
+        end
+        if ((mask & mask_kept) !== (chunks[index].mask & mask_kept)) begin
+          fail($sformatf("%s: poisoned line 0x%0h mask 0x%016h outside codewords 0x%02h, expected 0x%016h",
+                         where, chunks[index].line, mask, bad, chunks[index].mask));
+        end
+        if ((data & byte_mask) !== (chunks[index].data & byte_mask)) begin
+          fail($sformatf("%s: poisoned line 0x%0h data differs outside codewords 0x%02h", where,
+                         chunks[index].line, bad));
+        end
+        return 0;
+      end
+
       if (poison) begin
         fail($sformatf("%s: poisoned data for line 0x%0h", where, chunks[index].line));
         txns[chunks[index].txn].data_error = 1;
@@ -213,7 +297,10 @@ package dws_ref_model_pkg;
       txns[txn].returned++;
       if (outcome == OUTCOME_FAILED) txns[txn].failed = 1;
       if (outcome == OUTCOME_PROTOCOL) txns[txn].protocol_error = 1;
-      if (outcome == OUTCOME_OK) apply_to_memory(index);
+
+      // the home drops poisoned data, and its done marks the transaction
+      if (outcome == OUTCOME_OK && chunks[index].poisoned) txns[txn].data_error = 1;
+      else if (outcome == OUTCOME_OK) apply_to_memory(index);
     endfunction
 
     // also used for a line that reached its home just before a core reset

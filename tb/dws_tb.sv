@@ -774,7 +774,7 @@ module dws_tb;
     policy.retry_percent = 0;
     policy.hold = 1;
     for (int i = 0; i < 16; i++) send(make_burst({random_line() & ~46'hF, 6'b0}, 1024));
-    wait_requests(u_homes.requests + 192);
+    wait_requests(u_homes.requests + dws_pkg::HOMES * dws_pkg::TRACKERS_PER_HOME);
     for (int round = 0; round < 3; round++) begin
       while (u_in.busy()) wait_cycles(8);
       wait_cycles(20);
@@ -839,7 +839,7 @@ module dws_tb;
 
   // a chain of three writes to one line starting at every entry of every home
   task automatic entry_chains();
-    for (int fill = 0; fill < 12; fill++) begin
+    for (int fill = 0; fill < dws_pkg::TRACKERS_PER_HOME; fill++) begin
       logic [45:0] base;
       policy.hold = 1;
       for (int g = 0; g < fill; g++) send(make_burst({random_line() & ~46'hF, 6'b0}, 1024));
@@ -923,8 +923,13 @@ module dws_tb;
     cpl_ready_percent = 100;
   endtask
 
-  // 192 lines held by the homes, then bank 0 read every cycle while new lines arrive
+  // every tracker entry held, then bank 0 read every cycle while new lines arrive
   task automatic bank_exhaustion();
+    localparam int ISSUED = dws_pkg::HOMES * dws_pkg::TRACKERS_PER_HOME;
+    localparam int BANK_HELD = ISSUED / 2;
+    localparam int BANK_FREE = dws_pkg::LINES / 2 - BANK_HELD;
+    localparam int ARRIVING = dws_pkg::HOMES * (dws_pkg::QUEUE_DEPTH - 1);
+    localparam int PULLS = BANK_FREE + 28;
     int held;
     int base;
     int pulls[$];
@@ -933,23 +938,31 @@ module dws_tb;
     policy.retry_percent = 0;
     policy.hold = 1;
     base = u_homes.requests;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < dws_pkg::TRACKERS_PER_HOME; i++) begin
       send(make_burst({random_line() & ~46'hF, 6'b0}, 1024));
     end
-    wait_requests(base + 192);
+    wait_requests(base + ISSUED);
     wait_cycles(20);
     held = u_homes.outstanding();
-    if (held != 192) fail($sformatf("bank exhaustion: %0d lines held by the homes, expected 192", held));
+    if (held != ISSUED) fail($sformatf("bank exhaustion: %0d lines held by the homes, expected %0d", held, ISSUED));
     foreach (u_homes.busy[id]) begin
-      if (u_homes.busy[id] && id < 128 && pulls.size() < 60) pulls.push_back(id);
+      if (u_homes.busy[id] && id < dws_pkg::LINES / 2 && pulls.size() < PULLS) pulls.push_back(id);
     end
     note($sformatf("bank exhaustion: %0d held, %0d bank 0 lines pulled", held, pulls.size()));
-    burst = make_burst({random_line() & ~46'hF, 6'b0}, 48 * 64);
+
+    // One line short of a full queue in every home, so that only the bank can stop
+    // the write. The pulls outlast the free lines of bank 1 by 28 cycles, which
+    // covers the ingress latency and leaves the next write facing a read of bank 0.
+    if (ARRIVING <= BANK_FREE || pulls.size() != PULLS) begin
+      fail($sformatf("bank exhaustion: %0d arriving lines and %0d pulls cannot fill bank 1 (%0d free)",
+                     ARRIVING, pulls.size(), BANK_FREE));
+    end
+    burst = make_burst({random_line() & ~46'hF, 6'b0}, ARRIVING * 64);
     start = cycle + 6;
     burst.start_cycle = start;
     send(burst);
     foreach (pulls[k]) u_homes.force_pull(pulls[k], start - 2 + k);
-    wait_cycles(120);
+    wait_cycles(PULLS + 60);
     policy.hold = 0;
     u_homes.release_hold();
     drain();
@@ -1468,21 +1481,76 @@ module dws_tb;
       end
     end
     drain();
+    home_rotation();
     reg_write(REG_CREDITS, 32);
     policy.credit_min = 2;
     policy.credit_max = 4;
+  endtask
+
+  // Four lines in every home, one credit at a time, and each home's first request
+  // retried at once. The priority rotates within a home, so the retried line must
+  // wait until the other three lines of its home have been requested.
+  task automatic home_rotation();
+    int base;
+    bit retried[16];
+    int order[16][$];
+    policy.hold = 1;
+    policy.credit_hold = 1;
+    foreach (retried[h]) retried[h] = 0;
+    base = u_homes.requests;
+    for (int i = 0; i < 4; i++) send(make_burst({random_line() & ~46'hF, 6'b0}, 1024));
+    wait_requests(base + 1);
+    while (u_in.busy()) wait_cycles(4);
+    wait_cycles(30);
+
+    for (int n = 0; n < 80; n++) begin
+      logic [45:0] line;
+      int          home;
+      if (n > 0) u_homes.release_credits();
+      wait_requests(base + n + 1, 200);
+      if (u_homes.requests < base + n + 1) break;
+      line = u_homes.request_lines[base + n];
+      home = int'(home_of(line));
+      order[home].push_back(base + n);
+      if (!retried[home]) begin
+        retried[home] = 1;
+        u_homes.force_response(u_homes.id_of_line(line), 0, cycle);
+      end
+      wait_cycles(2);
+    end
+
+    foreach (order[h]) begin
+      logic [45:0] first;
+      int          again;
+      first = u_homes.request_lines[order[h][0]];
+      again = -1;
+      foreach (order[h][k]) begin
+        if (k > 0 && again < 0 && u_homes.request_lines[order[h][k]] == first) again = k;
+      end
+      if (order[h].size() != 5 || again != 4) begin
+        fail($sformatf("home rotation: home %0d requested its retried line at position %0d of %0d, expected 4 of 5",
+                       h, again, order[h].size()));
+      end
+    end
+    policy.hold = 0;
+    policy.credit_hold = 0;
+    u_homes.release_hold();
+    u_homes.release_credits();
+    drain();
   endtask
 
   // MBIST through the TAP
   task automatic test_mbist();
     logic [63:0] out;
     logic [3:0]  captured;
-    int          expect_index;
+    int          expect_index = -1;
     logic [23:0] expect_fail;
     int          polls;
     logic [31:0] value;
+    bit          double_fault;
     expect_fail = '0;
     if ($value$plusargs("expect_fail=%d", expect_index)) expect_fail[expect_index] = 1'b1;
+    double_fault = $test$plusargs("stuck_bit2=");
 
     // IDCODE after reset, BYPASS
     u_tap.reset_by_tms();
@@ -1567,12 +1635,46 @@ module dws_tb;
     policy = '{pull_min: 10, pull_max: 40, done_min: 2, done_max: 10, round_trip: 0,
                retry_percent: 0, early_done_percent: 0, retry_delay: 4,
                credit_min: 2, credit_max: 6, credit_hold: 0, hold: 0};
+    if (double_fault) begin
+      double_fault_traffic(expect_index);
+      return;
+    end
     for (int i = 0; i < 24; i++) send(make_burst({random_line(), 6'b0}, 2048, i % 8, 1));
     drain();
     reg_expect(REG_UNCORRECTABLE, 0);
     reg_read(REG_CORRECTED, value);
     if (expect_fail[19:0] != '0 && value == 0) fail("MBIST fault: a stuck buffer bit gave no corrected read");
     if (expect_fail == '0 && value != 0) fail($sformatf("MBIST: %0d corrected reads without a fault", value));
+  endtask
+
+  // Two stuck bits in one buffer macro. Full lines only, so that the stored value of
+  // every stuck bit is known and each pull is predicted clean, corrected or poisoned.
+  task automatic double_fault_traffic(int fail_index);
+    int stuck_bit;
+    int stuck_bit2;
+    if (fail_index < 0 || fail_index >= 20) begin
+      fail("MBIST fault: a second stuck bit needs a buffer macro");
+      return;
+    end
+    if (!$value$plusargs("stuck_bit=%d", stuck_bit)) stuck_bit = 0;
+    void'($value$plusargs("stuck_bit2=%d", stuck_bit2));
+    scoreboard.fault_bank = fail_index / 10;
+    scoreboard.fault_slice = fail_index % 10;
+    scoreboard.fault_bits.push_back(stuck_bit);
+    if (stuck_bit2 != stuck_bit) scoreboard.fault_bits.push_back(stuck_bit2);
+
+    // single lines and 2 KB bursts, so that completions carry both status 0 and 2
+    for (int i = 0; i < 48; i++) begin
+      send(make_burst({random_line(), 6'b0}, i % 2 == 0 ? 64 : 2048, i % 8));
+    end
+    drain();
+    reg_expect(REG_UNCORRECTABLE, 32'(scoreboard.expected_uncorrectable));
+    reg_expect(REG_CORRECTED, 32'(scoreboard.expected_corrected));
+    note($sformatf("MBIST fault: %0d lines poisoned, %0d corrected, %0d completions with status 2",
+                   scoreboard.expected_uncorrectable, scoreboard.expected_corrected, scoreboard.status_count[2]));
+    if (scoreboard.expected_uncorrectable == 0) fail("MBIST fault: no pulled line had both stuck bits stored at 0");
+    if (scoreboard.status_count[2] == 0) fail("MBIST fault: no completion with status 2");
+    if (scoreboard.status_count[0] == 0) fail("MBIST fault: no completion with status 0");
   endtask
 
   // RANDOM
