@@ -10,19 +10,24 @@ the plan did not say what happens. The rules chosen for them are now part of the
 Emmonsite-DWS block plan and specification and of the Emmonsite-DWS interface
 specification.
 
-The table keeps the failing case, its severity, the fix, and the bench run or
-run record that covers it. Bench runs are named by their ``+test`` argument,
-and run records by their title. A row says "not run yet" until its run has been
-made, and says what has run where a run was made without a record in runs/
-yet. Bench runs have been made on the RTL, but their results are not yet kept
-as run records.
+The tables keep the failing case, its severity, the fix, and the run that
+covers it. Bench runs are named by their ``+test`` argument, and run records by
+their title. A row says "not run yet" until its run has been made.
+
+All twelve bench runs passed on the RTL of commit 4ed887d, at T = 11 (run
+record "Bench runs on the RTL"). Coverage passed in an earlier run and was not
+repeated on that commit. The bench's home model checks the fabric IDs, the
+one-request-per-line rule and the data in every run, so a row that names one
+bench run is also covered by these checks in the others. The bench ran on the
+RTL only. No gate-level simulation has been made, and equivalence checking,
+the clock tree script and the IR analysis have not been run yet.
 
 Findings on the first plan
 ==========================
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 9 27 16 10
+   :widths: 4 30 8 22 16 20
 
    * - #
      - Failing case
@@ -36,7 +41,8 @@ Findings on the first plan
      - serious
      - Separate pull and response lanes, one message per cycle each.
      - ``workload`` run, throughput goal
-     - ``workload`` run made, throughput goal missed (see B1), no record yet
+     - passed on commit 4ed887d, 0.9925 lines per cycle against a goal of
+       0.99 (Bench runs on the RTL)
    * - 2
      - A home with no free tracker entry stalled S4 and with it every other
        home. At T = 12 an entry is held about 168 cycles, and random
@@ -45,7 +51,7 @@ Findings on the first plan
      - The line is written first and queued per home (16 - T deep). Each
        queue head allocates on its own, and only a full queue stalls S4.
      - ``workload`` run, and ``conflict`` run with one hot home
-     - ``workload`` run made, throughput goal missed (see B1), no record yet
+     - both passed on commit 4ed887d (Bench runs on the RTL)
    * - 3
      - The join entry completed on done plus failed equal to expected but
        kept one failed flag. Two failing chunks in one burst (retry limit 0)
@@ -56,7 +62,7 @@ Findings on the first plan
        Completion is checked on every update, the final-count one included.
      - ``retry`` run (limit 0, two failing chunks), and ``regs`` and
        ``random`` runs (burst with no enabled byte)
-     - bench runs made, no record yet
+     - passed on commit 4ed887d (Bench runs on the RTL)
    * - 4
      - The throughput formula used the home round trip, but an entry lives
        about 5 to 7 cycles longer, so T = 10 gives 0.96 lines per cycle.
@@ -64,15 +70,17 @@ Findings on the first plan
      - T is at least 11. The round trip is measured port to port, and the
        entry is allocated late and freed early.
      - ``workload`` run, throughput goal
-     - T set to 11 after the first synthesis. ``workload`` run made, goal
-       missed (see B1), no record yet
+     - T set to 11 (First synthesis and the tracker count). Goal met at
+       T = 11 with a 160-cycle round trip on commit 4ed887d (Bench runs on
+       the RTL)
    * - 5
      - The tracker entry held no buffer line, so the arbiter could not drive
        ``fab_req_id`` without a search of all 256 lines.
      - minor
      - The buffer line is stored in the entry at allocation.
      - ``latency`` run, and the home model's ID checks in every run
-     - bench runs made, no record yet
+     - passed on commit 4ed887d, request latency 9 cycles (Bench runs on the
+       RTL)
    * - 6
      - After a core reset alone, new chunks reused IDs still held by homes,
        so an old pull carried new data to the old line and a home waited for
@@ -83,7 +91,8 @@ Findings on the first plan
        errors and issues nothing.
      - ``reset`` run (core reset with pulls in flight), and both Murphi
        models with a core reset
-     - model checked, bench runs made, no record yet
+     - no error in the model runs (section Protocol models). ``reset`` run
+       passed on commit 4ed887d (Bench runs on the RTL)
    * - 7
      - The credit counter was reloaded when ingress was enabled. Toggling the
        enable with 20 credits owed allowed 52 requests into a 32-entry
@@ -92,7 +101,7 @@ Findings on the first plan
      - Credits in use are counted, never below zero, and cleared only by a
        core reset.
      - ``regs`` run (enable toggled with credits owed), and ``reset`` run
-     - bench runs made, no record yet
+     - passed on commit 4ed887d (Bench runs on the RTL)
    * - 8
      - The registered per-home candidate was granted in two successive
        cycles for an isolated write, so one line had two requests
@@ -102,7 +111,8 @@ Findings on the first plan
        in the same cycle.
      - ``latency`` run (one request per isolated write), and the Murphi
        pipeline model
-     - model checked, bench runs made, no record yet
+     - no error in the model runs. ``latency`` run passed on commit
+       4ed887d (Bench runs on the RTL)
    * - 9
      - ``trst_n`` passed through a ``tck`` synchroniser. The TAP left reset two
        edges late and missed the first TMS bits, and with ``tck`` stopped the
@@ -112,7 +122,7 @@ Findings on the first plan
        ``clk_core`` through a synchroniser.
      - ``reset`` run, TAP reset alone with ``tck`` stopped, then Shift-IR from
        the first edge
-     - bench runs made, no record yet
+     - passed on commit 4ed887d (Bench runs on the RTL)
    * - 10
      - The flop count was about 20% short (about 30,700 from the plan's own
        storage), which put the first outline at 66%.
@@ -120,9 +130,11 @@ Findings on the first plan
      - A flop table per unit in the plan, the outline derived from it and
        corrected by trial synthesis. The table now counts about 37,300,
        which needs about 168 x 252 um at 62%.
-     - Run record "First synthesis and the tracker count"
-     - 38,198 flops at T = 12, outline about 193 x 289 um. Over the planned
-       size, open
+     - Synthesis of the RTL, and the placed outline
+     - 38,198 flops at T = 12 (First synthesis and the tracker count), 37,469
+       flops at T = 11 in the synthesis of commit 4ed887d. The die of the
+       second placement is 190.5 x 285.1 um (Second placement). Over the
+       planned size, open
    * - 11
      - Output budgets read against the clock pin lost about 340 ps of
        insertion, so ``fab_dat`` missed by about 150 ps.
@@ -130,16 +142,19 @@ Findings on the first plan
      - Budgets count from the mean clock arrival at the registers, and
        every port has its register beside its pin.
      - Sign-off timing on the placed and the routed design
-     - not run yet
+     - not run yet. The placements so far leave the port paths out, and
+       nothing has been routed
    * - 12
      - The one-cycle compare broadcast 46 address bits to all 192 entries
        (about 240 ps of buffering) and needed about 736 ps in RVT at SS.
      - serious
      - Each home compares its own queue head against its own entries, so
        nothing is broadcast.
-     - Placed timing at SS, in runs/
-     - first placement missed on the S5 path, queue head since moved to a
-       fixed slot, not rerun
+     - Placed timing at SS
+     - missed on the S5 path in the first placement (First placement). With
+       the queue head in a fixed slot, the S5 path is no longer among the
+       failing paths (Second placement, commit c884980). No run record holds
+       a placement of commit 4ed887d yet
    * - 13
      - Clock insertion from the southwest pin with RVT clock cells and ICGx1
        came to about 440 ps against 380 ps.
@@ -147,7 +162,7 @@ Findings on the first plan
      - LVT or SLVT clock cells, ICGx2 to ICGx4, a non-default rule down to
        the gates, and a stage budget of about 320 ps.
      - Clock insertion and skew script after the tree
-     - not run yet
+     - not run yet, no clock tree has been built
    * - 14
      - A 25-um bump pad cannot be drawn on M9, whose width is limited to
        2 um.
@@ -155,14 +170,14 @@ Findings on the first plan
      - Bumps are not drawn in the block. They enter the IR analysis as
        source points on the M9 straps under each footprint.
      - Sign-off IR drop with the bump sources
-     - not run yet
+     - not run yet, the power grid has not been analysed
 
 Cases from the second reading
 =============================
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 9 27 16 10
+   :widths: 4 30 8 22 16 20
 
    * - #
      - Failing case
@@ -177,8 +192,10 @@ Cases from the second reading
      - serious
      - S4 stalls and writes nothing. With no read in the cycle it writes the
        bank with more free lines, bank 0 on a tie.
-     - ``conflict`` run, bank exhaustion case
-     - model checked, bench runs made, no record yet
+     - ``conflict`` run, bank exhaustion case (sized from T), and the
+       Murphi pipeline model
+     - no error in the model runs. ``conflict`` run passed on commit
+       4ed887d (Bench runs on the RTL)
    * - A2
      - An ingress start or end of burst meets a response update on one
        join macro. If the first line of a burst left S2 before its start was
@@ -191,7 +208,9 @@ Cases from the second reading
        accepted. Data-error marks stay in the chunk row until the chunk's
        done.
      - ``conflict`` run (join collisions), and the Murphi pipeline model
-     - model checked, bench runs made, no record yet
+     - no error in the model runs. ``conflict`` run passed on commit 4ed887d
+       (Bench runs on the RTL). The collisions are swept in time, because the
+       bench cannot aim a transaction at a given macro
    * - A3
      - A pull taken just before a core reset lost its data in the reset,
        and the home waited for ever.
@@ -201,7 +220,8 @@ Cases from the second reading
        reset start.
      - ``reset`` run, core reset with pulls in flight, and both Murphi
        models
-     - model checked, bench runs made, no record yet
+     - no error in the model runs. ``reset`` run passed on commit 4ed887d
+       (Bench runs on the RTL)
    * - A4
      - A core reset in mid-burst left the root port sending the rest of the
        burst. Those beats have no header, so they would form chunks under a
@@ -212,7 +232,8 @@ Cases from the second reading
        chunk and no completion.
      - ``reset`` run, core reset in mid-burst, and the Murphi pipeline
        model
-     - model checked, bench runs made, no record yet
+     - no error in the model runs. ``reset`` run passed on commit 4ed887d
+       (Bench runs on the RTL)
    * - A5
      - A done arrives for a chunk that was never pulled. Dropping it left
        the chunk for ever unreturned, so its transaction never completed,
@@ -223,14 +244,15 @@ Cases from the second reading
        join entry, and its entry and line are freed. Status priority is
        protocol error, then data error, then retries exhausted, then ok.
      - ``retry`` run (done before data), and the Murphi message model
-     - model checked, bench runs made, no record yet
+     - no error in the model runs. ``retry`` run passed on commit 4ed887d
+       (Bench runs on the RTL)
 
 Findings from later runs
 ========================
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 9 27 16 10
+   :widths: 4 30 8 22 16 20
 
    * - #
      - Failing case
@@ -246,10 +268,13 @@ Findings from later runs
      - serious
      - The rule of case A2 stays for the first cycle. An ingress operation
        that has waited a cycle then takes the macro, and the displaced
-       response waits in a held slot that merges the next responses of the
-       same transaction.
-     - ``workload`` run, throughput goal
-     - fixed in the RTL, ``workload`` run not rerun
+       response waits in a held slot and goes out with the next response
+       of the same transaction.
+     - ``workload`` run, throughput goal, and ``conflict`` run (runs of 64
+       dones while a new burst starts)
+     - fixed. Both runs passed on commit 4ed887d, and the ``workload`` run
+       reached 0.9925 lines per cycle (Bench runs on the RTL). Before the
+       fix it reached 0.917 to 0.979
 
 Protocol models
 ===============

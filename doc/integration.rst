@@ -140,12 +140,12 @@ Scan
 There are 32 chains of the ``clk_core`` and ``clk_cfg`` flops, ordered by
 placement. A lockup latch sits where a ``clk_cfg`` segment joins a ``clk_core``
 segment. The TAP flops and the first flop of each synchroniser are not on the
-chains. The first synthesis has about 38,200 flops, so a chain holds about
-1,200.
-The measured chain lengths and the chain order file come with the netlist and
-are to be measured. Shift runs at 100 MHz. The tester drives ``clk_core``,
-``clk_cfg`` and ``tck`` from one edge in shift, so the three are timed as one
-clock in that mode and chains that pass between them keep their checks.
+chains. The synthesis of commit 4ed887d has 37,469 flops, so a chain holds
+about 1,170. The chains are not stitched yet, and the chain lengths and the
+chain order file will come with the netlist. Shift runs at 100 MHz. The
+tester drives ``clk_core``, ``clk_cfg`` and ``tck`` from one edge in shift, so
+the three are timed as one clock in that mode and chains that pass between them
+keep their checks.
 
 Port timing budgets
 ===================

@@ -497,11 +497,12 @@ Where requests meet
    * - One join table macro
      - A response update goes first, and a burst's start or end that needs
        the same macro waits, with ingress stalled. After one cycle of waiting
-       it takes the macro, and the response waits instead in a held slot,
-       which merges the following responses of the same transaction (up to
-       three chunks). The start or end waits longer only while the held slot
-       is taken by a response that the new one cannot join. No response can
-       reach a transaction before its start is recorded
+       it takes the macro, and the response waits instead in a held slot.
+       The held response goes out with the next response of the same
+       transaction, two chunks in one update. The start or end waits longer
+       only in a cycle in which the held slot is taken and a new response
+       arrives. No response can reach a transaction before its start is
+       recorded
    * - Pull for an ID that is being written
      - The ID belongs to a new chunk that has not been requested, so the
        pull gets no data and counts as a protocol error

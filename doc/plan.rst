@@ -54,9 +54,11 @@ synthesis (the lower end follows from the entry lifetime below and is finding 4
 of the Design review record). The RTL takes T up to 15 only, because each home
 needs at least one queue slot (16 - T). The tracker is the largest unit, so T sets most of
 the area. The first synthesis at T = 12 came out far above the planned size (see
-Flop estimate per unit), and T is now 11, the smallest value that keeps one line
-per cycle. The sizes below are for T = 11. Going below the range would cost
-throughput, because the formula below then gives less than one line per cycle.
+Flop estimate per unit), and T is now 11, the smallest value in the range and
+the smallest that keeps one line per cycle (run record "First synthesis and the
+tracker count"). The sizes below are for T = 11. Going below the range would
+cost throughput, because the formula below then gives less than one line per
+cycle.
 
 .. list-table:: Derived sizes (T = 11)
    :header-rows: 1
@@ -108,16 +110,17 @@ Entry lifetime and T
 --------------------
 
 An entry is allocated at S5 (cycle 5 of the request plan below), its request is
-on the pins three cycles later, and the entry is freed three cycles after the
+on the pins four cycles later, and the entry is freed three cycles after the
 done reaches the pins. With a home round trip R measured port to port, an entry
-lives about R + 6 cycles. Sixteen homes with T entries each sustain
-16 T / (R + 6) lines per cycle. At R = 160 that is at least one line per cycle
+lives about R + 7 cycles. Sixteen homes with T entries each sustain
+16 T / (R + 7) lines per cycle. At R = 160 that is at least one line per cycle
 only for T of 11 or more (T = 10 gives 0.96), so T is at least 11. At one line
 per cycle spread over the homes, the mean occupancy is about 10.4 entries per
 home. At T = 12 that left 1.6 spare entries per home. At T = 11 only 0.6 are left,
-and the queue of 5 must absorb the short-term imbalance of random addresses. The
-margin is small, and the ``workload`` run decides whether it holds. Its figure is
-to be measured.
+and the queue of 5 must absorb the short-term imbalance of random addresses.
+The margin is small but holds. The ``workload`` run reached 0.9925 lines per
+cycle at T = 11 and R = 160 on commit 4ed887d (run record "Bench runs on the
+RTL").
 
 Join table size
 ---------------
@@ -336,16 +339,22 @@ Response path
      - 3
      - Decision. Frees the entry and line or returns the entry to ready,
        updates the row and registers the join table operation
-   * - J3, J4
-     - 4, 5
-     - Join table read-modify-write with forwarding from the write stage
+   * - J3
+     - 4
+     - Join table entry, read with the address of the J2 register, merged
+       and written, with forwarding from the write of the cycle before
+   * - Completion
+     - 5 to 8
+     - Completion register (5), head compare register (6), stream select
+       (7) and completion port register (8)
 
 A done frees its tracker entry and buffer line 3 cycles after it is on the
 pins. A retry returns the entry to ready at the same point, and the new request
 reaches the pins 7 cycles after the retry. The last done of a burst that heads
-its stream gives ``cpl_valid`` 7 cycles after it is on the pins. The tracker entry index is
-written into the chunk table row at issue, from the request register, so the
-table needs one write port for it instead of one per home.
+its stream, with the completion port free, gives ``cpl_valid`` 8 cycles after
+it is on the pins. The tracker entry index is written into the chunk table row
+at issue, from the request register, so the table needs one write port for it
+instead of one per home.
 
 A free from J2 reaches the tracker in the same cycle as the S5 compare, and the
 compare sees it. Without this a chunk that reaches S5 as its line's older entry
@@ -378,11 +387,12 @@ chunk count at the last beat) that meets a response update on the same macro
 waits, and the front stalls while it waits. A burst's dones come back to back
 and all fall in one macro, so a plain priority would hold ingress for the whole
 run of up to 65 dones. An ingress operation that has waited a cycle therefore
-takes the macro, and the displaced response waits in a held slot. A following
-response of the same transaction joins it, so one update can return up to
-three chunks, and the held slot drains as soon as the macro is free. The
-ingress operation waits longer only while the held slot holds a response that
-the displaced one cannot join. A burst's first line does not leave
+takes the macro, and the displaced response waits in a held slot. The held
+response is issued in the next cycle in which the ingress operation does not
+take the macro, together with a new response of the same transaction if one
+arrives, so one update returns at most two chunks. The ingress operation waits
+longer only in a cycle in which the held slot is taken and a new response
+arrives. A burst's first line does not leave
 S2 before its initialisation has been accepted, so no response can reach an
 entry that is not initialised. An initialisation writes a fresh entry without a
 read but passes through the same two stages, and the final count can reach the
@@ -532,9 +542,9 @@ Flop estimate per unit
 ======================
 
 The estimate counts storage bits at the planned T = 12, the value of the first
-synthesis, so that the two can be compared. Synthesis corrects it. The column "Synthesized" is kept for the measured count and is
-filled from the trial synthesis run record in runs/. Until that record exists
-the column says "to be measured".
+synthesis, so that the two can be compared. The column "Synthesized" is the
+synthesis of commit 4ed887d at T = 11, in which the tracker holds 176 entries
+and 80 queue slots instead of 192 and 64.
 
 .. list-table:: Flops per unit
    :header-rows: 1
@@ -542,80 +552,93 @@ the column says "to be measured".
 
    * - Unit
      - Storage counted
-     - Estimate
-     - Synthesized
+     - Estimate (T = 12)
+     - Synthesized (T = 11)
    * - ``dws_ingress``
      - Port and skid registers (658 bits each), burst state
      - 1,340
-     - to be measured
+     - 1,332
    * - ``dws_slicer``
      - S1 register, residue, S2 output register, join operation
      - 1,900
-     - to be measured
+     - 1,977
    * - S3 register (in ``dws_buffer``)
      - 640 codeword bits, line address, home, ID, flags
      - 700
-     - to be measured
+     - 700
    * - ``dws_buffer``
      - Two 128-bit free vectors, free counts, next-free indices, read
        capture of both banks (1,280)
      - 1,570
-     - to be measured
+     - 1,575
    * - ``dws_tracker``
      - 192 entries of 63 bits, 64 queue slots of 55 bits, pointers
      - 15,740
-     - to be measured
+     - 15,217
    * - ``dws_req_arb``
      - 16 candidates of 60 bits, request register, credits, pointer
      - 1,040
-     - to be measured
+     - 650
    * - ``dws_chunk_table``
      - 256 rows of 23 bits, J0 to J2 and pull legality
      - 5,970
-     - to be measured
+     - 6,007
    * - ``dws_egress``
      - Pull stages, bank mux (640), syndrome and codewords (704), data
        register (586). ``dws_ecc_dec`` is logic only
      - 2,000
-     - to be measured
+     - 2,001
    * - ``dws_join``
      - Transaction pool, stream head and tail, next pointers, per
        transaction done, status and tag, read-modify-write stages
      - 6,400
-     - to be measured
+     - 7,370
    * - ``dws_regs``, ``dws_cfg_port``
      - Six counters, control registers, handshake on both sides
      - 335
-     - to be measured
+     - 359
    * - Resets, MBIST and wrappers
      - Synchronisers, drain and quarantine, controller, broadcast
        registers, 24 fail flags
      - 230
-     - to be measured
+     - 193
    * - ``dws_tap`` (off the chains)
      - State, instruction and data registers
      - 75
-     - to be measured
+     - 75
+   * - Top level
+     - Response port register (J0), credit port register, response ready
+       and one reset register
+     - counted above
+     - 13
    * - Total
      -
      - 37,300
-     - to be measured
+     - 37,469
 
 The first plan counted about 31,000 flops. The difference is in the data path
 registers (port and skid, rotator stages, read capture of both banks and the
-bank mux), which we now count in full.
+bank mux), which we now count in full. The arbiter is below its estimate
+because R1 registers a one-hot grant and R2 reads the payload from the tracker
+entry, so no candidate holds a copy of the address. The join is above its
+estimate mostly by the copy of each stream head's done flag, tag and status
+(704 flops), and further by its held slot and its spare transaction ID.
 
-The requirements plan about 82,000 placed instances. The first synthesis (run
-record "First synthesis and the tracker count") gave 38,198 flops and 146,583
-cells at T = 12, with 22,441 um² of standard cells. Flops are within 3% of the
-estimate, but the logic is about twice the estimate, mostly in the join table's
-per-transaction records and the chunk table's row writes and 256-way read
-multiplexers. Going from T = 12 to 11 removes 16 entries and their compare
-logic but adds 16 queue slots, so it saves little. The block therefore stays
-well above the planned instance count and above the about 110,000 synthesized
-cells that the full sign-off run is known to fit on one machine. A leaner
-structure of the join table and the chunk table is the first step to close this
-gap.
+The requirements plan about 82,000 placed instances. The first synthesis gave
+38,198 flops and 146,583 cells at T = 12, with 22,441 um² of standard cells
+(run record "First synthesis and the tracker count"). The synthesis of commit
+4ed887d gives 37,469 flops, 1,145 clock gates, 102,297 other cells and the 24
+macros, 140,935 cells in all, at T = 11. The second placement held 160,392
+instances at commit c884980 (run record "Second placement"). Flops are within
+1% of the estimate, but the logic is about twice the estimate, mostly in the
+join table's per-transaction records and the chunk table's row writes and
+256-way read multiplexers. T = 11 is already the smallest value in the range,
+and going from T = 12 to 11 removed 16 entries and their compare logic but added
+16 queue slots. On the RTL of the first synthesis it saved only 2.3% of the
+cells (143,184 against 146,583). The block therefore stays far above the
+planned instance count and above the about 110,000 synthesized cells that the
+full sign-off run is known to fit on one machine. A leaner structure of the
+join table and the chunk table is the first step to close this gap.
 
 Floorplan
 =========
@@ -635,7 +658,7 @@ a height of 1.5 times the width:
   H = 252 um, at 62.2%.
 
 The first plan's 160 x 240 um would sit at 69% with this estimate. The first
-synthesis gives about 193 x 289 um at 62% (run record "First synthesis and the
+synthesis gave about 193 x 289 um at 62% (run record "First synthesis and the
 tracker count").
 
 The estimate is only the starting point. The floorplan script sizes the core
@@ -644,8 +667,12 @@ swapped to its scan twin, and the macro area, at 62% and with a height of 1.5
 times the width. A margin of 2.16 um (8 rows) separates core and die on every
 side. The core width is snapped to 0.432 um (site width and M5 pitch) and the
 core height to 2.16 um (row height and M4 pitch). The outline is frozen with the
-RTL, after which the script takes the frozen size instead. The frozen outline
-and its utilization are recorded in runs/ and are to be measured.
+RTL, after which the script takes the frozen size instead.
+
+The outline is not frozen yet. The second placement has a die of
+190.512 x 285.120 um, a core of 186.192 x 280.800 um inside the margin, and
+64% of the core used after placement (run record "Second placement", commit
+c884980). The outline follows each new netlist until it is frozen.
 
 Bands
 -----
@@ -726,8 +753,8 @@ data and mask pin is placed level with the row that holds its bit. The read
 data then run straight east from the capture registers to their pins.
 
 East and west pins are on M4, and south pins on M5, spread evenly over the
-routing tracks of their segment. 677 pins on the west edge over about 250 um
-leave about 0.37 um each, which is nearly eight M4 tracks. The pin order of
+routing tracks of their segment. 677 pins on the west edge over about 280 um
+leave about 0.41 um each, which is more than eight M4 tracks. The pin order of
 each edge is kept in one generated list per edge in the flow folder, from south
 to north on the west and east edges and from west to east on the south edge.
 Every port has its register beside its pin, which keeps the port budgets
@@ -864,11 +891,11 @@ Latency and throughput
    * - Full line's last beat to its request on the pins
      - 9 cycles (10 for a residue line)
      - 10
-     - to be measured (``latency`` run)
+     - 9 cycles
    * - Pull on the pins to data on the pins
      - 6 cycles
      - 8
-     - to be measured (``latency`` run)
+     - 6 cycles
 
 The throughput in lines per cycle is
 
@@ -878,8 +905,13 @@ with R the home round trip in cycles, measured from the request on the pins to
 the done on the pins. The ``workload`` run sends 4 KB bursts to random
 line-aligned addresses on all streams, its homes answer at R = 160, and lines
 are counted at ``fab_req`` over a steady window of at least 8,000 cycles. The
-goal is at least 0.99 of the formula, which is 1.0 at T = 11 and R = 160. The
-measured figure is to be measured.
+goal is at least 0.99 of the formula, which is 1.0 at T = 11 and R = 160.
+
+The measured figures come from the ``latency`` and ``workload`` runs on the RTL
+of commit 4ed887d at T = 11 (run record "Bench runs on the RTL"). The
+``workload`` run counted 0.9925 lines per cycle at a mean round trip of 160
+cycles, which meets the goal. The bench ran on the RTL, and neither run has
+been repeated on a netlist.
 
 Test
 ====

@@ -70,3 +70,13 @@ standard-cell area without macros.
      - not routed
      - 140,151 cells
      - Second placement
+   * - R2 stage and setup repair held to func values
+     - 4ed887d (flow 052218d)
+     - detailed placement
+     - +0.002
+     - 0
+     - +0.010
+     - 0.099
+     - not routed
+     - 140,935 cells, 160,048 instances, 64%
+     - Third placement

@@ -21,27 +21,27 @@ The design is at the trial-netlist step: full RTL, testbench, models, constraint
 the flow through detailed placement at full size. It is **not signed off**. Nothing
 has been routed yet, and RTL freeze has not been declared.
 
-Figures below come from commit `c884980` (RTL) unless the row says otherwise; each
-names its run (bench runs by `+test`, layout runs by their record in `runs/`).
+Figures below come from the RTL of commit `4ed887d` and the flow of commit `052218d`;
+each names its run (bench runs by `+test`, layout runs by their record in `runs/`).
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, placed, ideal clocks | WNS 0 (trial step: -36 ps or better) | -115 ps, TNS -4.2 ns | runs/second_placement.rst |
-| hold at SS, placed | 0 | +10 ps | runs/second_placement.rst |
-| throughput ratio | at least 0.99 | 0.9925 / min(1, 16 x 11 / 160) = 0.9925 | bench `workload` (sign-off bench) |
-| request latency | at most 10 cycles | 8 | bench `latency` |
-| data latency | at most 8 cycles | 6 | bench `latency` |
-| size | about 82,000 placed instances | 140,151 synthesized cells, 160,392 placed instances (T = 11) | runs/first_synthesis.rst, runs/second_placement.rst |
-| outline | height 1.5 x width at 62% | 190.5 x 285.1 um (not frozen) | runs/second_placement.rst |
-| SLVT share | at most 25% of cells | 6.9% of synthesized cells (before any repair) | synthesis of c884980 |
+| clk_core setup at SS, placed, ideal clocks | WNS 0 (trial step: -36 ps or better) | +2 ps, TNS 0 | runs/third_placement.rst |
+| hold at SS, placed | 0 | +10 ps | runs/third_placement.rst |
+| throughput ratio | at least 0.99 | 0.9925 / min(1, 16 x 11 / 160) = 0.9925 | bench `workload`, runs/bench_rtl.rst |
+| request latency | at most 10 cycles | 9 | bench `latency`, runs/bench_rtl.rst |
+| data latency | at most 8 cycles | 6 | bench `latency`, runs/bench_rtl.rst |
+| size | about 82,000 placed instances | 140,935 synthesized cells, 160,048 placed instances (T = 11) | runs/first_synthesis.rst, runs/third_placement.rst |
+| outline | height 1.5 x width at 62% | 190.5 x 285.1 um (not frozen) | runs/third_placement.rst |
+| SLVT share | at most 25% of cells | 8.7% of placed cells | runs/third_placement.rst |
 | clock skew, insertion delay | 60 ps, 380 ps | not measured (no clock tree yet) | |
 | idle and quarter-load power | 15% and 40% of full load | not measured | |
 | static IR drop | 2.4% at the peak workload | not measured | |
 | MBIST on the final netlist | passes | passes on RTL only | bench `mbist`, `mbist_fault` |
 | scan | 32 chains, placement-ordered | flops swapped to scan flops; chains not stitched | |
 
-Sign-off's function checks on the RTL: lock, design and all twelve bench runs pass,
-and coverage passes; see `signoff/pending` for what is still open.
+Sign-off's function checks on the RTL: lock, design and all twelve bench runs pass
+(runs/bench_rtl.rst); see `signoff/pending` for what is still open.
 
 ## What is closed and what is open
 
@@ -59,7 +59,6 @@ Closed:
 
 Open:
 
-* Placed setup at SS misses the trial target of -36 ps (runs/second_placement.rst).
 * The size is far above the planned 82,000 instances even at the smallest allowed
   `TRACKERS_PER_HOME`; a full sign-off run may not fit this machine's memory at this
   size.
