@@ -184,7 +184,7 @@ module dws_join
   // STAGE A: OPERATION SELECT
   // A response owns its macro for the cycle. An ingress op that has already waited
   // a cycle takes the macro instead, and the response then waits in the held slot,
-  // where the next response of the same transaction joins it (up to three chunks
+  // where the next response of the same transaction joins it (up to two chunks
   // in one update). A burst's dones come back to back on one macro, so without
   // this an ingress op on that macro would wait for the whole run of dones.
   logic              held_valid;
