@@ -43,3 +43,28 @@ Not covered by these runs: the netlist (gate simulation), status "data error"
 at the pins (one stuck bit in a macro model is always corrected), and any
 transaction ID aimed at a given join macro (the IDs are internal, so join
 collisions are swept in time rather than aimed).
+
+Mutants
+-------
+
+CI's run of sign-off's mutant check on commit 59ba5c5 (``make ci``, step
+``ci-signoff-function``, 872 s):
+
+.. code-block:: text
+
+   all      96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 2 set aside)
+   survivor 15 (all): rtl/dws_sram_128x64.sv:42: u_buffer.gen_bank[1].gen_slice[1].u_sram.check_q stuck at 0
+   survivor 92 (control): rtl/dws_join.sv:229: '!jop_init' stuck at 1, in the logic of u_join.macro_ren
+
+An earlier draw left home 10's rotation within a home as a survivor; the regs run
+now checks that a retried line is requested again only after the other lines of
+its home, and that mutant is caught. The two survivors above stay, as listed
+weaknesses:
+
+* Survivor 15 disables the BIST compare of a buffer wrapper that no run faults.
+  Only one macro model is faulted (bank 1 slice 3, fail bit 13), so the compares
+  of the other 23 wrappers are exercised only in the passing direction.
+* Survivor 92 adds a join-table read when a transaction opens. That op writes the
+  whole entry and never uses the read data, so the mutant changes nothing that
+  the pins show; it adds only a macro read in a busy cycle.
