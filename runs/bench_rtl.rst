@@ -47,7 +47,7 @@ collisions are swept in time rather than aimed).
 Mutants
 -------
 
-CI's run of sign-off's mutant check on commit 59ba5c5 (``make ci``, step
+CI's run of sign-off's mutant check on commit 4ed887d (``make ci``, step
 ``ci-signoff-function``, 872 s):
 
 .. code-block:: text
