@@ -42,6 +42,9 @@ PLUSARGS ?=
 sim-%: build/$(DESIGN)/bench.f
 	$(SIM) sim -f $< --top $(BENCH_TOP) +test=$* $(PLUSARGS)
 
+# A gate-level netlist runs with the cells' specify blocks off: $(call SIM_NETLIST,FILE_LIST,TOP).
+SIM_NETLIST = $(SIM) sim -nospecify --threads $(THREADS) -f $(1) --top $(2)
+
 # EQUIVALENCE
 # The checker refuses symbolic links and inputs in its working folder, so it runs in the real
 # build folder with its inputs one level below.
