@@ -37,7 +37,7 @@ set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
 # SCAN
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exclude_clocks {tck}
-set scan_exclude {*sync.stage_q\[0\]*}   ;# first synchroniser stage
+set scan_exclude {{*sync.stage_q\[0\]*}}   ;# first synchroniser stage, one list element
 
 # PLACEMENT
 set signal_layers M2-M7
