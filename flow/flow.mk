@@ -9,12 +9,18 @@ FLOW_COMMON = flow/load.tcl flow/settings.tcl
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl \
                     flow/pins_west.txt flow/pins_east.txt flow/pins_south.txt
 
-.PHONY: floorplan place placed-timing picture pin-order check-floorplan
+.PHONY: floorplan place placed-timing picture pin-order check-floorplan scan scan-flush
+.PHONY: cts route final clock-tree-check
 
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 place: $(BUILD_DIR)/2_place.odb
 placed-timing: $(BUILD_DIR)/reports/placed_summary.txt
 picture: $(PICTURE)
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/final.odb
+final: $(BUILD_DIR)/final.gds
+scan: $(BUILD_DIR)/3_scan.odb
+scan-flush: $(BUILD_DIR)/scan_flush.pass
 
 # STAGES
 # Each stage reads the database of the one before, so a change reruns only what follows it.
@@ -30,8 +36,25 @@ $(BUILD_DIR)/1_floorplan.odb: $(NETLIST) $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON)
 $(BUILD_DIR)/2_place.odb $(BUILD_DIR)/placed.def &: $(BUILD_DIR)/1_floorplan.odb $(SDC) flow/place.tcl $(FLOW_COMMON)
 	$(call run_stage,place)
 
+$(BUILD_DIR)/3_scan.odb $(BUILD_DIR)/stitched.def $(BUILD_DIR)/stitched.v $(BUILD_DIR)/scan_chains.txt &: \
+    $(BUILD_DIR)/2_place.odb $(SDC) flow/scan_stitch.tcl $(FLOW_COMMON)
+	$(call run_stage,scan_stitch)
+
 $(BUILD_DIR)/reports/placed_summary.txt: $(BUILD_DIR)/2_place.odb $(SDC) flow/placed_timing.tcl $(FLOW_COMMON)
 	$(call run_stage,placed_timing)
+
+# The clock tree starts from the placed database unless told otherwise, such as a scan-stitched one.
+CTS_INPUT ?= $(BUILD_DIR)/2_place.odb
+export CTS_INPUT
+
+$(BUILD_DIR)/4_cts.odb: $(CTS_INPUT) $(SDC) flow/cts.tcl flow/corners.tcl $(FLOW_COMMON)
+	$(call run_stage,cts)
+
+$(BUILD_DIR)/5_groute.odb: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/corners.tcl $(FLOW_COMMON)
+	$(call run_stage,global_route)
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/5_groute.odb flow/route.tcl flow/corners.tcl $(FLOW_COMMON)
+	$(call run_stage,route)
 
 # PICTURE
 # The viewer draws no standard cell under about a pixel, so the picture is drawn large and reduced.
@@ -43,9 +66,51 @@ $(PICTURE): $(BUILD_DIR)/placed.def flow/picture.tcl flow/settings.tcl
 	  || { tail -20 $(BUILD_DIR)/logs/picture.log; exit 1; }
 	magick $(BUILD_DIR)/layout_placed_full.png -resize 600x -colors 16 $@
 
+# GDS
+# The viewer reads the DEF with LEF paths from its technology file, and takes relative paths from
+# the DEF's folder, so the stream gets a copy of the platform's file with the paths made absolute.
+# The fake macros have no layout of their own and stay empty.
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(foreach tag,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+           $(ASAP7_DIR)/lef/fakeram7_128x64.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
+GDS_CELLS = $(foreach tag,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set: the platform's layouts are under it" >&2; exit 1; }
+	@mkdir -p $(BUILD_DIR)/logs
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	  $(ASAP7_DIR)/KLayout/asap7.lyt > $(BUILD_DIR)/final.lyt
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT_RUN) -rd design_name=$(DESIGN) -rd in_def=$< \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD_DIR)/final.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/gds.log; rm -f $@; exit 1; }
+
 # CHECKS
+clock-tree-check: $(BUILD_DIR)/4_cts.odb
+	@mkdir -p $(BUILD_DIR)/logs
+	CLOCK_CHECK_DB=$(BUILD_DIR)/4_cts.odb $(PNR_RUN) -log $(BUILD_DIR)/logs/clock_tree_check.log \
+	  scripts/clock_tree_check.tcl > /dev/null || { tail -20 $(BUILD_DIR)/logs/clock_tree_check.log; exit 1; }
+	cat $(BUILD_DIR)/reports/clock_tree.txt
+
 pin-order:
 	tclsh flow/pin_order.tcl
 
 check-floorplan: $(BUILD_DIR)/placed.def
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/placed.def --settings flow/settings.tcl --pins flow
+
+# The flush simulates the netlist written from the stitched database, with the kit's cell models
+# and no cell timing.
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS ?= models/fakeram7_128x64.sv models/fakeregfile_64x64.sv
+FLUSH_DIR = $(BUILD_DIR)/scan_flush
+
+$(BUILD_DIR)/scan_flush.pass: $(BUILD_DIR)/stitched.v $(BUILD_DIR)/scan_chains.txt scripts/scan_flush.py $(MACRO_MODELS)
+	@test -n "$(SIM_NETLIST)" || { echo "SIM_NETLIST is not set: tools/tools.mk defines the netlist simulation" >&2; exit 1; }
+	rm -rf $(FLUSH_DIR) $@
+	python3 scripts/scan_flush.py prepare --netlist $(BUILD_DIR)/stitched.v --chains $(BUILD_DIR)/scan_chains.txt \
+	  --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) --out $(FLUSH_DIR)
+	status=0; $(call SIM_NETLIST,$(FLUSH_DIR)/files.f,scan_flush_tb) > $(FLUSH_DIR)/simulation.log 2>&1 || status=$$?; \
+	python3 scripts/scan_flush.py check --chains $(BUILD_DIR)/scan_chains.txt --log $(FLUSH_DIR)/simulation.log \
+	  && test $$status -eq 0 || { tail -5 $(FLUSH_DIR)/simulation.log; exit 1; }
+	touch $@
