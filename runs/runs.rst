@@ -80,3 +80,23 @@ standard-cell area without macros.
      - not routed
      - 140,935 cells, 160,048 instances, 64%
      - Third placement
+   * - first synchroniser stages off the scan swap
+     - 4ed887d (flow d6300f4)
+     - detailed placement
+     - +0.010
+     - 0
+     - +0.010
+     - 0.099
+     - not routed
+     - 140,935 cells, 64%
+     - (this table)
+   * - scan, clock tree and first route
+     - 4ed887d (flow a2eaa2e)
+     - detailed route, GDS
+     - +0.015 (global route, SS)
+     - 0
+     - +0.010 (FF)
+     - 31 edges one track over
+     - 3,297
+     - 65% after the tree
+     - Scan, clock tree and first route
