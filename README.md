@@ -17,16 +17,18 @@ side, the join's register files in the south-west, standard cells elsewhere.
 
 ## State
 
-The design is at the trial-netlist step: full RTL, testbench, models, constraints and
-the flow through detailed placement at full size. It is **not signed off**. Nothing
-has been routed yet, and RTL freeze has not been declared.
+The trial-netlist step is complete: full RTL, testbench, models, constraints and the
+flow through detailed placement at full size, held by CI. A first pass past placement
+(scan chains, clock tree, routing, GDS) has run but is not in CI and not clean. The
+design is **not signed off**, and RTL freeze has not been declared.
 
-Figures below come from the RTL of commit `4ed887d` and the flow of commit `052218d`;
+Figures below come from the RTL of commit `4ed887d` and the flow of commit `a2eaa2e`;
 each names its run (bench runs by `+test`, layout runs by their record in `runs/`).
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, placed, ideal clocks | WNS 0 (trial step: -36 ps or better) | +2 ps, TNS 0 | runs/third_placement.rst |
+| clk_core setup at SS, placed, ideal clocks | WNS 0 (trial step: -36 ps or better) | +10 ps, TNS 0 | runs/runs.rst (flow d6300f4) |
+| setup and hold after the tree, global route | 0 at SS and FF | SS setup +15 ps, FF hold +10 ps | runs/scan_clock_tree_route.rst |
 | hold at SS, placed | 0 | +10 ps | runs/third_placement.rst |
 | throughput ratio | at least 0.99 | 0.9925 / min(1, 16 x 11 / 160) = 0.9925 | bench `workload`, runs/bench_rtl.rst |
 | request latency | at most 10 cycles | 9 | bench `latency`, runs/bench_rtl.rst |
@@ -34,11 +36,12 @@ each names its run (bench runs by `+test`, layout runs by their record in `runs/
 | size | about 82,000 placed instances | 140,935 synthesized cells, 160,048 placed instances (T = 11) | runs/first_synthesis.rst, runs/third_placement.rst |
 | outline | height 1.5 x width at 62% | 190.5 x 285.1 um (not frozen) | runs/third_placement.rst |
 | SLVT share | at most 25% of cells | 8.7% of placed cells | runs/third_placement.rst |
-| clock skew, insertion delay | 60 ps, 380 ps | not measured (no clock tree yet) | |
+| clock skew, insertion delay | 60 ps, 380 ps | 39 ps, 286 to 325 ps at SS (placement parasitics, estimate) | runs/scan_clock_tree_route.rst |
+| routing | no DRC marker, M1 to M7 | 3,297 markers (grid vias, abutting SRAM pins) | runs/scan_clock_tree_route.rst |
 | idle and quarter-load power | 15% and 40% of full load | not measured | |
 | static IR drop | 2.4% at the peak workload | not measured | |
 | MBIST on the final netlist | passes | passes on RTL only | bench `mbist`, `mbist_fault` |
-| scan | 32 chains, placement-ordered | flops swapped to scan flops; chains not stitched | |
+| scan | 32 chains, placement-ordered | 32 chains of 1,168 or 1,169 flops, one lockup latch, flush passes | runs/scan_clock_tree_route.rst |
 
 Sign-off's function checks on the RTL: lock, design and all twelve bench runs pass
 (runs/bench_rtl.rst); see `signoff/pending` for what is still open.
@@ -62,8 +65,11 @@ Open:
 * The size is far above the planned 82,000 instances even at the smallest allowed
   `TRACKERS_PER_HOME`; a full sign-off run may not fit this machine's memory at this
   size.
-* Scan stitching, clock tree, routing, GDS, the whole sign-off run, power, IR drop,
-  equivalence of the netlist with the RTL, and gate-level MBIST.
+* The routed layout has 3,297 router DRC markers from two floorplan causes, so
+  there is no routed timing, SPEF or clean GDS yet.
+* The scan, clock tree and routing stages are not in CI yet.
+* The whole sign-off run, power ratios, IR drop, equivalence of the netlist with the
+  RTL, gate-level MBIST and coverage in CI.
 
 ## Building and testing
 
