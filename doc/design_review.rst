@@ -142,8 +142,10 @@ Findings on the first plan
      - Budgets count from the mean clock arrival at the registers, and
        every port has its register beside its pin.
      - Sign-off timing on the placed and the routed design
-     - not run yet. The placements so far leave the port paths out, and
-       nothing has been routed
+     - partly run. Sign-off's early check on the placed design passes its
+       sdc and constrained items (budgets from the mean arrival, every port
+       constrained). Slack on port paths needs the routed design, which is
+       not clean yet (Scan, clock tree and first route)
    * - 12
      - The one-cycle compare broadcast 46 address bits to all 192 entries
        (about 240 ps of buffering) and needed about 736 ps in RVT at SS.
@@ -153,8 +155,8 @@ Findings on the first plan
      - Placed timing at SS
      - missed on the S5 path in the first placement (First placement). With
        the queue head in a fixed slot, the S5 path is no longer among the
-       failing paths (Second placement, commit c884980). No run record holds
-       a placement of commit 4ed887d yet
+       failing paths (Second placement, commit c884980). Placed WNS of
+       commit 4ed887d is +2 ps with TNS 0 (Third placement)
    * - 13
      - Clock insertion from the southwest pin with RVT clock cells and ICGx1
        came to about 440 ps against 380 ps.
@@ -162,7 +164,10 @@ Findings on the first plan
      - LVT or SLVT clock cells, ICGx2 to ICGx4, a non-default rule down to
        the gates, and a stage budget of about 320 ps.
      - Clock insertion and skew script after the tree
-     - not run yet, no clock tree has been built
+     - met on the first tree: 286 to 325 ps of insertion and 39 ps of skew
+       at SS over every register and macro clock pin, with placement
+       parasitics (Scan, clock tree and first route). Routed figures not
+       run yet
    * - 14
      - A 25-um bump pad cannot be drawn on M9, whose width is limited to
        2 um.
