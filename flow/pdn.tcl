@@ -56,6 +56,32 @@ proc via_stack_m8_pads {net} {
   return $pads
 }
 
+# M8 to M9 vias of a net, each with the box around its cuts
+proc v8_vias {net} {
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set cuts {}
+      foreach part [$box getViaBoxes] {
+        if {[[$part getTechLayer] getName] eq "V8"} {
+          lappend cuts $part
+        }
+      }
+      if {[llength $cuts]} {
+        set x0 [tcl::mathfunc::min {*}[lmap part $cuts {$part xMin}]]
+        set y0 [tcl::mathfunc::min {*}[lmap part $cuts {$part yMin}]]
+        set x1 [tcl::mathfunc::max {*}[lmap part $cuts {$part xMax}]]
+        set y1 [tcl::mathfunc::max {*}[lmap part $cuts {$part yMax}]]
+        lappend vias [list $box $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  return $vias
+}
+
 proc m8_m9_via {width height} {
   global block tech m8 v8 m9 supply_cut_pitch dbu
   set name m8_m9_${width}_${height}
@@ -95,6 +121,7 @@ set core_box [$block getCoreArea]
 set nets [list [$block findNet VSS] [$block findNet VDD]]
 set m8_segments 0
 set m8_vias 0
+set v8_removed 0
 foreach net $nets other [lreverse $nets] start [list 0 [expr {$strap_pitch / 2}]] {
   set rails {}
   foreach box [net_boxes $net [$tech findLayer M1]] {
@@ -102,6 +129,8 @@ foreach net $nets other [lreverse $nets] start [list 0 [expr {$strap_pitch / 2}]
   }
   set rails [lsort -integer -unique $rails]
   set blockers [concat [via_stack_m8_pads $other] [net_boxes $other $m8]]
+  set own_pads [concat [via_stack_m8_pads $net] [net_boxes $net $m8]]
+  set own_v8_vias [v8_vias $net]
   set straps [net_boxes $net $m9]
   set swire [lindex [$net getSWires] 0]
 
@@ -117,8 +146,17 @@ foreach net $nets other [lreverse $nets] start [list 0 [expr {$strap_pitch / 2}]
     set y0 [expr {$centre - $strap_width / 2}]
     set y1 [expr {$y0 + $strap_width}]
 
+    # A pad of this net that the strap would only partly cover stops the strap as well, since the
+    # notch it leaves breaks the M8 step and spacing rules.
+    set near $blockers
+    foreach box $own_pads {
+      lassign $box bx0 by0 bx1 by1
+      if {$by0 < $y0 || $by1 > $y1} {
+        lappend near $box
+      }
+    }
     set cuts {}
-    foreach box $blockers {
+    foreach box $near {
       lassign $box bx0 by0 bx1 by1
       if {$by1 + $clearance > $y0 && $by0 - $clearance < $y1} {
         lappend cuts [list [expr {$bx0 - $clearance}] [expr {$bx1 + $clearance}]]
@@ -153,6 +191,15 @@ foreach net $nets other [lreverse $nets] start [list 0 [expr {$strap_pitch / 2}]
       incr m8_segments
       foreach strap $joined {
         lassign $strap sx0 sy0 sx1 sy1
+        # The array takes the place of the stacks' own V8 cuts at this crossing: both sets of
+        # cuts together break the cut spacing, and the stacks still reach M9 through the strap.
+        foreach entry $own_v8_vias {
+          lassign $entry box cx0 cy0 cx1 cy1
+          if {$cx1 > $sx0 && $cx0 < $sx1 && $cy1 > $y0 && $cy0 < $y1} {
+            odb::dbSBox_destroy $box
+            incr v8_removed
+          }
+        }
         set via [m8_m9_via [expr {$sx1 - $sx0}] $strap_width]
         odb::dbSBox_create $swire $via [expr {($sx0 + $sx1) / 2}] $centre STRIPE
         incr m8_vias
@@ -160,4 +207,4 @@ foreach net $nets other [lreverse $nets] start [list 0 [expr {$strap_pitch / 2}]
     }
   }
 }
-puts "POWER $m8_segments M8 strap segments, $m8_vias M8 to M9 vias"
+puts "POWER $m8_segments M8 strap segments, $m8_vias M8 to M9 vias, $v8_removed stack vias merged"
