@@ -43,7 +43,10 @@ def read_settings(path):
             if not match:
                 sys.exit(f"ERROR {path}:{number}: cannot read '{text}'")
             value = match.group(2)
-            settings[match.group(1)] = value[1:-1].split() if value.startswith("{") else value
+            if value.startswith("{"):
+                value = [item[1:-1] if item.startswith("{") else item
+                         for item in re.findall(r"\{[^{}]*\}|\S+", value[1:-1])]
+            settings[match.group(1)] = value
     return settings
 
 
