@@ -94,3 +94,36 @@ routed timing and no SPEF yet.
 
 Not run: IR drop, shift and mbist timing, the DRC deck on the GDS, equivalence of
 the stitched netlist, gate-level MBIST.
+
+Grid fix and a trial on the SRAM stacks
+---------------------------------------
+
+The grid script now lets each M8/M9 array replace its net's own V8 stack cuts at
+a crossing, and cuts a strap at a pad of its own net that it would only partly
+cover (commit b8f34ee). Placement came out identical, and the route was rerun
+from the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - router DRC markers
+     - placed WNS at SS
+     - after the tree (SS setup / FF hold)
+   * - first route
+     - 3,297
+     - +10.4 ps
+     - +22.3 / +5.9 ps
+   * - grid fix
+     - 36 (rd_out[0] of the abutting slices)
+     - +10.4 ps
+     - +16.0 / +6.5 ps
+   * - grid fix and a 0.24 um gap between stacked slices (trial, not taken)
+     - 0
+     - -45.3 ps
+     - +9.9 / +6.5 ps
+
+The gap routes clean, and it closes from the tree on, but moving the columns
+changes global placement and the placed slack falls below the trial step's
+-36 ps (the misses are in the join, far from the columns). It is the next change
+to make, together with the join's paths that it exposes.

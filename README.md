@@ -37,7 +37,7 @@ each names its run (bench runs by `+test`, layout runs by their record in `runs/
 | outline | height 1.5 x width at 62% | 190.5 x 285.1 um (not frozen) | runs/third_placement.rst |
 | SLVT share | at most 25% of cells | 8.7% of placed cells | runs/third_placement.rst |
 | clock skew, insertion delay | 60 ps, 380 ps | 39 ps, 286 to 325 ps at SS (placement parasitics, estimate) | runs/scan_clock_tree_route.rst |
-| routing | no DRC marker, M1 to M7 | 3,297 markers (grid vias, abutting SRAM pins) | runs/scan_clock_tree_route.rst |
+| routing | no DRC marker, M1 to M7 | 36 markers after the grid fix (rd_out[0] of abutting SRAM slices) | runs/scan_clock_tree_route.rst |
 | idle and quarter-load power | 15% and 40% of full load | not measured | |
 | static IR drop | 2.4% at the peak workload | not measured | |
 | MBIST on the final netlist | passes | passes on RTL only | bench `mbist`, `mbist_fault` |
@@ -65,8 +65,9 @@ Open:
 * The size is far above the planned 82,000 instances even at the smallest allowed
   `TRACKERS_PER_HOME`; a full sign-off run may not fit this machine's memory at this
   size.
-* The routed layout has 3,297 router DRC markers from two floorplan causes, so
-  there is no routed timing, SPEF or clean GDS yet.
+* The routed layout has 36 router DRC markers where SRAM slices abut, so there is
+  no routed timing, SPEF or clean GDS yet; a gap between the slices routes clean
+  but costs placed slack, which is the next step.
 * The scan, clock tree and routing stages are not in CI yet.
 * The whole sign-off run, power ratios, IR drop, equivalence of the netlist with the
   RTL, gate-level MBIST and coverage in CI.
