@@ -22,7 +22,7 @@ flow through detailed placement at full size, held by CI. A first pass past plac
 (scan chains, clock tree, routing, GDS) has run but is not in CI and not clean. The
 design is **not signed off**, and RTL freeze has not been declared.
 
-Figures below come from the RTL of commit `4ed887d` and the flow of commit `a2eaa2e`;
+Figures below come from the RTL of commit `4ed887d` and the flow up to commit `b8f34ee`;
 each names its run (bench runs by `+test`, layout runs by their record in `runs/`).
 
 | target (the specification's) | limit | measured | run |
