@@ -23,35 +23,35 @@ flow through detailed placement at full size, held by CI. A first pass past plac
 design is **not signed off**, and RTL freeze has not been declared.
 
 Figures below come from the RTL of commit `4ed887d` and the flow up to commit `b8f34ee`;
-each names its run (bench runs by `+test`, layout runs by their record in `runs/`).
+each names its run (bench runs by `+test`, other runs by the title of their record in `runs/`).
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, placed, ideal clocks | WNS 0 (trial step: -36 ps or better) | +10 ps, TNS 0 | runs/runs.rst (flow d6300f4) |
-| setup and hold after the tree, global route | 0 at SS and FF | SS setup +15 ps, FF hold +10 ps | runs/scan_clock_tree_route.rst |
-| hold at SS, placed | 0 | +10 ps | runs/third_placement.rst |
-| throughput ratio | at least 0.99 | 0.9925 / min(1, 16 x 11 / 160) = 0.9925 | bench `workload`, runs/bench_rtl.rst |
-| request latency | at most 10 cycles | 9 | bench `latency`, runs/bench_rtl.rst |
-| data latency | at most 8 cycles | 6 | bench `latency`, runs/bench_rtl.rst |
-| size | about 82,000 placed instances | 140,935 synthesized cells, 160,048 placed instances (T = 11) | runs/first_synthesis.rst, runs/third_placement.rst |
-| outline | height 1.5 x width at 62% | 190.5 x 285.1 um (not frozen) | runs/third_placement.rst |
-| SLVT share | at most 25% of cells | 8.7% of placed cells | runs/third_placement.rst |
-| clock skew, insertion delay | 60 ps, 380 ps | 39 ps, 286 to 325 ps at SS (placement parasitics, estimate) | runs/scan_clock_tree_route.rst |
-| routing | no DRC marker, M1 to M7 | 36 markers after the grid fix (rd_out[0] of abutting SRAM slices) | runs/scan_clock_tree_route.rst |
+| clk_core setup at SS, placed, ideal clocks | WNS 0 (trial step: -36 ps or better) | +10 ps, TNS 0 | Runs table, flow d6300f4 |
+| setup and hold after the tree, global route | 0 at SS and FF | SS setup +15 ps, FF hold +10 ps | Scan, clock tree and first route |
+| hold at SS, placed | 0 | +10 ps | Third placement |
+| throughput ratio | at least 0.99 | 0.9925 / min(1, 16 x 11 / 160) = 0.9925 | bench `workload`, Bench runs on the RTL |
+| request latency | at most 10 cycles | 9 | bench `latency`, Bench runs on the RTL |
+| data latency | at most 8 cycles | 6 | bench `latency`, Bench runs on the RTL |
+| size | about 82,000 placed instances | 140,935 synthesized cells, 160,048 placed instances (T = 11) | First synthesis and the tracker count, Third placement |
+| outline | height 1.5 x width at 62% | 190.5 x 285.1 um (not frozen) | Third placement |
+| SLVT share | at most 25% of cells | 8.7% of placed cells | Third placement |
+| clock skew, insertion delay | 60 ps, 380 ps | 39 ps, 286 to 325 ps at SS (placement parasitics, estimate) | Scan, clock tree and first route |
+| routing | no DRC marker, M1 to M7 | 36 markers after the grid fix (rd_out[0] of abutting SRAM slices) | Scan, clock tree and first route |
 | idle and quarter-load power | 15% and 40% of full load | not measured | |
 | static IR drop | 2.4% at the peak workload | not measured | |
 | MBIST on the final netlist | passes | passes on RTL only | bench `mbist`, `mbist_fault` |
-| scan | 32 chains, placement-ordered | 32 chains of 1,168 or 1,169 flops, one lockup latch, flush passes | runs/scan_clock_tree_route.rst |
+| scan | 32 chains, placement-ordered | 32 chains of 1,168 or 1,169 flops, one lockup latch, flush passes | Scan, clock tree and first route |
 
 Sign-off's function checks on the RTL: lock, design and all twelve bench runs pass
-(runs/bench_rtl.rst); see `signoff/pending` for what is still open.
+(record "Bench runs on the RTL"); see `signoff/pending` for what is still open.
 
 ## What is closed and what is open
 
 Closed:
 
-* Specification (`doc/plan.rst`), interface (`doc/interface.rst`), review table
-  (`doc/design_review.rst`) and integration notes (`doc/integration.rst`).
+* The block plan and specification, the interface specification, the design review
+  record and the integration notes, all in `doc/`.
 * The two Murphi models (`make model`, outside CI).
 * Full RTL at full size with `TRACKERS_PER_HOME` = 11, chosen from the first
   synthesis count.
