@@ -27,7 +27,11 @@ if {[llength $rams] != 20 || [llength $regfiles] != 4} {
 lassign [macro_size [lindex $rams 0]] ram_width ram_height
 set bank1_x [snap_down [expr {$core_x1 - $egress_strip - $ram_width}] $macro_step_x]
 set bank0_x [snap_down [expr {$bank1_x - $bank_channel - $ram_width}] $macro_step_x]
-set column_bottom [expr {$core_y1 - 10 * $ram_height}]
+# Slices stand a gap apart: rd_out[0] lies 0.048 um above a slice's bottom edge, beside its
+# VSS pin, and the router reaches it only from below. Nine gaps make one macro grid step, so
+# slice 0 keeps to the rows and every slice keeps its pins on M4 tracks.
+set slice_pitch [expr {$ram_height + $slice_gap}]
+set column_bottom [expr {$core_y1 - 10 * $ram_height - 9 * $slice_gap}]
 
 set placed {}
 foreach inst $rams {
@@ -39,7 +43,7 @@ foreach inst $rams {
     error "buffer macro $name: bank $bank slice $slice is taken or out of range"
   }
   dict set placed $bank,$slice $name
-  set y [expr {$column_bottom + $slice * $ram_height}]
+  set y [expr {$column_bottom + $slice * $slice_pitch}]
   if {$bank == 0} {
     place_at $inst $bank0_x $y MY
   } else {

@@ -76,7 +76,7 @@ foreach pin [read_pin_list east] {
 }
 place_segment [dict get $segments -1] $pin_layer_side east [expr {$core_y0 + 1}] [expr {$column_bottom - 1}]
 for {set slice 0} {$slice < 10} {incr slice} {
-  set low [expr {$column_bottom + $slice * $ram_height}]
+  set low [expr {$column_bottom + $slice * $slice_pitch}]
   place_segment [dict get $segments $slice] $pin_layer_side east [expr {$low + 0.5}] [expr {$low + $ram_height - 0.5}]
 }
 
