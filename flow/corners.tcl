@@ -1,8 +1,9 @@
 # Each corner gets its own Liberty set. The macros have only the one typical view, so every corner
 # reads it; the SDC derates it.
 proc read_corner_libraries {corners} {
-  global platform_dir vt_list macro_masters
+  global platform_dir vt_list macro_masters corner_libraries
   set lib_dir $platform_dir/lib/NLDM
+  set corner_libraries {}
 
   define_corners {*}[string tolower $corners]
   foreach corner $corners {
@@ -12,10 +13,12 @@ proc read_corner_libraries {corners} {
         set lib $lib_dir/asap7sc7p5t_[string map [list % $vt @ $corner] $group]
         require_file $lib
         read_liberty -corner [string tolower $corner] $lib
+        dict lappend corner_libraries $corner $lib
       }
     }
     foreach macro $macro_masters {
       read_liberty -corner [string tolower $corner] $lib_dir/$macro.lib
+      dict lappend corner_libraries $corner $lib_dir/$macro.lib
     }
   }
 }
@@ -34,4 +37,40 @@ proc set_stage_parasitics {} {
   }
   set_wire_rc -clock -layer $clock_wire_layer
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Every mode is timed and repaired together once the tree stands: the functional constraints
+# in the scenes of the corners, and the test modes in scenes of their own. Shift paths then get
+# their hold repair, which the functional constraints, with scan_en held at 0, never ask for.
+proc read_mode_constraints {} {
+  global sdc_file mode_constraints corner_libraries
+  set_mode func
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  dict for {mode file} $mode_constraints {
+    require_file $file
+    read_sdc -mode $mode $file
+    dict for {corner libraries} $corner_libraries {
+      define_scene ${mode}_[string tolower $corner] -mode $mode -liberty $libraries
+    }
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+# Worst setup and hold slack of each scene, in ps.
+proc mode_slack {} {
+  set slack {}
+  foreach scene [sta::scenes] {
+    dict set slack [$scene name] [list [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  return $slack
+}
+
+proc report_mode_slack {} {
+  dict for {scene pair} [mode_slack] {
+    puts [format "%-10s setup %8.1f ps  hold %8.1f ps" $scene {*}$pair]
+  }
 }

@@ -1,7 +1,7 @@
 source flow/load.tcl
 source flow/corners.tcl
 
-set input_db [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "$build_dir/2_place.odb"}]
+set input_db [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "$build_dir/3_scan.odb"}]
 set output_db [expr {[info exists ::env(CTS_OUTPUT)] ? $::env(CTS_OUTPUT) : "$build_dir/4_cts.odb"}]
 
 open_stage_corners $input_db {SS FF}
@@ -137,13 +137,12 @@ detailed_placement
 report_clock_latency -digits 1
 
 # TIMING REPAIR
-# Port budgets count from the mean register arrival once the tree is built, so the SDC is read again.
+# Port budgets count from the mean register arrival once the tree is built, so the SDC is read again,
+# with the test modes beside it.
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_mode_constraints
 estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_mode_slack
 
 # Six ps of hold are kept in hand: flat timing at the top reads hold inside a block up to 6 ps
 # worse than the block alone (sign-off closing notes, "asap7, at 20,000 cells and more").
@@ -158,8 +157,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_latency -digits 1
-report_worst_slack -max -digits 1
+report_mode_slack
 report_tns -digits 1
-report_worst_slack -min -digits 1
 report_design_area
 write_db $output_db

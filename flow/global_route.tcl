@@ -4,8 +4,7 @@ source flow/corners.tcl
 open_stage_corners $build_dir/4_cts.odb {SS FF}
 require_file $sdc_file
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_mode_constraints
 set_stage_parasitics
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 # M6 and M7 carry no pin access, so they keep less in reserve. At the placement's 0.25, 130 M6 edges
@@ -38,6 +37,10 @@ puts $out "wns_ns [format %.4f [expr {[sta::worst_slack -max] / 1000.0}]]"
 puts $out "tns_ns [format %.4f [expr {[sta::total_negative_slack -max] / 1000.0}]]"
 puts $out "hold_wns_ns [format %.4f [expr {[sta::worst_slack -min] / 1000.0}]]"
 puts $out "hold_tns_ns [format %.4f [expr {[sta::total_negative_slack -min] / 1000.0}]]"
+dict for {scene pair} [mode_slack] {
+  puts $out [format "%s_setup_ns %.4f" $scene [expr {[lindex $pair 0] / 1000.0}]]
+  puts $out [format "%s_hold_ns %.4f" $scene [expr {[lindex $pair 1] / 1000.0}]]
+}
 close $out
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
   > $reports/groute_paths.txt

@@ -16,6 +16,7 @@ set macro_step_x 0.432               ;# common multiple of the site width and th
 set macro_halo {1.08 0.54}           ;# row keep-out around each macro, x and y
 set egress_strip 15.0
 set bank_channel 12.0
+set slice_gap 0.24                    ;# 5 M4 tracks between stacked buffer macros
 set join_west_strip 20.0
 
 # PINS
@@ -48,3 +49,4 @@ set routing_adjustment 0.25
 
 # TIMING
 set clock_wire_layer M5
+set mode_constraints {shift constraints/dws_shift.sdc mbist constraints/dws_mbist.sdc}   ;# besides func
