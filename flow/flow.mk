@@ -43,8 +43,8 @@ $(BUILD_DIR)/3_scan.odb $(BUILD_DIR)/stitched.def $(BUILD_DIR)/stitched.v $(BUIL
 $(BUILD_DIR)/reports/placed_summary.txt: $(BUILD_DIR)/2_place.odb $(SDC) flow/placed_timing.tcl $(FLOW_COMMON)
 	$(call run_stage,placed_timing)
 
-# The clock tree starts from the placed database unless told otherwise, such as a scan-stitched one.
-CTS_INPUT ?= $(BUILD_DIR)/2_place.odb
+# The clock tree starts from the scan-stitched database unless told otherwise.
+CTS_INPUT ?= $(BUILD_DIR)/3_scan.odb
 export CTS_INPUT
 
 $(BUILD_DIR)/4_cts.odb: $(CTS_INPUT) $(SDC) flow/cts.tcl flow/corners.tcl $(FLOW_COMMON)
@@ -53,8 +53,13 @@ $(BUILD_DIR)/4_cts.odb: $(CTS_INPUT) $(SDC) flow/cts.tcl flow/corners.tcl $(FLOW
 $(BUILD_DIR)/5_groute.odb: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/corners.tcl $(FLOW_COMMON)
 	$(call run_stage,global_route)
 
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/5_groute.odb flow/route.tcl flow/corners.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/6_fill.odb: $(BUILD_DIR)/5_groute.odb flow/route.tcl flow/corners.tcl $(FLOW_COMMON)
 	$(call run_stage,route)
+
+# The last repair works on the extracted routes, and its changes are routed again.
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/6_fill.odb flow/eco.tcl \
+    flow/corners.tcl $(FLOW_COMMON) $(SDC_FILES)
+	$(call run_stage,eco)
 
 # PICTURE
 # The viewer draws no standard cell under about a pixel, so the picture is drawn large and reduced.
@@ -87,9 +92,10 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def
 	  || { tail -20 $(BUILD_DIR)/logs/gds.log; rm -f $@; exit 1; }
 
 # CHECKS
-clock-tree-check: $(BUILD_DIR)/4_cts.odb
+# The tree is measured as routed, on the extracted parasitics.
+clock-tree-check: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
 	@mkdir -p $(BUILD_DIR)/logs
-	CLOCK_CHECK_DB=$(BUILD_DIR)/4_cts.odb $(PNR_RUN) -log $(BUILD_DIR)/logs/clock_tree_check.log \
+	CLOCK_CHECK_DB=$(BUILD_DIR)/final.odb CLOCK_CHECK_SPEF=$(BUILD_DIR)/final.spef $(PNR_RUN) -log $(BUILD_DIR)/logs/clock_tree_check.log \
 	  scripts/clock_tree_check.tcl > /dev/null || { tail -20 $(BUILD_DIR)/logs/clock_tree_check.log; exit 1; }
 	cat $(BUILD_DIR)/reports/clock_tree.txt
 
@@ -114,3 +120,37 @@ $(BUILD_DIR)/scan_flush.pass: $(BUILD_DIR)/stitched.v $(BUILD_DIR)/scan_chains.t
 	python3 scripts/scan_flush.py check --chains $(BUILD_DIR)/scan_chains.txt --log $(FLUSH_DIR)/simulation.log \
 	  && test $$status -eq 0 || { tail -5 $(FLUSH_DIR)/simulation.log; exit 1; }
 	touch $@
+
+# ROUTED TIMING
+# Extraction and the layout counts first, then slack in every mode, one corner a session.
+routed-timing: $(BUILD_DIR)/reports/routed_summary.txt
+
+$(BUILD_DIR)/final.spef $(BUILD_DIR)/reports/routed_layout.txt &: $(BUILD_DIR)/final.odb flow/extract.tcl \
+    flow/corners.tcl $(FLOW_COMMON) $(SDC_FILES)
+	$(call run_stage,extract)
+
+$(BUILD_DIR)/reports/routed_summary.txt: $(BUILD_DIR)/final.spef $(BUILD_DIR)/reports/routed_layout.txt \
+    flow/routed_timing.tcl
+	@for corner in SS TT FF; do \
+	    CORNER=$$corner $(PNR_RUN) -log $(BUILD_DIR)/logs/routed_timing_$$corner.log flow/routed_timing.tcl > /dev/null \
+	      || { tail -20 $(BUILD_DIR)/logs/routed_timing_$$corner.log; exit 1; }; \
+	done
+	cat $(BUILD_DIR)/reports/routed_layout.txt $(foreach corner,SS TT FF,$(BUILD_DIR)/reports/routed_slack_$(corner).txt) > $@
+
+# The gate fails on what CI must not pass: router markers, unrouted nets, an unconnected supply,
+# unconstrained endpoints, constraints that match nothing, and negative slack without a pending row.
+route-gate: $(BUILD_DIR)/reports/routed_summary.txt
+	python3 scripts/route_gate.py --reports $(BUILD_DIR)/reports --logs $(BUILD_DIR)/logs --pending signoff/pending
+
+# IR SOURCES
+# Sign-off feeds the supply at the bumps' points on the M9 straps; the committed list must match
+# the routed grid.
+BUMP_SOURCES = signoff/$(DESIGN)_bumps.toml
+.PHONY: routed-timing route-gate bump-sources bump-sources-current
+
+bump-sources: $(BUILD_DIR)/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py --def $< --out $(BUMP_SOURCES)
+
+bump-sources-current: $(BUILD_DIR)/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py --def $< --out $(BUILD_DIR)/bumps.toml
+	cmp $(BUILD_DIR)/bumps.toml $(BUMP_SOURCES) || { echo "$(BUMP_SOURCES) is out of date: make bump-sources" >&2; exit 1; }

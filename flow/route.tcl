@@ -4,8 +4,7 @@ source flow/corners.tcl
 open_stage_corners $build_dir/5_groute.odb {SS FF}
 require_file $sdc_file
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_mode_constraints
 set_stage_parasitics
 
 set reports $build_dir/reports
@@ -29,5 +28,4 @@ foreach tag {L R SL} {
 filler_placement $fillers
 check_placement -verbose
 
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
+write_db $build_dir/6_fill.odb

@@ -5,7 +5,7 @@ proc setting {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
 }
 
-set database [setting CLOCK_CHECK_DB $build_dir/4_cts.odb]
+set database [setting CLOCK_CHECK_DB $build_dir/final.odb]
 set report_file [setting CLOCK_CHECK_REPORT $build_dir/reports/clock_tree.txt]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT 380]
 set skew_limit [setting CLOCK_SKEW_LIMIT 60]
@@ -17,7 +17,13 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_stage_parasitics
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set spef [setting CLOCK_CHECK_SPEF ""]
+if {$spef ne ""} {
+  require_file $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # SINKS
 # Every register clock pin, and every clock pin of a macro: the timer lists a register file under
