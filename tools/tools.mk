@@ -46,37 +46,9 @@ sim-%: build/$(DESIGN)/bench.f
 SIM_NETLIST = $(SIM) sim -nospecify --threads $(THREADS) -f $(1) --top $(2)
 
 # EQUIVALENCE
-# The checker refuses symbolic links and inputs in its working folder, so it runs in the real
-# build folder with its inputs one level below.
-EQUIV_DIR = $(or $(realpath build),$(error the build folder is missing))/$(DESIGN)/equiv
+# make equiv proves the synthesized netlist, and make equiv-final a stitched or routed one.
+SCAN_OUTPUTS ?= scan_out
 
-build/%/equiv.pass: build/%/synth.v build/%/rtl.f
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	cp build/$*/synth.v $(EQUIV_DIR)/in/net.v
-	cp -r build/$*/stages $(EQUIV_DIR)/in/stages
-	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(shell cat build/$*/synth_liberty.txt)) \
-	    --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/ref.v -f build/$*/rtl.f
-	printf '%s\n' \
-	    "input_paths:" \
-	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	    "  - ['in/net.v', 'in/ref.v.boxes']" \
-	    "verilog_design1_top: $(DESIGN)" \
-	    "verilog_design2_top: $(DESIGN)" \
-	    "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(shell cat build/$*/synth_liberty.txt))))]" \
-	    "mode: replace" \
-	    "reset: {$(subst @,$(space),$(subst $(space),$(comma) ,$(patsubst %,%:@0,$(strip $(RESET_PORTS)))))}" \
-	    "reset_cycles: 16" \
-	    "golden_x: free" \
-	    "coarse_cells: true" \
-	    "clock: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(CLOCK_PORTS))))]" \
-	    "control_rule: off" \
-	    "constants: {$(TEST_ENABLE): 0}" \
-	    "hints: ['in/stages']" \
-	    "budget_wall_s: 3600" \
-	    "threads: $(THREADS)" \
-	    "report_json: report.json" \
-	    "log_file: equiv.log" > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
-	touch $@
+include tools/equiv.mk
 
 endif
