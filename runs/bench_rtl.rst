@@ -17,13 +17,13 @@ clk_core at 0.714 ns.
 Goals
 -----
 
-=============================  ======================================  ========
-goal                           figure                                  limit
-=============================  ======================================  ========
-throughput ratio               0.9925 / min(1, 16 x 11 / 160) = 0.9925   0.99
-request latency (cycles)       9                                       10
-data latency (cycles)          6                                       8
-=============================  ======================================  ========
+=============================  =======================================  =====
+goal                           figure                                   limit
+=============================  =======================================  =====
+throughput ratio               0.9925 / min(1, 16 x 11 / 160) = 0.9925  0.99
+request latency (cycles)       9                                        10
+data latency (cycles)          6                                        8
+=============================  =======================================  =====
 
 History
 -------
@@ -68,3 +68,77 @@ weaknesses:
 * Survivor 92 adds a join-table read when a transaction opens. That op writes the
   whole entry and never uses the read data, so the mutant changes nothing that
   the pins show; it adds only a macro read in a busy cycle.
+
+Coverage and survivors
+----------------------
+
+Coverage was already above both bars, and one bench change raised it further.
+The retry run now sends a second answer to an ID in the cycle after the first (a
+retry behind a retry, then a done behind a done). The interface specification's
+home protocol drops both and counts them as protocol errors, and they reach the
+chunk table's path for a response that meets the decision on the message before
+it. The fail branch of the join table wrapper's BIST compare is excluded in the
+configuration, because only a faulty join macro can reach it and the fault run
+plants its stuck bits in a buffer macro. The mutant draw did not move, and both
+survivors stay.
+
+==================  =======================  =======================
+figure              before                   after
+==================  =======================  =======================
+lines               99.26 % (1207 of 1216)   99.67 % (1210 of 1214)
+branches            99.01 % (501 of 506)     99.40 % (501 of 504)
+mutants, all        29 of 30                 29 of 30
+mutants, control    19 of 20                 19 of 20
+bench, 12 runs      not measured             22.5 s of simulation
+==================  =======================  =======================
+
+The figures come from these runs:
+
+* Coverage before: ``signoff run signoff/dws.toml --only coverage --out
+  build/h1/coverage_before -j 4`` on commit d37a1a2.
+* Coverage after: ``signoff run signoff/dws.toml --only coverage --out
+  build/h1/coverage -j 4``.
+* Mutants before: CI's run on commit 4ed887d, quoted above.
+* Mutants after: ``signoff run signoff/dws.toml --only mutants -j 4 --out
+  build/h1/mutants`` (921 s).
+* Bench: ``signoff run signoff/dws.toml --only lock,design,bench --out
+  build/h1/bench`` passed with all twelve runs ending in BENCH PASS. The
+  simulation times are the wall times in the run logs.
+
+The coverage and mutant runs after the change used an export of commit d37a1a2
+with the new testbench and the coverage section, because the working
+configuration then included a file that did not exist yet. Neither check reads
+anything that differs between the two.
+
+Still uncovered:
+
+* Chunk table lines 108 and 115, a response that meets the issue of its own ID.
+  A home must answer one cycle before the request is on the pins to reach it. A
+  probe run outside the bench showed that the block then takes the answer as one
+  for that request (a retry is counted and the chunk is requested again). The
+  outcome table by chunk state would drop it, as an answer to a chunk waiting to
+  be requested, but the specification has no row for a request and a response on
+  one ID in adjacent cycles. No test was added until the specification states
+  the outcome.
+* Register counter saturation (``sum[32]``), which takes 2^32 events.
+
+Survivors:
+
+* Survivor 15 stays. A fault-free macro always returns the March C- pattern, so
+  no stimulus at the pins can make an unfaulted wrapper's compare differ, and
+  only a fault planted in bank 1 slice 1 shows the mutant. The fault run's macro
+  is fixed by the run list in design.json, so catching it needs a change there,
+  such as a fault pattern that matches every buffer wrapper.
+* Survivor 92 stays. An initialisation never shares a cycle with a response read
+  on its macro, and the new entry is built without the read data, so the extra
+  read reaches no output. Sign-off did not finish its proof and left it as a
+  survivor, but no test at the pins can catch it.
+
+The fault run's instance pattern (``u_buffer.gen_bank[1].gen_slice[3]``) also
+holds on the flat netlist, where the macro is the escaped instance
+``\u_buffer.gen_bank[1].gen_slice[3].u_sram.u_macro``, as in the synthesized
+netlist and in the netlist that sign-off writes from the layout's DEF. Verilator,
+Icarus Verilog and the project's simulator all print that name in the module path
+without the backslash. On a small netlist with three such instances, each of them
+matched exactly that instance and planted both stuck bits there. The whole
+netlist was not simulated for this.

@@ -1201,6 +1201,26 @@ module dws_tb;
       wait_free(id);
       u_homes.manual_lines.delete(longint'(line));
       drain();
+
+      // A second answer in the cycle after the first is dropped. A retry then finds
+      // the chunk waiting to be requested, and a done finds its ID free.
+      line = random_line();
+      u_homes.manual_lines[longint'(line)] = 1;
+      send(line_burst(line, 16));
+      wait_line_requested(line, id);
+      u_homes.force_response(id, 0, cycle + 2);
+      u_homes.force_response(id, 0, cycle + 3, 0);
+      violations++;
+      wait_free(id);
+      wait_line_requested(line, id);
+      u_homes.force_pull(id, cycle);
+      wait_data(id);
+      u_homes.force_response(id, 1, cycle + 1);
+      u_homes.force_response(id, 1, cycle + 2, 0);
+      violations++;
+      wait_free(id);
+      u_homes.manual_lines.delete(longint'(line));
+      drain();
     end
     reg_expect(REG_PROTOCOL_ERRORS, 32'(2 + violations));
     transaction_slots();
