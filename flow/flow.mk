@@ -132,9 +132,10 @@ $(BUILD_DIR)/final.spef $(BUILD_DIR)/reports/routed_layout.txt &: $(BUILD_DIR)/f
 $(BUILD_DIR)/reports/routed_summary.txt: $(BUILD_DIR)/final.spef $(BUILD_DIR)/reports/routed_layout.txt \
     flow/routed_timing.tcl
 	@for corner in SS TT FF; do \
-	    CORNER=$$corner $(PNR_RUN) -log $(BUILD_DIR)/logs/routed_timing_$$corner.log flow/routed_timing.tcl > /dev/null \
-	      || { tail -20 $(BUILD_DIR)/logs/routed_timing_$$corner.log; exit 1; }; \
-	done
+	    CORNER=$$corner $(PNR_RUN) -log $(BUILD_DIR)/logs/routed_timing_$$corner.log flow/routed_timing.tcl > /dev/null & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	test $$status -eq 0 || { tail -n 20 $(BUILD_DIR)/logs/routed_timing_*.log; exit 1; }
 	cat $(BUILD_DIR)/reports/routed_layout.txt $(foreach corner,SS TT FF,$(BUILD_DIR)/reports/routed_slack_$(corner).txt) > $@
 
 # The gate fails on what CI must not pass: router markers, unrouted nets, an unconnected supply,

@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 LEVEL = "dws"
+RESETS = {"rst_core_n", "rst_cfg_n", "trst_n"}
 
 
 def read_summary(path):
@@ -67,7 +68,7 @@ def main():
     if markers and not listed(f"{LEVEL}:routing:rules/*", pending) and "route_drc" not in pending:
         failures.append(f"{markers} router DRC markers")
 
-    for key in ("unrouted_nets", "grid_VDD_unconnected", "grid_VSS_unconnected"):
+    for key in ("unrouted_nets", "unconstrained_endpoints", "grid_VDD_unconnected", "grid_VSS_unconnected"):
         if key not in summary:
             sys.exit(f"{summary_file}: no {key} line")
         print(f"{key}: {summary[key]:g}")
@@ -75,10 +76,25 @@ def main():
             failures.append(f"{key} {summary[key]:g}")
 
     # CONSTRAINTS
-    setup_text = setup_file.read_text()
-    warnings = [line for line in setup_text.splitlines() if line.startswith("Warning")]
-    for line in warnings:
-        print(f"constraint check: {line}")
+    # Unconstrained endpoints are counted above, by the flow's own sorting of the timer's list.
+    # The reset pins have no input delay because set_max_delay bounds them; every other warning
+    # of the constraint check fails.
+    setup_text = setup_file.read_text().splitlines()
+    warnings = []
+    for index, line in enumerate(setup_text):
+        if not line.startswith("Warning"):
+            continue
+        names = []
+        for follow in setup_text[index + 1:]:
+            if follow.startswith("Warning") or not follow.strip():
+                break
+            names.append(follow.strip())
+        print(f"constraint check: {line} {' '.join(names[:5])}")
+        if "unconstrained endpoints" in line:
+            continue
+        if "missing set_input_delay" in line and set(names) <= RESETS:
+            continue
+        warnings.append(line)
     if warnings:
         failures.append(f"{len(warnings)} warnings from the constraint check")
 
