@@ -1,9 +1,11 @@
-include = "signoff/dws.limits.toml"
+include = ["signoff/dws.limits.toml", "signoff/dws_bumps.toml"]
 design = "design.json"
+patience = 3                   # about 160,000 placed instances, twice the planned size
 
 [files]
 synth = "build/dws/synth.v"
-def = "build/dws/placed.def"
+def = "build/dws/final.def"
+gds = "build/dws/final.gds"
 
 # MODES
 [[mode]]
@@ -85,6 +87,17 @@ scheme = "qualified"
 from = ["u_mbist.fail_q*"]
 modes = ["func", "mbist"]
 reason = "memory test fail bits, static once done is set and captured in tck only with the synchronised done"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to another; each holds the last bit of a segment for half a cycle"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no writable register field is wider than six bits, and unused bits ignore writes, as the interface specification's register map states"
 
 # SCAN
 [[inserted]]
