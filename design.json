@@ -85,7 +85,7 @@
       "+test=reset",
       "+test=regs",
       "+test=mbist",
-      "+test=mbist_fault +stuck_macro=u_buffer.gen_bank[1].gen_slice[3] +stuck_bit=5 +stuck_bit2=6 +expect_fail=13",
+      "+test=mbist_fault +stuck_macro=u_buffer.gen_bank[1].gen_slice[3].u_sram:5:6,u_buffer.gen_bank[1].gen_slice[1].u_sram:17,u_join.gen_rf[2].u_rf:40 +expect_fail=402800",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"

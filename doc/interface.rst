@@ -452,6 +452,11 @@ pull by the state of the chunk that holds the ID:
      - The chunk fails and returns with status retries exhausted. RETRIES
        and FAILED count one each
    * - Done or retry
+     - Waiting to be requested, with its request on the pins in the next
+       cycle or in the same cycle
+     - Taken as the answer to that request, with the outcome for a chunk
+       that is requested and not pulled
+   * - Done or retry
      - Any other (no chunk, or waiting to be requested), and a retry for a
        pulled chunk
      - Dropped. PROTOCOL_ERRORS counts one

@@ -11,8 +11,9 @@ module fakeram7_128x64 (
   logic [63:0] mem [128];
 
   // FAULT PLANT
-  // +stuck_macro=<part of this instance path> +stuck_bit=<n> holds bit n of every
-  // word of the matching instances at 1.
+  // +stuck_macro=<fault>,<fault>,... with a fault written as <part of the instance
+  // path>:<bit>:<bit>... holds those bits of every word of the matching instances
+  // at 1. A fault without bits holds bit 0.
   logic [63:0] stuck_mask = '0;
 
   function automatic bit path_contains(string text, string part);
@@ -28,29 +29,40 @@ module fakeram7_128x64 (
   endfunction
 
   initial begin
-    string stuck_macro;
-    int stuck_bit;
-    if ($value$plusargs("stuck_macro=%s", stuck_macro)) begin
-      if (!$value$plusargs("stuck_bit=%d", stuck_bit)) begin
-        stuck_bit = 0;
+    string       faults;
+    string       field;
+    string       pattern;
+    logic [63:0] bits;
+    int          first;
+    int          field_index;
+    if ($value$plusargs("stuck_macro=%s", faults)) begin
+      bits = '0;
+      first = 0;
+      field_index = 0;
+      for (int i = 0; i <= faults.len(); i++) begin
+        if (i == faults.len() || faults.substr(i, i) == "," || faults.substr(i, i) == ":") begin
+          field = faults.substr(first, i - 1);
+          if (field_index == 0) begin
+            pattern = field;
+          end else begin
+            bits[field.atoi()] = 1'b1;
+          end
+          field_index++;
+          first = i + 1;
+          if (i == faults.len() || faults.substr(i, i) == ",") begin
+            if (bits == '0) begin
+              bits[0] = 1'b1;
+            end
+            if (path_contains($sformatf("%m"), pattern)) begin
+              stuck_mask |= bits;
+            end
+            bits = '0;
+            field_index = 0;
+          end
+        end
       end
-      if (path_contains($sformatf("%m"), stuck_macro)) begin
-        stuck_mask[stuck_bit] = 1'b1;
-        $display("%m: bit %0d stuck at 1", stuck_bit);
-      end
-    end
-  end
-
-  // SECOND FAULT
-  // +stuck_bit2=<n> holds one more bit of the same instances at 1. Two stuck bits in
-  // one codeword make an uncorrectable read whenever both stored bits are 0.
-  initial begin
-    string stuck_macro;
-    int stuck_bit2;
-    if ($value$plusargs("stuck_macro=%s", stuck_macro) && $value$plusargs("stuck_bit2=%d", stuck_bit2)) begin
-      if (path_contains($sformatf("%m"), stuck_macro)) begin
-        stuck_mask[stuck_bit2] = 1'b1;
-        $display("%m: bit %0d stuck at 1", stuck_bit2);
+      if (stuck_mask != '0) begin
+        $display("%m: bits 0x%016h stuck at 1", stuck_mask);
       end
     end
   end

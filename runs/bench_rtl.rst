@@ -142,3 +142,77 @@ Icarus Verilog and the project's simulator all print that name in the module pat
 without the backslash. On a small netlist with three such instances, each of them
 matched exactly that instance and planted both stuck bits there. The whole
 netlist was not simulated for this.
+
+Three faulted macros and answers ahead of a request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two bench changes then closed what the lists above left open.
+
+* The fault run now plants stuck bits in three macros at once: bits 5 and 6 of
+  bank 1 slice 3 (as before, so that some codewords become uncorrectable and
+  completions carry status 2), bit 17 of bank 1 slice 1 (one corrected codeword)
+  and bit 40 of join table macro 2. Bits 63:32 of a join entry are never used, so
+  the join fault is seen by BIST alone and the traffic after it stays
+  predictable. The run checks the whole 24-bit fail mask read through
+  MBIST_STATUS, which must be 0x402800 (bits 11, 13 and 22 set, every other bit
+  clear), and the scoreboard predicts CORRECTED and UNCORRECTABLE from every
+  stuck bit of bank 1. This catches survivor 15, and the join table wrapper's
+  fail branch is now reached, so its coverage exclusion was removed.
+* The retry run answers one chunk just ahead of its requests: a retry one cycle
+  before the new request is on the pins, a retry in the same cycle as the next
+  request, and a done one cycle before the request after that. The block takes
+  each as the answer to that request, and the interface specification's home
+  protocol now gives this outcome in its table by chunk state. The case checks
+  that the line is requested four times, that RETRIES counts three more, and
+  that the done ends the chunk with status protocol error and one more
+  PROTOCOL_ERRORS. It covers chunk table lines 108 and 115.
+
+The macro models take ``+stuck_macro`` as a comma-separated list of faults, each
+a part of the instance path followed by its stuck bits. The run uses
+``u_buffer.gen_bank[1].gen_slice[3].u_sram:5:6``,
+``u_buffer.gen_bank[1].gen_slice[1].u_sram:17`` and ``u_join.gen_rf[2].u_rf:40``,
+with ``+expect_fail=402800``. The closing bracket keeps ``gen_slice[1]`` from
+matching any other slice, and the bank index keeps bank 0 out. A small netlist
+with the flat, escaped macro names of these three and of two unfaulted macros
+(bank 0 slice 1 and join macro 1) planted the bits in exactly the three named
+macros under Verilator, Icarus Verilog and the project's simulator. The whole
+netlist was not simulated for this.
+
+==================  =======================  =======================
+figure              before                   after
+==================  =======================  =======================
+lines               99.67 % (1210 of 1214)   99.84 % (1214 of 1216)
+branches            99.40 % (501 of 504)     99.80 % (505 of 506)
+coverage exclusion  1                        0
+mutants, all        29 of 30                 30 of 30
+mutants, control    19 of 20                 19 of 20
+bench, 12 runs      22.5 s of simulation     20.6 s of simulation
+==================  =======================  =======================
+
+The "after" figures come from these runs, one at a time with ``-j 4``:
+
+* Bench: ``signoff run signoff/dws.toml --only lock,design,bench --out
+  build/h4/bench`` passed (lock 2 of 2, design 14 of 14, bench 17 of 17, every
+  run ending in BENCH PASS, figures unchanged).
+* Coverage: ``signoff run signoff/dws.toml --only coverage --out
+  build/h4/coverage`` passed with no exclusion.
+* Mutants: ``signoff run signoff/dws.toml --only mutants -j 4 --out
+  build/h4/mutants`` passed in 922 s. It ran before the last bench edit, which
+  added one end-of-line comment.
+
+.. code-block:: text
+
+   all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 2 set aside)
+   15,all,caught,"test=mbist_fault,...": u_buffer.gen_bank[1].gen_slice[1].u_sram.check_q stuck at 0
+   survivor 92 (control): rtl/dws_join.sv:229: '!jop_init' stuck at 1, in the logic of u_join.macro_ren
+
+Still open:
+
+* Register counter saturation (``sum[32]``, lines 226 and 227 of the register
+  block), which takes 2^32 events.
+* Survivor 92, for the reason given above.
+* The ahead-of-request case relies on a new request being exactly 7 cycles behind
+  a retry in an idle block. The specification gives 7 cycles as the earliest, so
+  the case fails with a message, rather than passing untested, if that timing
+  ever moves.

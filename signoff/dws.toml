@@ -42,9 +42,9 @@ reason = "the test access port's asynchronous reset, as IEEE 1149.1 defines it; 
 
 [[crossing]]
 scheme = "other"
-from = ["u_cfg_port.level_q*", "u_cfg_port.we_q*", "u_cfg_port.addr_q*", "u_cfg_port.wdata_q*", "u_regs.done_out_q*", "u_regs.rdata_q*", "u_regs.err_q*", "u_tap.run_q*", "u_mbist.done_q*", "u_mbist.fail_q*"]
+from = ["u_cfg_port.level_q*", "u_regs.done_out_q*", "u_tap.run_q*", "u_mbist.done_q*", "u_mbist.fail_q*"]
 modes = ["shift"]
-reason = "in scan shift every clock gate is open, so no enable qualifies these paths; the tester clocks all three domains in phase, and the shift constraints time them as synchronous"
+reason = "in scan shift the synchronisers' first stages and the TAP's capture registers stay off the chains, so these paths still cross; the tester clocks all three domains in phase, and the shift constraints time them as synchronous. The data words into scan flops are cut by the scan muxes in shift"
 
 [[crossing]]
 scheme = "synchroniser"

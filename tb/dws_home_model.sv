@@ -50,6 +50,14 @@ module dws_home_model (
   int          pull_chunk[256];
   logic [45:0] pull_line[256];
 
+  // ANSWERS SENT AHEAD OF A REQUEST
+  int          ahead_armed[256];       // responses still to be sent
+  bit          ahead_pending[256];     // taken at the pins, no request yet
+  bit          ahead_kind[256];
+  longint      ahead_cycle[256];
+  int          ahead_taken = 0;
+  int          ahead_dropped = 0;
+
   // MESSAGE LANES
   typedef struct {
     longint due;
@@ -113,6 +121,8 @@ module dws_home_model (
       pull_poison_only[i] = 0;
       pull_near_reset[i] = 0;
       pull_chunk[i] = -1;
+      ahead_armed[i] = 0;
+      ahead_pending[i] = 0;
     end
   end
 
@@ -149,6 +159,15 @@ module dws_home_model (
     message = '{due: due, id: id, kind: kind, urgent: 1, effect: effect};
     rsp_lane.push_back(message);
     if (busy[id] && effect) planned[id] = 1;
+  endfunction
+
+  // A response for an ID that has no request outstanding. The block takes it as the
+  // answer to a request on the pins in the same or the next cycle, else drops it.
+  function automatic void force_ahead_response(int id, bit kind, longint due);
+    message_t message;
+    message = '{due: due, id: id, kind: kind, urgent: 1, effect: 0};
+    rsp_lane.push_back(message);
+    ahead_armed[id]++;
   endfunction
 
   function automatic void release_hold();
@@ -288,6 +307,15 @@ module dws_home_model (
     chunk_of[id] = chunk;
     request_cycle[id] = cycle;
     line_id[key] = id;
+    if (ahead_pending[id]) begin
+      ahead_pending[id] = 0;
+      if (cycle - ahead_cycle[id] <= 1) begin
+        ahead_taken++;
+        answer(id, ahead_kind[id]);
+        return;
+      end
+      ahead_dropped++;
+    end
     plan(id);
   endfunction
 
@@ -370,6 +398,15 @@ module dws_home_model (
     int id;
     id = message.id;
     if (core_down) quarantine_responses++;
+    if (!message.effect && ahead_armed[id] > 0) begin
+      ahead_armed[id]--;
+      if (busy[id]) fail($sformatf("bench error: response ahead of a request for busy id 0x%02h", id));
+      if (ahead_pending[id]) ahead_dropped++;
+      ahead_pending[id] = 1;
+      ahead_kind[id] = message.kind;
+      ahead_cycle[id] = cycle;
+      return;
+    end
     if (!message.effect) return;
     if (!busy[id]) begin
       fail($sformatf("bench error: response for free id 0x%02h", id));
@@ -379,7 +416,11 @@ module dws_home_model (
       free(id);
       return;
     end
-    if (message.kind == 0) begin
+    answer(id, message.kind);
+  endfunction
+
+  function automatic void answer(int id, bit kind);
+    if (kind == 0) begin
       retry_count++;
       if (chunk_of[id] >= 0 && scoreboard.chunk_retry(chunk_of[id])) failed_count++;
     end

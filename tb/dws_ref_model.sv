@@ -148,10 +148,9 @@ package dws_ref_model_pkg;
       pending_mask.delete(line);
     endfunction
 
-    // BUFFER FAULT
-    int fault_bank = -1;
-    int fault_slice = 0;
-    int fault_bits[$];
+    // BUFFER FAULTS
+    int fault_bank[$];                 // per stuck bit: bank and bit of the 640-bit line
+    int fault_position[$];
     int expected_corrected = 0;
     int expected_uncorrectable = 0;
 
@@ -186,7 +185,12 @@ package dws_ref_model_pkg;
       int         flips[8];
       logic [7:0] bad;
       bit         corrected;
-      if (fault_bank < 0 || id / 128 != fault_bank) return '0;
+      bit         faulted;
+      faulted = 0;
+      foreach (fault_bank[i]) begin
+        if (id >= 0 && id / 128 == fault_bank[i]) faulted = 1;
+      end
+      if (!faulted) return '0;
 
       // A disabled byte and the check bits over it hold no defined value, so only
       // a full line tells which stuck bits flip.
@@ -195,10 +199,11 @@ package dws_ref_model_pkg;
         return '0;
       end
       foreach (flips[k]) flips[k] = 0;
-      foreach (fault_bits[i]) begin
+      foreach (fault_position[i]) begin
         int          position;
         logic [79:0] codeword;
-        position = 64 * fault_slice + fault_bits[i];
+        if (id / 128 != fault_bank[i]) continue;
+        position = fault_position[i];
         codeword = stored_codeword(index, position / 80);
         if (!codeword[position % 80]) flips[position / 80]++;
       end

@@ -1221,6 +1221,33 @@ module dws_tb;
       wait_free(id);
       u_homes.manual_lines.delete(longint'(line));
       drain();
+
+      // Answers just ahead of a request: a retry one cycle before the chunk's new
+      // request is on the pins, a retry in the same cycle as the next request, and a
+      // done one cycle before the request after that. A new request is 7 cycles
+      // behind a retry in an idle block, so every answer falls in its window.
+      line = random_line();
+      u_homes.manual_lines[longint'(line)] = 1;
+      reg_read(REG_RETRIES, value);
+      send(line_burst(line, 17));
+      wait_line_requested(line, id);
+      u_homes.force_response(id, 0, cycle + 2);
+      u_homes.force_ahead_response(id, 0, cycle + 8);
+      u_homes.force_ahead_response(id, 0, cycle + 15);
+      u_homes.force_ahead_response(id, 1, cycle + 21);
+      violations++;                      // done before the pull
+      drain();
+      u_homes.manual_lines.delete(longint'(line));
+      if (u_homes.line_requests[longint'(line)] != 4) begin
+        fail($sformatf("answers ahead of a request: line requested %0d times, expected 4",
+                       u_homes.line_requests[longint'(line)]));
+      end
+      if (u_homes.ahead_taken != 3) begin
+        fail($sformatf("answers ahead of a request: %0d of 3 met their request, %0d dropped",
+                       u_homes.ahead_taken, u_homes.ahead_dropped));
+      end
+      violations += u_homes.ahead_dropped;
+      reg_expect(REG_RETRIES, value + 3);
     end
     reg_expect(REG_PROTOCOL_ERRORS, 32'(2 + violations));
     transaction_slots();
@@ -1559,18 +1586,84 @@ module dws_tb;
     drain();
   endtask
 
+  // FAULT PLANT
+  function automatic int find_text(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return i;
+    end
+    return -1;
+  endfunction
+
+  // The macro models hold the bits of +stuck_macro at 1. The buffer faults go to the
+  // scoreboard, which predicts every pulled line of their bank, and the fail bit of
+  // each faulted macro is returned.
+  function automatic logic [23:0] plant_faults();
+    string       faults;
+    string       field;
+    string       pattern;
+    int          first;
+    int          field_index;
+    int          bank;
+    int          slice;
+    int          macro;
+    int          at;
+    logic [23:0] faulted;
+    faulted = '0;
+    if (!$value$plusargs("stuck_macro=%s", faults)) return faulted;
+    first = 0;
+    field_index = 0;
+    for (int i = 0; i <= faults.len(); i++) begin
+      if (i == faults.len() || faults.substr(i, i) == "," || faults.substr(i, i) == ":") begin
+        field = faults.substr(first, i - 1);
+        first = i + 1;
+        if (field_index == 0) begin
+          pattern = field;
+          bank = -1;
+          macro = -1;
+          at = find_text(pattern, "gen_bank[");
+          if (at >= 0) begin
+            bank = pattern.substr(at + 9, pattern.len() - 1).atoi();
+            at = find_text(pattern, "gen_slice[");
+            slice = at >= 0 ? pattern.substr(at + 10, pattern.len() - 1).atoi() : -1;
+            if (slice < 0) fail($sformatf("bench error: fault %s names no buffer slice", pattern));
+            else faulted[10 * bank + slice] = 1'b1;
+          end
+          at = find_text(pattern, "gen_rf[");
+          if (at >= 0) begin
+            macro = pattern.substr(at + 7, pattern.len() - 1).atoi();
+            faulted[20 + macro] = 1'b1;
+          end
+          if (bank < 0 && macro < 0) fail($sformatf("bench error: fault %s names no macro", pattern));
+        end
+        else if (bank >= 0 && slice >= 0) begin
+          scoreboard.fault_bank.push_back(bank);
+          scoreboard.fault_position.push_back(64 * slice + field.atoi());
+        end
+        // bits 63:32 of a join entry are never used, so only those keep traffic predictable
+        else if (macro >= 0 && field.atoi() < 32) begin
+          fail($sformatf("bench error: join fault %s holds bit %0d of a used field", pattern, field.atoi()));
+        end
+        field_index++;
+        if (i == faults.len() || faults.substr(i, i) == ",") field_index = 0;
+      end
+    end
+    return faulted;
+  endfunction
+
   // MBIST through the TAP
   task automatic test_mbist();
     logic [63:0] out;
     logic [3:0]  captured;
-    int          expect_index = -1;
     logic [23:0] expect_fail;
+    logic [23:0] faulted;
     int          polls;
     logic [31:0] value;
-    bit          double_fault;
     expect_fail = '0;
-    if ($value$plusargs("expect_fail=%d", expect_index)) expect_fail[expect_index] = 1'b1;
-    double_fault = $test$plusargs("stuck_bit2=");
+    void'($value$plusargs("expect_fail=%h", expect_fail));
+    faulted = plant_faults();
+    if (faulted != expect_fail) begin
+      fail($sformatf("bench error: faults in macros 0x%06h, +expect_fail 0x%06h", faulted, expect_fail));
+    end
 
     // IDCODE after reset, BYPASS
     u_tap.reset_by_tms();
@@ -1655,33 +1748,35 @@ module dws_tb;
     policy = '{pull_min: 10, pull_max: 40, done_min: 2, done_max: 10, round_trip: 0,
                retry_percent: 0, early_done_percent: 0, retry_delay: 4,
                credit_min: 2, credit_max: 6, credit_hold: 0, hold: 0};
-    if (double_fault) begin
-      double_fault_traffic(expect_index);
+    if (faulted[19:0] != '0) begin
+      buffer_fault_traffic();
       return;
     end
     for (int i = 0; i < 24; i++) send(make_burst({random_line(), 6'b0}, 2048, i % 8, 1));
     drain();
     reg_expect(REG_UNCORRECTABLE, 0);
     reg_read(REG_CORRECTED, value);
-    if (expect_fail[19:0] != '0 && value == 0) fail("MBIST fault: a stuck buffer bit gave no corrected read");
-    if (expect_fail == '0 && value != 0) fail($sformatf("MBIST: %0d corrected reads without a fault", value));
+    if (value != 0) fail($sformatf("MBIST: %0d corrected reads without a buffer fault", value));
   endtask
 
-  // Two stuck bits in one buffer macro. Full lines only, so that the stored value of
-  // every stuck bit is known and each pull is predicted clean, corrected or poisoned.
-  task automatic double_fault_traffic(int fail_index);
-    int stuck_bit;
-    int stuck_bit2;
-    if (fail_index < 0 || fail_index >= 20) begin
-      fail("MBIST fault: a second stuck bit needs a buffer macro");
-      return;
+  // Full lines only, so that the stored value of every stuck buffer bit is known and
+  // each pull is predicted clean, corrected or poisoned.
+  task automatic buffer_fault_traffic();
+    int  codeword_faults[int];
+    bit  double_fault;
+    bit  single_fault;
+    foreach (scoreboard.fault_position[i]) begin
+      int key;
+      key = 8 * scoreboard.fault_bank[i] + scoreboard.fault_position[i] / 80;
+      if (codeword_faults.exists(key)) codeword_faults[key]++;
+      else codeword_faults[key] = 1;
     end
-    if (!$value$plusargs("stuck_bit=%d", stuck_bit)) stuck_bit = 0;
-    void'($value$plusargs("stuck_bit2=%d", stuck_bit2));
-    scoreboard.fault_bank = fail_index / 10;
-    scoreboard.fault_slice = fail_index % 10;
-    scoreboard.fault_bits.push_back(stuck_bit);
-    if (stuck_bit2 != stuck_bit) scoreboard.fault_bits.push_back(stuck_bit2);
+    double_fault = 0;
+    single_fault = 0;
+    foreach (codeword_faults[key]) begin
+      if (codeword_faults[key] > 1) double_fault = 1;
+      else single_fault = 1;
+    end
 
     // single lines and 2 KB bursts, so that completions carry both status 0 and 2
     for (int i = 0; i < 48; i++) begin
@@ -1692,8 +1787,9 @@ module dws_tb;
     reg_expect(REG_CORRECTED, 32'(scoreboard.expected_corrected));
     note($sformatf("MBIST fault: %0d lines poisoned, %0d corrected, %0d completions with status 2",
                    scoreboard.expected_uncorrectable, scoreboard.expected_corrected, scoreboard.status_count[2]));
-    if (scoreboard.expected_uncorrectable == 0) fail("MBIST fault: no pulled line had both stuck bits stored at 0");
-    if (scoreboard.status_count[2] == 0) fail("MBIST fault: no completion with status 2");
+    if (single_fault && scoreboard.expected_corrected == 0) fail("MBIST fault: no pulled line was corrected");
+    if (double_fault && scoreboard.expected_uncorrectable == 0) fail("MBIST fault: no pulled line had two stuck bits of one codeword stored at 0");
+    if (double_fault && scoreboard.status_count[2] == 0) fail("MBIST fault: no completion with status 2");
     if (scoreboard.status_count[0] == 0) fail("MBIST fault: no completion with status 0");
   endtask
 
