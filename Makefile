@@ -62,6 +62,10 @@ else
 include flow/flow.mk
 endif
 
+# OWN CHECKS
+# SLVT share, power ratios, idle macro enables and the four-state check, on the final netlist.
+include scripts/checks.mk
+
 # SIGN-OFF
 signoff-design:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff-design
@@ -69,38 +73,76 @@ signoff-design:
 signoff-early: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out build/signoff-early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# The whole sign-off rebuilds the layout to GDS, runs the command, and then the project's own
+# checks of the targets that the command does not measure. Each part runs even when one failed.
+SIGNOFF_OWN := clock-tree-check scan-flush slvt-share power-ratios idle-macro-check x-check
+
+signoff: final routed-timing bump-sources-current
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/$(DESIGN) || status=1; \
+	for check in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
-# The README's test command. Each step runs even when an earlier one failed, so that one landing
-# shows every problem; the last line counts the steps.
-CI_STEPS := ci-signoff-function ci-synth ci-layout ci-signoff-early ci-check-floorplan
+# The README's test command. Sign-off's function checks on the RTL run beside the flow, and the
+# early sign-off of the placed design beside the routing. The checks that read the routed design
+# then run together. Every step runs even when another failed, so that one landing shows every
+# problem; the last line counts the steps.
+CI_LOGS := build/ci
+CI_STEPS := ci-signoff-function ci-synth ci-place ci-signoff-early ci-layout \
+            ci-equiv ci-check-floorplan ci-scan-flush ci-clock-tree-check
+CI_CHECKS := ci-equiv ci-check-floorplan ci-scan-flush ci-clock-tree-check
 
 .PHONY: ci $(CI_STEPS)
 
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@run_step() { \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$1 > $(CI_LOGS)/$$1.log 2>&1; then touch $(CI_LOGS)/$$1.passed; \
+	    else touch $(CI_LOGS)/$$1.failed; fi; \
+	    echo "=== $$1 finished after $$(( $$(date +%s) - start )) s"; \
+	}; \
+	run_step ci-signoff-function & \
+	run_step ci-synth; \
+	run_step ci-place; \
+	run_step ci-signoff-early & \
+	run_step ci-layout; \
+	if [ -e $(CI_LOGS)/ci-layout.passed ]; then \
+	    for step in $(CI_CHECKS); do run_step $$step & done; \
+	else \
+	    for step in $(CI_CHECKS); do run_step $$step; done; \
+	fi; \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
-	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	    if [ -e $(CI_LOGS)/$$step.passed ]; then passed=$$((passed + 1)); tail -n 15 $(CI_LOGS)/$$step.log; echo "=== $$step passed"; \
+	    else failed=$$((failed + 1)); tail -n 60 $(CI_LOGS)/$$step.log; echo "=== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff-function
 
 ci-synth: synth
 
-ci-layout: place placed-timing
-	cat $(BUILD)/reports/placed_summary.txt
+ci-place: place
+
+ci-layout: route-gate
+	cat $(BUILD)/reports/routed_summary.txt
 
 ci-signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def -j 4 --out build/signoff-early-placed
 
+ci-equiv: equiv equiv-final
+
 ci-check-floorplan: check-floorplan
+
+ci-scan-flush: scan-flush
+
+ci-clock-tree-check: clock-tree-check
 
 # PROTOCOL MODELS
 # Outside CI: the Murphi models take about four minutes.

@@ -669,10 +669,12 @@ side. The core width is snapped to 0.432 um (site width and M5 pitch) and the
 core height to 2.16 um (row height and M4 pitch). The outline is frozen with the
 RTL, after which the script takes the frozen size instead.
 
-The outline is not frozen yet. The second placement has a die of
-190.512 x 285.120 um, a core of 186.192 x 280.800 um inside the margin, and
-64% of the core used after placement (run record "Second placement", commit
-c884980). The outline follows each new netlist until it is frozen.
+The outline is frozen with the RTL at a die of 190.512 x 285.120 um and a core
+of 186.192 x 280.800 um inside the margin. The height is 1.497 times the width,
+the nearest that the snapping allows, and the frozen netlist fills 62.3% of the
+core before placement (cells, the growth of the scan flops, and macros). The
+floorplan script now takes this size from the flow settings instead of
+computing it.
 
 Bands
 -----
@@ -776,6 +778,12 @@ Power grid and bumps
 * Bumps on a 50-um array above the block, VDD and VSS alternating. They are not
   drawn in the block (a 25-um pad cannot be drawn on M9). Each bump is given to
   the IR analysis as source points on the M9 straps under its footprint.
+* The frozen die takes a 4 x 6 array centred on it, 12 VDD and 12 VSS bumps.
+  Each bump gives a point every 5 um along each M9 strap of its net that lies
+  under its 25-um footprint (146 VDD and 135 VSS points). The points are
+  written from the routed DEF into the sign-off configuration by
+  ``make bump-sources``, and the sign-off target checks that the committed list
+  matches the layout.
 
 If the IR drop misses its limit, the M9 straps are widened first, up to the
 2-um limit.
@@ -1044,7 +1052,7 @@ Mutants and coverage
    * - ``mbist``
      - BIST through the TAP, all macros passing
    * - ``mbist_fault``
-     - BIST with a stuck bit planted in one macro
+     - BIST with stuck bits planted in two buffer macros and one join register file
    * - ``random``
      - Random traffic and home behaviour with ``+seed=N``
 

@@ -1,0 +1,112 @@
+CHECK_TARGETS := slvt-share power-ratios idle-macro-check x-check
+.PHONY: $(CHECK_TARGETS)
+
+CHECK_BUILD ?= $(or $(BUILD),build/dws)
+CHECKS_DIR ?= $(CHECK_BUILD)/checks
+
+# The flow uses NETLIST for its own input netlist, so the checks set theirs per target, where a
+# command-line value still wins. SPEF=none runs the power ratios without parasitics, as a trial
+# on a placed netlist.
+$(CHECK_TARGETS): NETLIST = $(CHECK_BUILD)/final.v
+$(CHECK_TARGETS): SPEF = $(CHECK_BUILD)/final.spef
+$(CHECK_TARGETS): DEF = $(if $(wildcard $(CHECK_BUILD)/final.def),$(CHECK_BUILD)/final.def,$(CHECK_BUILD)/placed.def)
+$(CHECK_TARGETS): SDC = constraints/dws_func.sdc
+
+CHECK_CELL_MODELS ?= $(or $(CELL_MODELS),$(FLOW_HOME)/platforms/asap7/verilog/stdcell)
+CHECK_MACRO_MODELS ?= $(or $(MACRO_MODELS),models/fakeram7_128x64.sv models/fakeregfile_64x64.sv)
+CHECK_MACROS ?= fakeram7_128x64 fakeregfile_64x64
+CHECK_TIMEOUT ?= 3600
+
+define require_simulator
+	@$(if $(value SIM_NETLIST),true,echo "SIM_NETLIST is not set: tools/tools.mk defines the netlist simulation" >&2; exit 1)
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set: the cell models are under it" >&2; exit 1; }
+	@test -f "$(NETLIST)" || { echo "missing netlist: $(NETLIST)" >&2; exit 1; }
+endef
+
+# SLVT SHARE
+slvt-share:
+	python3 scripts/slvt_share.py --def $(DEF) --macros $(CHECK_MACROS) --limit-pct 25
+
+# BENCH ON THE NETLIST
+# $(call bench_files,DIR) writes the file list of the testbench on the netlist, and
+# $(call bench_run,DIR,NAME,PLUSARGS,VCD) runs it into DIR/NAME.sim.log. The harness opens the
+# activity window and ends the run when the window closes, unless the window lasts to the
+# bench's own end.
+BENCH_HARNESS = tests/cases/dws_gate_bench.sv tests/cases/dws_macro_enable_watch.sv
+
+bench_files = python3 scripts/gate_sim.py files --bench --netlist $(NETLIST) --cell-models $(CHECK_CELL_MODELS) \
+  --macro-models $(CHECK_MACRO_MODELS) --harness $(BENCH_HARNESS) --out $(1)
+
+bench_run = timeout $(CHECK_TIMEOUT) $(call SIM_NETLIST,$(1)/files.f,dws_gate_bench) $(3) +vcd=$(4) \
+  > $(1)/$(2).sim.log 2>&1 || { tail -20 $(1)/$(2).sim.log; echo "gate-level run $(2) failed" >&2; exit 1; }
+
+# POWER RATIOS
+# Each window starts once the run is steady: 600 cycles after the first fabric request under
+# load, where the bench's own throughput window starts, and 200 cycles after in_ready rises
+# when idle. The idle window lasts to the end of the run.
+POWER_DIR = $(CHECKS_DIR)/power
+POWER_RUNS := idle quarter workload
+POWER_TEST_idle ?= idle
+POWER_TEST_quarter ?= quarter
+POWER_TEST_workload ?= workload
+POWER_WINDOW_idle := +window_after=ready +window_skip=200 +window_cycles=0
+POWER_WINDOW_quarter := +window_after=request +window_skip=600 +window_cycles=4000
+POWER_WINDOW_workload := +window_after=request +window_skip=600 +window_cycles=4000
+POWER_LIMIT_idle := 15
+POWER_LIMIT_quarter := 40
+
+define power_simulation
+	$(call bench_run,$(POWER_DIR),$(1),+test=$(POWER_TEST_$(1)) $(POWER_WINDOW_$(1)),$(POWER_DIR)/$(1).vcd)
+	python3 scripts/gate_sim.py window --log $(POWER_DIR)/$(1).sim.log --vcd $(POWER_DIR)/$(1).vcd --sdc $(SDC) \
+	  $(if $(filter idle,$(1)),--bench-pass)
+
+endef
+
+# The three timer runs go side by side, since each spends minutes on one thread. The VCD files
+# take several GB and are removed afterwards unless POWER_KEEP_VCD is set.
+power-ratios:
+	$(require_simulator)
+	@$(if $(value OPENROAD_RUN),true,echo "OPENROAD_RUN is not set: tools/tools.mk defines the timer command" >&2; exit 1)
+	@test "$(SPEF)" = none || test -f "$(SPEF)" || { echo "missing parasitics: $(SPEF)" >&2; exit 1; }
+	rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	$(call bench_files,$(POWER_DIR))
+	$(foreach run,$(POWER_RUNS),$(call power_simulation,$(run)))
+	@status=0; pids=""; \
+	for run in $(POWER_RUNS); do \
+	  POWER_NETLIST=$(NETLIST) POWER_SPEF=$(SPEF) POWER_VCD=$(POWER_DIR)/$$run.vcd POWER_SCOPE=dws_gate_bench/bench/dut \
+	    POWER_RESULT=$(POWER_DIR)/$$run.txt SDC=$(SDC) \
+	    timeout $(CHECK_TIMEOUT) env $(OPENROAD_RUN) scripts/power_run.tcl > $(POWER_DIR)/$$run.power.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for run in $(POWER_RUNS); do \
+	  test -s $(POWER_DIR)/$$run.txt || { tail -20 $(POWER_DIR)/$$run.power.log; status=1; }; \
+	done; \
+	test -n "$(POWER_KEEP_VCD)" || rm -f $(POWER_DIR)/*.vcd; \
+	test $$status -eq 0 || { echo "a timer run failed" >&2; exit 1; }
+	python3 scripts/power_ratios.py --full $(POWER_DIR)/workload.txt \
+	  --run idle $(POWER_DIR)/idle.txt $(POWER_LIMIT_idle) --run quarter $(POWER_DIR)/quarter.txt $(POWER_LIMIT_quarter) \
+	  | tee $(POWER_DIR)/ratios.txt
+
+# IDLE MACRO ENABLES
+IDLE_DIR = $(CHECKS_DIR)/idle
+IDLE_TEST ?= idle
+
+idle-macro-check:
+	$(require_simulator)
+	rm -rf $(IDLE_DIR) && mkdir -p $(IDLE_DIR)
+	$(call bench_files,$(IDLE_DIR))
+	$(call bench_run,$(IDLE_DIR),idle,+test=$(IDLE_TEST) +window_after=ready +window_skip=0 +window_cycles=0,none)
+	python3 scripts/gate_sim.py enables --log $(IDLE_DIR)/idle.sim.log --netlist $(NETLIST)
+
+# X CHECK
+XCHECK_DIR = $(CHECKS_DIR)/x_check
+
+x-check:
+	$(require_simulator)
+	rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
+	python3 scripts/gate_sim.py files --netlist $(NETLIST) --cell-models $(CHECK_CELL_MODELS) \
+	  --macro-models $(CHECK_MACRO_MODELS) --harness tests/cases/dws_x_check.sv --out $(XCHECK_DIR)
+	timeout $(CHECK_TIMEOUT) $(call SIM_NETLIST,$(XCHECK_DIR)/files.f,dws_x_check) > $(XCHECK_DIR)/x_check.sim.log 2>&1 \
+	  || { tail -20 $(XCHECK_DIR)/x_check.sim.log; python3 scripts/gate_sim.py unknowns --log $(XCHECK_DIR)/x_check.sim.log; exit 1; }
+	python3 scripts/gate_sim.py unknowns --log $(XCHECK_DIR)/x_check.sim.log
