@@ -9,7 +9,7 @@ set site asap7sc7p5t
 set target_utilization 0.62
 set max_placed_utilization 0.72     ;# after taps, port buffers and repair
 set aspect_ratio 1.5                 ;# die height over width
-set die_size {}                      ;# {width height} once the outline is frozen
+set die_size {190.512 285.12}        ;# frozen with the RTL, height 1.5 times width at 62%
 set core_margin 2.16                 ;# 8 rows, 40 sites
 set macro_grid 2.16                  ;# common multiple of the row height and the M4 pitch
 set macro_step_x 0.432               ;# common multiple of the site width and the M5 pitch
