@@ -65,6 +65,17 @@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DI
 # The viewer draws no standard cell under about a pixel, so the picture is drawn large and reduced.
 OPENROAD_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
+ROUTED_PICTURE ?= doc/layout_routed.png
+.PHONY: picture-routed
+picture-routed: $(ROUTED_PICTURE)
+
+# The routed picture shows the upper signal layers, where the long wires run.
+$(ROUTED_PICTURE): $(BUILD_DIR)/final.def flow/picture.tcl flow/settings.tcl
+	@mkdir -p $(BUILD_DIR)/logs
+	PICTURE=$(BUILD_DIR)/layout_routed_full.png PICTURE_DEF=$< PICTURE_LAYERS="M5 M6 M7" $(OPENROAD_RUN) flow/picture.tcl \
+	  > $(BUILD_DIR)/logs/picture_routed.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/picture_routed.log; exit 1; }
+	magick $(BUILD_DIR)/layout_routed_full.png -resize 600x -colors 32 $@
+
 $(PICTURE): $(BUILD_DIR)/placed.def flow/picture.tcl flow/settings.tcl
 	@mkdir -p $(BUILD_DIR)/logs
 	PICTURE=$(BUILD_DIR)/layout_placed_full.png $(OPENROAD_RUN) flow/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1 \

@@ -12,13 +12,19 @@ foreach vt $vt_list {
 foreach macro $macro_masters {
   read_lef $lef_dir/$macro.lef
 }
-read_def $build_dir/placed.def
+set def_file [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$build_dir/placed.def"}]
+read_def $def_file
 
 # PICTURE
-# Supply wires and rails would hide the cells, so only cells, macros and pins are drawn
+# Supply wires and rails would hide the cells, so only cells, macros, pins and the signal layers
+# named in PICTURE_LAYERS are drawn.
+set shown [expr {[info exists ::env(PICTURE_LAYERS)] ? $::env(PICTURE_LAYERS) : ""}]
 set hidden {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  if {$layer in $shown} continue
   lappend hidden -display_option [list Layers/$layer false]
 }
+# Fill cells cover every free site of a routed row and would grey the picture out.
+lappend hidden -display_option [list "Instances/Physical/Fill cell" false]
 file mkdir [file dirname $picture]
 save_image -width 1200 {*}$hidden [file normalize $picture]

@@ -180,6 +180,7 @@ foreach region $regions port $port_order {
 # STITCHING
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set lockup_count 0
 set wire_length 0
 set chain_file [open $build_dir/scan_chains.txt w]
@@ -197,9 +198,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # chain head
   lassign [lindex $elements 0] first x y
   set enable [[$first findITerm SE] getNet]
+  # Each scan input gets a port buffer beside its pin, as every other switching port has. Repair
+  # would take a buffer put in by hand out again, so it is kept from changes.
+  set port [$block findBTerm scan_in\[$chain\]]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set port_buffer [odb::dbInst_create $block $port_buffer_master scan_in_buffer_$chain]
+  place_near $port_buffer [$pin_box xMin] [expr {round($core_margin * [$block getDbUnitsPerMicron])}]
+  [$port_buffer findITerm A] connect [$port getNet]
+  set buffered [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$port_buffer findITerm Y] connect $buffered
+  $port_buffer setDoNotTouch 1
   set gate [odb::dbInst_create $block $gate_master scan_in_gate_$chain]
   place_near $gate $x $y
-  [$gate findITerm A] connect [[$block findBTerm scan_in\[$chain\]] getNet]
+  [$gate findITerm A] connect $buffered
   [$gate findITerm B] connect $enable
   set previous [odb::dbNet_create $block scan_in_gated_$chain]
   [$gate findITerm Y] connect $previous
