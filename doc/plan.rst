@@ -486,6 +486,44 @@ registers or shallow logic. The gate's test enable is ``scan_en``. Macro enables
 are driven only on a real read or write, so no macro is enabled in an idle
 cycle.
 
+Control state that would otherwise be clocked in every cycle is gated too, so
+that an idle block clocks only its synchronisers, reset logic, TAP, port
+registers and a few single-bit flags. Each gate opens on any event that can
+change its group, and also while the local reset is high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Registers
+     - Gate enable
+   * - Tracker entry states, queue count, head valid and queue full (one gate per home)
+     - head valid, a push, or a free, retry or grant of the home
+   * - Arbiter candidate, its select and rotation (one gate per home)
+     - candidate valid or any ready entry of the home
+   * - Arbiter home rotation
+     - any candidate valid
+   * - Transaction pool (offered and spare IDs, in-use count)
+     - an ID to fetch, or a release
+   * - Free vector of the pool (16 groups of 16)
+     - an ID to fetch, or a release in the group
+   * - Stream valid and done flags (one gate per stream)
+     - the stream gate's append, advance or head completion
+   * - Stream rotation, look and skid registers
+     - a stream selected for output
+   * - Move registers
+     - look valid
+   * - Free list index and counts (one gate per bank)
+     - the bank's free vector gate
+   * - Egress tag stages P1 to P4
+     - valid of the stage before
+   * - Ingress length left
+     - main register valid
+
+The tracker gate is never driven from the S5 compare, and the pool gate never
+from the ID search, because a gate enable needs about 50 ps more setup than a
+D pin and both paths are the tightest of the design.
+
 Resets
 ======
 
@@ -493,7 +531,9 @@ The three resets are active low and asynchronous at their pins:
 ``rst_core_n``, ``rst_cfg_n`` and ``trst_n``. ``rst_core_n`` and ``rst_cfg_n`` each
 reach only their ``dws_reset_sync`` (three flops, no reset of their own). Every
 other flop in ``clk_core`` and ``clk_cfg`` has a synchronous active-high reset or,
-for pure data (data, masks, addresses), none. Each unit registers the core reset
+for pure data (data, masks, addresses), none. ``cpl_status`` and ``fab_req_full``
+qualify their buses but are reset to 0, so that every control output is known
+after reset. Each unit registers the core reset
 once more before use. The TAP is the only logic with an asynchronous reset.
 
 Core reset alone

@@ -235,17 +235,25 @@ module dws_buffer
 
     assign free_vector[b] = vector_q;
 
-    always_ff @(posedge clk) begin
+    logic [6:0] index_q;
+    logic [7:0] count_q;
+    logic       has_free_q;
+
+    always_ff @(posedge vector_clk) begin
       if (rst_q) begin
-        next_index[b] <= '0;
-        free_count[b] <= 8'(BANK_LINES);
-        has_free[b] <= 1'b1;
+        index_q <= '0;
+        count_q <= 8'(BANK_LINES);
+        has_free_q <= 1'b1;
       end else begin
-        next_index[b] <= pop[b] ? index_after_pop[b] : index_after_hold[b];
-        free_count[b] <= pop[b] ? count_take[b] : count_stay[b];
-        has_free[b] <= pop[b] ? (count_take[b] != 8'd0) : (count_stay[b] != 8'd0);
+        index_q <= pop[b] ? index_after_pop[b] : index_after_hold[b];
+        count_q <= pop[b] ? count_take[b] : count_stay[b];
+        has_free_q <= pop[b] ? (count_take[b] != 8'd0) : (count_stay[b] != 8'd0);
       end
     end
+
+    assign next_index[b] = index_q;
+    assign free_count[b] = count_q;
+    assign has_free[b] = has_free_q;
   end
 
   always_ff @(posedge clk) begin

@@ -90,11 +90,18 @@ module dws_egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (p0_valid) begin
-      p1_quarantine <= quarantine;
-      p1_id <= p0_id;
-    end
+  logic p1_tag_clk;
+
+  dws_clock_gate u_p1_tag_gate (
+    .clk     (clk),
+    .en      (p0_valid),
+    .test_en (scan_en),
+    .gclk    (p1_tag_clk)
+  );
+
+  always_ff @(posedge p1_tag_clk) begin
+    p1_quarantine <= quarantine;
+    p1_id <= p0_id;
   end
 
   // P2 ANSWER DECISION
@@ -112,11 +119,18 @@ module dws_egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (p1_valid) begin
-      p2_quarantine <= p1_quarantine;
-      p2_id <= p1_id;
-    end
+  logic p2_tag_clk;
+
+  dws_clock_gate u_p2_tag_gate (
+    .clk     (clk),
+    .en      (p1_valid),
+    .test_en (scan_en),
+    .gclk    (p2_tag_clk)
+  );
+
+  always_ff @(posedge p2_tag_clk) begin
+    p2_quarantine <= p1_quarantine;
+    p2_id <= p1_id;
   end
 
   // P3 BANK MUX REGISTER
@@ -134,11 +148,18 @@ module dws_egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (p2_valid) begin
-      p3_quarantine <= p2_quarantine;
-      p3_id <= p2_id;
-    end
+  logic p3_tag_clk;
+
+  dws_clock_gate u_p3_tag_gate (
+    .clk     (clk),
+    .en      (p2_valid),
+    .test_en (scan_en),
+    .gclk    (p3_tag_clk)
+  );
+
+  always_ff @(posedge p3_tag_clk) begin
+    p3_quarantine <= p2_quarantine;
+    p3_id <= p2_id;
   end
 
   dws_clock_gate u_p3_gate (
@@ -172,11 +193,18 @@ module dws_egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (p3_valid) begin
-      p4_quarantine <= p3_quarantine;
-      p4_id <= p3_id;
-    end
+  logic p4_tag_clk;
+
+  dws_clock_gate u_p4_tag_gate (
+    .clk     (clk),
+    .en      (p3_valid),
+    .test_en (scan_en),
+    .gclk    (p4_tag_clk)
+  );
+
+  always_ff @(posedge p4_tag_clk) begin
+    p4_quarantine <= p3_quarantine;
+    p4_id <= p3_id;
   end
 
   dws_clock_gate u_p4_gate (

@@ -147,10 +147,19 @@ module dws_ingress
   logic [12:0] remaining_q;
   logic [12:0] beat_remaining;
   logic [63:0] length_mask;
+  logic        remaining_clk;
 
   assign beat_remaining = main_q.sop ? main_q.len : remaining_q;
 
-  always_ff @(posedge clk) begin
+  // The gate opens on a held beat, ahead of the stall that decides the leave.
+  dws_clock_gate u_remaining_gate (
+    .clk     (clk),
+    .en      (main_valid),
+    .test_en (scan_en),
+    .gclk    (remaining_clk)
+  );
+
+  always_ff @(posedge remaining_clk) begin
     if (main_leave) begin
       if (beat_remaining[12:6] == 7'd0) begin
         remaining_q <= '0;

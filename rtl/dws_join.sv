@@ -156,13 +156,48 @@ module dws_join
     end
   end
 
-  always_ff @(posedge clk) begin
+  // POOL CLOCKS
+  // The pool is still while both IDs are held and nothing is taken or released.
+  // The free vector is clocked in groups of 16 by the group of the released ID.
+  logic pool_search;
+  logic pool_clk;
+
+  assign pool_search = need_id | !spare_valid;
+
+  dws_clock_gate u_pool_gate (
+    .clk     (clk),
+    .en      (rst_q | pool_search | release_valid),
+    .test_en (scan_en),
+    .gclk    (pool_clk)
+  );
+
+  for (genvar g = 0; g < TXNS / 16; g++) begin : gen_free_group
+    logic        group_clk;
+    logic [15:0] free_q;
+
+    dws_clock_gate u_free_gate (
+      .clk     (clk),
+      .en      (rst_q | pool_search | (release_valid & (release_txn[TXN_W-1:4] == 4'(g)))),
+      .test_en (scan_en),
+      .gclk    (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (rst_q) begin
+        free_q <= '1;
+      end else begin
+        free_q <= (free_q & ~({16{search_used}} & search_onehot[16*g +: 16])) | release_onehot[16*g +: 16];
+      end
+    end
+
+    assign txn_free[16*g +: 16] = free_q;
+  end
+
+  always_ff @(posedge pool_clk) begin
     if (rst_q) begin
-      txn_free <= '1;
       txn_avail <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      txn_free <= (txn_free & ~({TXNS{search_used}} & search_onehot)) | release_onehot;
       if (need_id) begin
         txn_avail <= spare_valid | search_found;
         spare_valid <= spare_valid & search_found;
@@ -172,7 +207,7 @@ module dws_join
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pool_clk) begin
     if (need_id) begin
       txn_id <= spare_valid ? spare_id : search_id;
     end
@@ -579,25 +614,36 @@ module dws_join
     end
   end
 
+  logic select_clk;
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       look_valid <= 1'b0;
-      above_last <= '0;
     end else begin
       look_valid <= src_fire;
-      if (src_fire) begin
-        for (int s = 0; s < STREAMS; s++) begin
-          above_last[s] <= |(select & ((64'd1 << s) - 64'd1));
-        end
+    end
+  end
+
+  dws_clock_gate u_select_gate (
+    .clk     (clk),
+    .en      (rst_q | src_fire),
+    .test_en (scan_en),
+    .gclk    (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    if (rst_q) begin
+      above_last <= '0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        above_last[s] <= |(select & ((64'd1 << s) - 64'd1));
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (src_fire) begin
-      look_stream <= src_stream;
-      look_txn <= src_txn;
-    end
+  always_ff @(posedge select_clk) begin
+    look_stream <= src_stream;
+    look_txn <= src_txn;
   end
 
   // NEXT POINTER
@@ -619,13 +665,20 @@ module dws_join
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (look_valid) begin
-      move_stream <= look_stream;
-      move_txn <= look_txn;
-      move_next <= (look_last & look_append) ? jb_txn : txn_next[look_txn];
-      move_last <= look_last & !look_append;
-    end
+  logic move_clk;
+
+  dws_clock_gate u_move_gate (
+    .clk     (clk),
+    .en      (look_valid),
+    .test_en (scan_en),
+    .gclk    (move_clk)
+  );
+
+  always_ff @(posedge move_clk) begin
+    move_stream <= look_stream;
+    move_txn <= look_txn;
+    move_next <= (look_last & look_append) ? jb_txn : txn_next[look_txn];
+    move_last <= look_last & !look_append;
   end
 
   // ADVANCE
@@ -717,7 +770,14 @@ module dws_join
     logic valid_q;
     logic done_q;
 
-    always_ff @(posedge clk) begin
+    dws_clock_gate u_stream_gate (
+      .clk     (clk),
+      .en      (rst_q | appended | advanced | completed[0] | completed[1]),
+      .test_en (scan_en),
+      .gclk    (stream_clk)
+    );
+
+    always_ff @(posedge stream_clk) begin
       if (rst_q) begin
         valid_q <= 1'b0;
         done_q <= 1'b0;
@@ -741,13 +801,6 @@ module dws_join
 
     assign stream_valid[s] = valid_q;
     assign head_done[s] = done_q;
-
-    dws_clock_gate u_stream_gate (
-      .clk     (clk),
-      .en      (appended | advanced | completed[0] | completed[1]),
-      .test_en (scan_en),
-      .gclk    (stream_clk)
-    );
 
     logic [TXN_W-1:0] head_q;
     logic [TXN_W-1:0] tail_q;
@@ -859,16 +912,27 @@ module dws_join
       if (skid_valid) begin
         cpl_tag <= skid_tag;
         cpl_stream <= skid_stream;
-        cpl_status <= skid_status;
       end else if (src_fire) begin
         cpl_tag <= src_tag;
         cpl_stream <= src_stream;
+      end
+    end
+  end
+
+  // The status is reset so that the port is known before the first completion.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      cpl_status <= 2'd0;
+    end else if (out_free) begin
+      if (skid_valid) begin
+        cpl_status <= skid_status;
+      end else if (src_fire) begin
         cpl_status <= src_status;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     if (src_fire & !out_free) begin
       skid_tag <= src_tag;
       skid_stream <= src_stream;
@@ -879,12 +943,18 @@ module dws_join
   // IDLE
   logic [8:0] txns_in_use;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pool_clk) begin
     if (rst_q) begin
       txns_in_use <= '0;
-      txn_open <= 1'b0;
     end else begin
       txns_in_use <= txns_in_use + 9'(txn_take) - 9'(release_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      txn_open <= 1'b0;
+    end else begin
       txn_open <= (txns_in_use != 9'd0) | cpl_valid | skid_valid;
     end
   end

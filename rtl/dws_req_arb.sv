@@ -108,8 +108,18 @@ module dws_req_arb
 
     logic         valid_q;
     logic [T-1:0] select_q;
+    logic         candidate_clk;
 
-    always_ff @(posedge clk) begin
+    // CANDIDATE CLOCK
+    // An empty candidate register reloads only when an entry of its home is ready.
+    dws_clock_gate u_candidate_gate (
+      .clk     (clk),
+      .en      (rst_q | valid_q | (|ready)),
+      .test_en (scan_en),
+      .gclk    (candidate_clk)
+    );
+
+    always_ff @(posedge candidate_clk) begin
       if (rst_q) begin
         valid_q <= 1'b0;
         select_q <= '0;
@@ -195,7 +205,16 @@ module dws_req_arb
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic rotate_clk;
+
+  dws_clock_gate u_rotate_gate (
+    .clk     (clk),
+    .en      (rst_q | (|candidate_valid)),
+    .test_en (scan_en),
+    .gclk    (rotate_clk)
+  );
+
+  always_ff @(posedge rotate_clk) begin
     if (rst_q) begin
       above_granted <= '0;
     end else if (grant_any) begin
@@ -288,9 +307,18 @@ module dws_req_arb
     fab_req_home <= granted_home;
     fab_req_addr <= payload_addr;
     fab_req_id <= payload_line;
-    fab_req_full <= payload_full;
     issue_line <= payload_line;
     issue_entry <= granted_entry;
+  end
+
+  // The qualifier is reset so that it is known before the first request. It stays
+  // on the free clock, because the request clock is closed in reset.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      fab_req_full <= 1'b0;
+    end else if (issue_next) begin
+      fab_req_full <= payload_full;
+    end
   end
 
 endmodule

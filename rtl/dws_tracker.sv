@@ -209,17 +209,40 @@ module dws_tracker
 
     assign room_next = !(&valid_next) | (free_next_valid & (free_next_home == HOME_W'(h)));
 
-    always_ff @(posedge clk) begin
+    // HOME CLOCK
+    // Entry states and the count change only with a head in the queue, a push, or a
+    // free, retry or grant of this home. The compare stays out of the enable, because
+    // a gate enable needs more setup than the D pins at the end of S5.
+    logic free_here;
+    logic retry_here;
+    logic grant_here;
+    logic home_clk;
+    logic queue_full_q;
+
+    assign free_here = rsp_free_valid & (rsp_free_home == HOME_W'(h));
+    assign retry_here = rsp_ready_valid & (rsp_ready_home == HOME_W'(h));
+    assign grant_here = grant_valid & (grant_home == HOME_W'(h));
+
+    dws_clock_gate u_home_gate (
+      .clk     (clk),
+      .en      (rst_q | head_valid | push_here | free_here | retry_here | grant_here),
+      .test_en (scan_en),
+      .gclk    (home_clk)
+    );
+
+    always_ff @(posedge home_clk) begin
       if (rst_q) begin
         count <= '0;
         head_valid <= 1'b0;
-        queue_full[h] <= 1'b0;
+        queue_full_q <= 1'b0;
       end else begin
         count <= count_next;
         head_valid <= (count_next != '0);
-        queue_full[h] <= (count_next == COUNT_W'(QUEUE_DEPTH)) & !room_next;
+        queue_full_q <= (count_next == COUNT_W'(QUEUE_DEPTH)) & !room_next;
       end
     end
+
+    assign queue_full[h] = queue_full_q;
 
     // ENTRY UPDATE
     for (genvar e = 0; e < T; e++) begin : gen_entry
@@ -249,7 +272,7 @@ module dws_tracker
       assign full[e] = full_q;
       assign dependency[e] = dependency_q;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge home_clk) begin
         if (rst_q) begin
           state[e] <= FREE;
         end else if (pick[e]) begin
