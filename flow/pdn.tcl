@@ -11,11 +11,13 @@ add_pdn_stripe -grid core -layer M9 -width [dict get $m9_strap width] -pitch [di
   -offset [dict get $m9_strap offset]
 add_pdn_connect -grid core -layers {M1 M9} -max_columns 1 -max_rows 1
 
-# Macro M4 pins reach the same M9 straps through stacks over the macro
+# Macro M4 pins reach the same M9 straps through stacks over the macro. Each via array keeps to
+# four cuts: across a whole 1.2 um strap the M7 pads broke the M7 width limit (0.64 um), and the
+# five cuts of a 0.6 um strap gave M5 pads of 20 minimum widths, which the M5 width rule forbids.
 lassign $macro_halo halo_x halo_y
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
   -halo [list $halo_x $halo_y $halo_x $halo_y]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $supply_cut_pitch
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $supply_cut_pitch -max_columns $macro_stack_cuts
 
 pdngen
 

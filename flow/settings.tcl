@@ -33,6 +33,7 @@ set rail_width 0.018
 set m8_strap {width 0.36 pitch 10.26 offset 2.7}   ;# kept clear of the other net's rail stacks
 set m9_strap {width 1.2 pitch 10.8 offset 2.7}
 set supply_cut_pitch 0.114
+set macro_stack_cuts 4                ;# cuts per via array over a macro
 set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
 # SCAN
