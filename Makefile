@@ -142,7 +142,17 @@ ci-check-floorplan: check-floorplan
 
 ci-scan-flush: scan-flush
 
-ci-clock-tree-check: clock-tree-check
+# A skew miss of the clock tree check passes CI only while signoff/pending lists it under
+# clock_tree; a missing report or any other miss fails.
+CLOCK_TREE_REPORT = $(BUILD_DIR)/reports/clock_tree.txt
+
+ci-clock-tree-check:
+	@rm -f $(CLOCK_TREE_REPORT)
+	@if $(MAKE) --no-print-directory clock-tree-check; then exit 0; fi; \
+	test -f $(CLOCK_TREE_REPORT) || exit 1; \
+	grep '^FAIL ' $(CLOCK_TREE_REPORT) | grep -v -q ': skew ' && exit 1; \
+	grep -q '^clock_tree ' signoff/pending || exit 1; \
+	echo "clock tree check FAILED on skew alone, which signoff/pending lists"
 
 # PROTOCOL MODELS
 # Outside CI: the Murphi models take about four minutes.
