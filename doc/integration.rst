@@ -249,32 +249,38 @@ The block's power at each load and its IR drop are to be measured.
 Hand-off views
 ==============
 
+``make views`` writes every view into ``build/dws/views`` from the routed database.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 50 34
 
    * - View
      - Content
-     - State
+     - Written by
    * - GDS
-     - Full layout with the macros merged
-     - to come
+     - Full layout, standard cells merged; the SRAM and register-file macros
+       stay as empty cells, since the kit gives no layout for them
+     - ``final.gds`` (GDS merge)
    * - LEF
-     - Abstract with pins, M1 to M7 obstruction and M8 and M9 supply
-     - to come
+     - Abstract with pins and the layers in use blocked over the die
+     - ``dws.lef``
    * - Liberty
-     - Timing model of the block at the slow and fast corners
-     - to come
+     - Timing model of the block, one file for each of SS, TT and FF, each
+       written in a session with that corner alone and without port drivers
+     - ``dws_SS.lib``, ``dws_TT.lib``, ``dws_FF.lib``
    * - Netlist
-     - Final Verilog netlist with scan stitched
-     - to come
+     - Final Verilog netlist with scan, the clock tree and repair buffers, no
+       fill or tap cells
+     - ``final.v``
    * - SPEF
-     - Parasitics of the routed block
-     - to come
+     - Extracted parasitics of the routed block (one rule set serves every
+       corner)
+     - ``final.spef``
    * - SDC
      - Constraints by mode (function, scan shift, memory BIST)
-     - to come
+     - the files of ``constraints/``
 
-None of these views exists yet. The repository's make targets will build them
-from a clean checkout. The tool that runs each step is listed in the tools
-folder's README.
+The timing models and the SPEF rest on the macros' typical-only views, so the
+paths through a macro are estimates. The tool that runs each step is listed in
+the tools folder's README.

@@ -166,3 +166,23 @@ bump-sources: $(BUILD_DIR)/final.def scripts/bump_sources.py
 bump-sources-current: $(BUILD_DIR)/final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $< --out $(BUILD_DIR)/bumps.toml
 	cmp $(BUILD_DIR)/bumps.toml $(BUMP_SOURCES) || { echo "$(BUMP_SOURCES) is out of date: make bump-sources" >&2; exit 1; }
+
+# HAND-OFF VIEWS
+# GDS, netlist and SPEF come from their stages; the abstract and one timing model a corner come
+# from the routed database, each corner in a session of its own.
+VIEWS_DIR = $(BUILD_DIR)/views
+.PHONY: views
+
+views: $(VIEWS_DIR)/dws.lef $(BUILD_DIR)/final.gds
+	cp $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.gds $(VIEWS_DIR)/
+	cp constraints/*.sdc $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
+
+$(VIEWS_DIR)/dws.lef: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/views.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC_FILES)
+	@mkdir -p $(VIEWS_DIR) $(BUILD_DIR)/logs
+	@for corner in SS TT FF; do \
+	    CORNER=$$corner $(PNR_RUN) -log $(BUILD_DIR)/logs/views_$$corner.log flow/views.tcl > /dev/null & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	test $$status -eq 0 || { tail -n 20 $(BUILD_DIR)/logs/views_*.log; exit 1; }
+	test -s $@ && for corner in SS TT FF; do test -s $(VIEWS_DIR)/dws_$$corner.lib || exit 1; done
