@@ -587,7 +587,10 @@ Transactions open at the reset get no completion. The fabric must deliver every
 answer to a request from before the reset (and return every credit) within the
 quarantine, because after it an old answer can meet a new chunk with the same
 ID. ``rst_core_n`` must be held low for at least 12 ``clk_core`` cycles at
-power-up.
+power-up. At power-up the pin counts as falling just before the first
+``clk_core`` edge, and the outputs of the core can hold any value until cycle 2
+for ``in_ready``, ``fab_pull_ready``, ``fab_rsp_ready`` and ``fab_req_valid``, and
+until cycle 10 for every other output.
 
 Register port reset
 -------------------

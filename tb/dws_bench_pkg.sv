@@ -6,6 +6,16 @@ package dws_bench_pkg;
   int     error_limit = 40;
   longint last_progress = 0;    // last beat, request, data or completion
 
+  // POWER-UP
+  // The core's outputs keep their random start state until the core reset reaches their
+  // registers: up to four synchroniser edges, the eight-stage drain delay, the unit's reset
+  // register and the output register itself. The fabric and completion monitors start here.
+  localparam int RESET_AFTER = 15;      // pin low to every core output defined and low
+
+  function automatic bit core_outputs_defined();
+    return cycle >= RESET_AFTER;
+  endfunction
+
   function automatic void fail(string message);
     error_count++;
     $display("[%0d] ERROR %s", cycle, message);

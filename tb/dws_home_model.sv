@@ -120,10 +120,19 @@ module dws_home_model (
       pull_expect_data[i] = 0;
       pull_poison_only[i] = 0;
       pull_near_reset[i] = 0;
+      pull_accept_cycle[i] = 0;
       pull_chunk[i] = -1;
+      pull_line[i] = '0;
+      line_of[i] = '0;
+      chunk_of[i] = -1;
+      request_cycle[i] = 0;
       ahead_armed[i] = 0;
       ahead_pending[i] = 0;
+      ahead_kind[i] = 0;
+      ahead_cycle[i] = 0;
     end
+    pull_current = '{due: 0, id: 0, kind: 0, urgent: 0, effect: 0};
+    rsp_current = '{due: 0, id: 0, kind: 0, urgent: 0, effect: 0};
   end
 
   function automatic int pick(int low, int high);
@@ -458,10 +467,13 @@ module dws_home_model (
   always @(posedge clk) begin
     int choice;
 
-    if (fab_pull_valid && fab_pull_ready) take_pull(pull_current);
-    if (fab_rsp_valid && fab_rsp_ready) take_response(rsp_current);
-    if (fab_dat_valid) take_data(int'(fab_dat_id), fab_dat_data, fab_dat_mask, fab_dat_poison);
-    if (fab_req_valid) take_request(int'(fab_req_id), fab_req_addr, fab_req_home, fab_req_full);
+    // a request or data word from the random start state would leave a stale request behind
+    if (core_outputs_defined()) begin
+      if (fab_pull_valid && fab_pull_ready) take_pull(pull_current);
+      if (fab_rsp_valid && fab_rsp_ready) take_response(rsp_current);
+      if (fab_dat_valid) take_data(int'(fab_dat_id), fab_dat_data, fab_dat_mask, fab_dat_poison);
+      if (fab_req_valid) take_request(int'(fab_req_id), fab_req_addr, fab_req_home, fab_req_full);
+    end
 
     // late pulls
     foreach (pull_waiting[i]) begin

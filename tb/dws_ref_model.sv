@@ -48,10 +48,10 @@ package dws_ref_model_pkg;
 
     // BURST ASSEMBLY
     bit           in_burst = 0;
-    logic [51:0]  burst_addr;
-    int           burst_len;
-    int           burst_beat;
-    int           burst_txn;
+    logic [51:0]  burst_addr = '0;
+    int           burst_len = 0;
+    int           burst_beat = 0;
+    int           burst_txn = -1;
     logic [511:0] pending_data[longint];
     logic [63:0]  pending_mask[longint];
     int           discarded_beats = 0;

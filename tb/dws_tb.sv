@@ -21,7 +21,6 @@ module dws_tb;
 
   // reset pipeline seen from the pins, in clk_core cycles
   localparam int QUIESCE_AFTER = 7;     // pin low to in_ready, pull and response ready low
-  localparam int RESET_AFTER = 15;      // pin low to every listed output low
   localparam int RELEASE_AFTER = 10;    // pin high to the end of the core reset, at the earliest
   localparam int QUARANTINE_END = 1030; // pin high to the end of the quarantine, at the earliest
   localparam int READY_LIMIT = 1070;    // pin high to in_ready high, at the latest
@@ -263,9 +262,9 @@ module dws_tb;
   longint core_fall = 0;
   longint core_rise = -1;
   bit     core_low = 1;
-  bit     in_core_reset;
-  bit     in_quiesce;
-  bit     in_quarantine;
+  bit     in_core_reset = 0;
+  bit     in_quiesce = 0;
+  bit     in_quarantine = 0;
   longint ready_seen = 0;
 
   always @(posedge clk_core) begin
@@ -336,32 +335,37 @@ module dws_tb;
 
   // SCOREBOARD MONITORS
   logic       cpl_waiting = 0;
-  logic [7:0] cpl_tag_q;
-  logic [5:0] cpl_stream_q;
-  logic [1:0] cpl_status_q;
+  logic [7:0] cpl_tag_q = '0;
+  logic [5:0] cpl_stream_q = '0;
+  logic [1:0] cpl_status_q = '0;
   longint     window_requests = 0;
   longint     window_stalls = 0;
 
   always @(posedge clk_core) begin
-    if (in_valid && in_ready) begin
-      scoreboard.observe_beat(in_sop, in_eop, in_data, in_be, in_addr, in_len, in_tag, in_stream);
+    if (!core_outputs_defined()) begin
+      cpl_waiting = 0;
     end
-    if (cpl_valid && cpl_ready) begin
-      scoreboard.observe_completion(cpl_tag, cpl_stream, cpl_status);
-      last_progress = cycle;
-    end
-    if (cpl_waiting && !in_quiesce) begin
-      if (cpl_valid !== 1'b1 || cpl_tag !== cpl_tag_q || cpl_stream !== cpl_stream_q || cpl_status !== cpl_status_q) begin
-        fail("completion changed while cpl_valid was high and cpl_ready low");
+    else begin
+      if (in_valid && in_ready) begin
+        scoreboard.observe_beat(in_sop, in_eop, in_data, in_be, in_addr, in_len, in_tag, in_stream);
       end
-    end
-    cpl_waiting = cpl_valid === 1'b1 && !cpl_ready && !in_quiesce;
-    cpl_tag_q = cpl_tag;
-    cpl_stream_q = cpl_stream;
-    cpl_status_q = cpl_status;
-    if (cycle >= window_start && cycle < window_end) begin
-      if (fab_req_valid) window_requests++;
-      if (in_valid && !in_ready) window_stalls++;
+      if (cpl_valid && cpl_ready) begin
+        scoreboard.observe_completion(cpl_tag, cpl_stream, cpl_status);
+        last_progress = cycle;
+      end
+      if (cpl_waiting && !in_quiesce) begin
+        if (cpl_valid !== 1'b1 || cpl_tag !== cpl_tag_q || cpl_stream !== cpl_stream_q || cpl_status !== cpl_status_q) begin
+          fail("completion changed while cpl_valid was high and cpl_ready low");
+        end
+      end
+      cpl_waiting = cpl_valid === 1'b1 && !cpl_ready && !in_quiesce;
+      cpl_tag_q = cpl_tag;
+      cpl_stream_q = cpl_stream;
+      cpl_status_q = cpl_status;
+      if (cycle >= window_start && cycle < window_end) begin
+        if (fab_req_valid) window_requests++;
+        if (in_valid && !in_ready) window_stalls++;
+      end
     end
   end
 
