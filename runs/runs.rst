@@ -2,8 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. Slack is setup at the SS corner with
-5% derates and 20 ps uncertainty, ideal clocks and placement parasitics; hold is
-at the same corner. Overflow is the global placer's final density overflow. DRC is
+5% derates and 20 ps uncertainty, ideal clocks and placement parasitics, and hold is
+at the same corner, unless the row says routed: then the clocks are propagated, the
+parasitics extracted, and hold is at FF. Overflow is the global placer's final density overflow. DRC is
 the router's count, which stays empty until the design is routed. Area is the
 standard-cell area without macros.
 
@@ -100,3 +101,33 @@ standard-cell area without macros.
      - 3,297
      - 65% after the tree
      - Scan, clock tree and first route
+   * - slice gap, all modes repaired together, repair on extracted routes
+     - 1f7bd32 (flow 880ad88)
+     - GDS, whole sign-off
+     - +0.0176 (routed, extracted, SS)
+     - 0
+     - +0.0086 (FF)
+     - 421 edges one track over
+     - 0
+     - 163,680 cells, 172,086 instances, 66%
+     - Routed design and the first whole sign-off
+   * - clock gates for the free-running control state (frozen RTL)
+     - 19569ad (flow 74be9af)
+     - GDS, own checks
+     - +0.0218 (routed, extracted, SS)
+     - 0
+     - +0.0069 (FF)
+     - not recorded
+     - 0
+     - 140,105 synthesized cells
+     - Clock gates and the frozen RTL
+   * - macro power stacks at four cuts
+     - 19569ad (flow d7a45cb)
+     - GDS, own checks, partial sign-off
+     - +0.0078 (routed, extracted, SS)
+     - 0
+     - +0.0062 (FF)
+     - 399 edges one track over
+     - 0
+     - 163,574 cells, 171,980 instances
+     - Clock gates and the frozen RTL

@@ -10,41 +10,53 @@ order per stream. The block is one flat level (`dws`) in ASAP7 at 1.4 GHz, with 
 four-phase register port on its own clock, full scan, clock gating, memory BIST for
 all 24 macros and an IEEE 1149.1 TAP.
 
-<img src="doc/layout_placed.png" width="240" alt="placed layout">
+<img src="doc/layout_routed.png" width="240" alt="routed layout">
 
-The picture shows the placed design: the buffer's two macro columns on the east
-side, the join's register files in the south-west, standard cells elsewhere.
+The picture shows the routed design (M5 to M7, fill hidden) of the run in the record
+"Routed design and the first whole sign-off": the buffer's two macro columns on the
+east side, the join's register files in the south-west, standard cells elsewhere.
 
 ## State
 
-The trial-netlist step is complete: full RTL, testbench, models, constraints and the
-flow through detailed placement at full size, held by CI. A first pass past placement
-(scan chains, clock tree, routing, GDS) has run but is not in CI and not clean. The
-design is **not signed off**, and RTL freeze has not been declared.
+The design is routed at full size, with scan, clock tree, a repair on the extracted
+routes and a merged GDS, and CI runs the flow through detailed routing. A whole
+sign-off run has been made and its failures are listed in `signoff/pending`. The design
+is **not signed off**.
 
-Figures below come from the RTL of commit `4ed887d` and the flow up to commit `b8f34ee`;
-each names its run (bench runs by `+test`, other runs by the title of their record in `runs/`).
+RTL freeze is declared at commit `19569ad` (2026-12-21), with the outline of
+190.512 x 285.120 um (see the plan, section Floorplan). Later RTL changes need a reason
+from a report, a review or a failing test.
+
+Figures come from the RTL of commit `19569ad` with the flow of commit `d7a45cb`, unless
+the run column names the record "Routed design and the first whole sign-off" (RTL
+`1f7bd32`, flow `880ad88`), which holds the whole sign-off run. Bench runs are named by
+`+test`, other runs by the title of their record in `runs/`.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, placed, ideal clocks | WNS 0 (trial step: -36 ps or better) | +10 ps, TNS 0 | Runs table, flow d6300f4 |
-| setup and hold after the tree, global route | 0 at SS and FF | SS setup +15 ps, FF hold +10 ps | Scan, clock tree and first route |
-| hold at SS, placed | 0 | +10 ps | Third placement |
-| throughput ratio | at least 0.99 | 0.9925 / min(1, 16 x 11 / 160) = 0.9925 | bench `workload`, Bench runs on the RTL |
-| request latency | at most 10 cycles | 9 | bench `latency`, Bench runs on the RTL |
-| data latency | at most 8 cycles | 6 | bench `latency`, Bench runs on the RTL |
-| size | about 82,000 placed instances | 140,935 synthesized cells, 160,048 placed instances (T = 11) | First synthesis and the tracker count, Third placement |
-| outline | height 1.5 x width at 62% | 190.5 x 285.1 um (not frozen) | Third placement |
-| SLVT share | at most 25% of cells | 8.7% of placed cells | Third placement |
-| clock skew, insertion delay | 60 ps, 380 ps | 39 ps, 286 to 325 ps at SS (placement parasitics, estimate) | Scan, clock tree and first route |
-| routing | no DRC marker, M1 to M7 | 36 markers after the grid fix (rd_out[0] of abutting SRAM slices) | Scan, clock tree and first route |
-| idle and quarter-load power | 15% and 40% of full load | not measured | |
-| static IR drop | 2.4% at the peak workload | not measured | |
-| MBIST on the final netlist | passes | passes on RTL only | bench `mbist`, `mbist_fault` |
-| scan | 32 chains, placement-ordered | 32 chains of 1,168 or 1,169 flops, one lockup latch, flush passes | Scan, clock tree and first route |
-
-Sign-off's function checks on the RTL: lock, design and all twelve bench runs pass
-(record "Bench runs on the RTL"); see `signoff/pending` for what is still open.
+| clk_core setup, routed, every mode | 0 at SS | +7.8 ps at SS (+116.8 TT, +166.7 FF) | Clock gates and the frozen RTL |
+| hold, routed, every mode | 0 at SS and FF | +6.2 ps at FF (+20.9 SS) | Clock gates and the frozen RTL |
+| sign-off timing (slack, corners) | pass | 63 of 63 and 14 of 14 items pass | Routed design and the first whole sign-off |
+| throughput ratio | at least 0.99 | 0.9925 / min(1, 16 x 11 / 160) = 0.9925 | bench `workload` |
+| request latency | at most 10 cycles | 9 | bench `latency` |
+| data latency | at most 8 cycles | 6 | bench `latency` |
+| size | about 82,000 placed instances | 140,105 synthesized cells, 171,980 routed instances without fill (163,574 standard cells) | Clock gates and the frozen RTL |
+| outline | height 1.5 x width at 62% | 190.512 x 285.120 um, 62.3% before placement (frozen) | Clock gates and the frozen RTL |
+| SLVT share | at most 25% of cells | 8.84% of standard cells | Clock gates and the frozen RTL |
+| clock skew | 60 ps | 61.3 ps at SS (miss, pending), 47.1 TT, 39.8 FF | Clock gates and the frozen RTL |
+| clock insertion delay | 380 ps | 287.7 to 349.0 ps at SS | Clock gates and the frozen RTL |
+| routing | no router marker, signals on M1 to M7 | 0 markers | Clock gates and the frozen RTL |
+| DRC (sign-off deck) | no class beyond a stock block's | 2 classes on the macro power stacks (M5.W.3, M7.W.2), changed since and not rerun | Routed design and the first whole sign-off |
+| idle power | at most 15% of full load | 14.7% (7.70 of 52.45 mW, TT, extracted) | Clock gates and the frozen RTL |
+| quarter-load power | at most 40% of full load | 37.7% | Clock gates and the frozen RTL |
+| no SRAM enabled in an idle cycle | none | none in 5,140 idle cycles | Clock gates and the frozen RTL |
+| static IR drop | 2.4% at the peak workload | 10.4% VDD, 21.1% VSS (miss, pending) | Routed design and the first whole sign-off |
+| control outputs after reset | never unknown | 12 of 12 known | Clock gates and the frozen RTL |
+| scan | 32 chains, placement-ordered, flush | 32 chains of 1,168 or 1,169 flops, 3 lockup latches, flush passes on every chain | Clock gates and the frozen RTL |
+| equivalence, routed netlist and RTL | proved | proved (scan_en at 0) | Clock gates and the frozen RTL |
+| coverage | 90% of lines and branches | 99.84% and 99.80% | Bench runs on the RTL |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | Bench runs on the RTL |
+| MBIST on the final netlist | passes in sign-off's gate simulation | failed with every other run from random starts, because the bench judged outputs before reset acted; the fixed bench passes `mbist` from two random starts and all ones in the simulator on the synthesized and the routed netlist, and sign-off's gate simulation has not been run again (pending) | Routed design and the first whole sign-off, Clock gates and the frozen RTL |
 
 ## What is closed and what is open
 
@@ -53,24 +65,30 @@ Closed:
 * The block plan and specification, the interface specification, the design review
   record and the integration notes, all in `doc/`.
 * The two Murphi models (`make model`, outside CI).
-* Full RTL at full size with `TRACKERS_PER_HOME` = 11, chosen from the first
-  synthesis count.
-* The self-checking testbench with its reference model, twelve runs.
-* Constraints for the func, shift and mbist modes.
-* Flow from floorplan to detailed placement, with the committed pin order and the
-  floorplan check.
+* Full RTL at full size with `TRACKERS_PER_HOME` = 11, frozen.
+* The self-checking testbench with its reference model, twelve runs; coverage and
+  mutants above their bars.
+* Constraints for the func, shift and mbist modes, timed and repaired together.
+* The flow from synthesis to a routed, filled and merged GDS, with scan stitching, the
+  clock tree, a repair on the extracted routes and the routed checks, all in CI.
+* Equivalence of the synthesized and the routed netlist with the RTL, in CI.
+* The project's own checks: clock tree, scan flush, SLVT share, power ratios, idle macro
+  enables and the four-state check (`make signoff` runs them after the sign-off command).
 
-Open:
+Open (each row of `signoff/pending` gives its figure):
 
-* The size is far above the planned 82,000 instances even at the smallest allowed
-  `TRACKERS_PER_HOME`; a full sign-off run may not fit this machine's memory at this
-  size.
-* The routed layout has 36 router DRC markers where SRAM slices abut, so there is
-  no routed timing, SPEF or clean GDS yet; a gap between the slices routes clean
-  but costs placed slack, which is the next step.
-* The scan, clock tree and routing stages are not in CI yet.
-* The whole sign-off run, power ratios, IR drop, equivalence of the netlist with the
-  RTL, gate-level MBIST and coverage in CI.
+* Static IR drop is four to nine times its limit. The grid spreads a bump's current
+  too little, and it is the next change.
+* Clock skew is 0.9 ps over its limit at SS.
+* The sign-off deck's DRC found two rules broken by the macro power stacks. The stacks
+  now keep to four cuts; see the record "Clock gates and the frozen RTL" for the deck
+  on the new layout.
+* Sign-off's gate simulation failed because the testbench judged outputs before the
+  reset had acted from a random start. The bench is fixed and passes from random starts
+  in the simulator, but sign-off's gate simulation, and with it MBIST on the final
+  netlist, has not been run again.
+* The size is above the planned 82,000 instances at the smallest `TRACKERS_PER_HOME`
+  that meets the throughput goal.
 
 ## Building and testing
 
@@ -78,10 +96,17 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs sign-off's lock, design, bench and mutant checks, synthesis, the flow to
-detailed placement, the early sign-off of the placed design and the floorplan check,
-and ends with a count of passed and failed steps. Other targets: `make synth`,
-`make place`, `make placed-timing`, `make picture`, `make model`, `make signoff`.
+It runs sign-off's lock, design, bench, mutant and coverage checks beside the flow
+(synthesis, placement, scan, clock tree, global and detailed routing, the repair on
+the extracted routes), the early sign-off of the placed design beside the routing, and
+then the routed gate (router markers, unrouted nets, supplies, unconstrained endpoints,
+constraints that match nothing, slack in every mode and corner against
+`signoff/pending`), equivalence, the floorplan check, the scan flush and the clock tree
+check. It ends with a count of passed and failed steps, in about 20 to 30 minutes.
+`make signoff` rebuilds the layout to GDS, runs the whole sign-off and then the
+project's own checks. Other targets: `make synth`, `make place`, `make route`,
+`make final`, `make picture`, `make picture-routed`, `make power-ratios`,
+`make x-check`, `make model`.
 
 The project needs the sign-off command `signoff` (the project's sign-off: only
 SIGNOFF PASS is signed off), the ASAP7 platform of the OpenROAD flow scripts under
