@@ -133,7 +133,10 @@ these checks were run, with a copy of the configuration that names its build fol
    PASS  placement    4 of 4 items passed
    PASS  crossings    14 of 14 items passed
    PASS  grid         7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 116 of the die's 580 windows; --seed draws others
+         note: 60355 markers lie in 16 rules that stock blocks break too, and are not judged
 
-The crossings entry for shift now matches, and the scan inputs have their buffers. Not run
-on this layout: gatesim, timing (slack, corners), power, ir, lvs, equiv and rtl (the flow's
+The crossings entry for shift now matches, and with four cuts a stack the macro power
+stacks no longer break M5.W.3 or M7.W.2 in the windows drawn. Not run on this layout: gatesim, timing (slack, corners), power, ir, lvs, equiv and rtl (the flow's
 own equivalence proof passed), and the function checks beyond CI's.

@@ -46,7 +46,7 @@ the run column names the record "Routed design and the first whole sign-off" (RT
 | clock skew | 60 ps | 61.3 ps at SS (miss, pending), 47.1 TT, 39.8 FF | Clock gates and the frozen RTL |
 | clock insertion delay | 380 ps | 287.7 to 349.0 ps at SS | Clock gates and the frozen RTL |
 | routing | no router marker, signals on M1 to M7 | 0 markers | Clock gates and the frozen RTL |
-| DRC (sign-off deck) | no class beyond a stock block's | 2 classes on the macro power stacks (M5.W.3, M7.W.2), changed since and not rerun | Routed design and the first whole sign-off |
+| DRC (sign-off deck) | no class beyond a stock block's | none in the 116 windows drawn, after the macro power stacks were cut to four cuts (the first layout broke M5.W.3 and M7.W.2) | Clock gates and the frozen RTL |
 | idle power | at most 15% of full load | 14.7% (7.70 of 52.45 mW, TT, extracted) | Clock gates and the frozen RTL |
 | quarter-load power | at most 40% of full load | 37.7% | Clock gates and the frozen RTL |
 | no SRAM enabled in an idle cycle | none | none in 5,140 idle cycles | Clock gates and the frozen RTL |
@@ -74,15 +74,16 @@ Closed:
 * Equivalence of the synthesized and the routed netlist with the RTL, in CI.
 * The project's own checks: clock tree, scan flush, SLVT share, power ratios, idle macro
   enables and the four-state check (`make signoff` runs them after the sign-off command).
+* The hand-off views (`make views`): GDS, abstract LEF, Liberty at SS, TT and FF, the
+  final netlist, SPEF and the constraints.
+* Sign-off's DRC deck on the layout of the frozen RTL, after the macro power stacks were
+  cut to four cuts a via array.
 
 Open (each row of `signoff/pending` gives its figure):
 
 * Static IR drop is four to nine times its limit. The grid spreads a bump's current
   too little, and it is the next change.
 * Clock skew is 0.9 ps over its limit at SS.
-* The sign-off deck's DRC found two rules broken by the macro power stacks. The stacks
-  now keep to four cuts; see the record "Clock gates and the frozen RTL" for the deck
-  on the new layout.
 * Sign-off's gate simulation failed because the testbench judged outputs before the
   reset had acted from a random start. The bench is fixed and passes from random starts
   in the simulator, but sign-off's gate simulation, and with it MBIST on the final
