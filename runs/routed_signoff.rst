@@ -103,13 +103,18 @@ routed database.
 Whole sign-off
 --------------
 
-``signoff run signoff/dws.toml -j 2 --out build/signoff/dws`` on this layout, over three
-hours at two jobs beside other runs. Lines from its report:
+``signoff run signoff/dws.toml -j 2 --out build/signoff/dws`` on this layout, at two jobs
+beside other runs. After four hours the kernel stopped it for want of memory (its own
+process held 11.7 GB, with a CI run and gate-level simulations beside it), before the
+audit of the constraints had ended. The checks clocks, sdc, constrained, exceptions, goals
+and record gave no result, and there is no verdict; every other check reported. The early
+sign-off in CI passes sdc, constrained and exceptions on the placed design. Lines from its
+report:
 
 .. code-block:: text
 
    PASS  lock, design, size, structure, placement, equiv, lvs, grid, rtl, bench, power,
-         macros, coverage, parasitics, slack (63 of 63), corners (14 of 14), routing
+         macros, coverage, parasitics, slack (63 of 63), corners (14 of 14), routing, mutants
    FAIL  crossings    13 of 14 items passed
          fail other/u_cfg_port.level_q*: u_cfg_port.we_q*, u_cfg_port.addr_q*, ... matches no crossing
    FAIL  ir           0 of 2 items passed
@@ -148,5 +153,6 @@ standard-cell power (both over their limits, see the record "Clock gates and the
 RTL"), no macro enable in an idle cycle, and two outputs (``cpl_status``, ``fab_req_full``)
 unknown after reset.
 
-Not run again on this layout after the fixes: the whole sign-off. The record "Clock gates and
+Not run again after the fixes: the whole sign-off. A whole run at this size should run alone
+on the machine. The record "Clock gates and
 the frozen RTL" gives the partial runs on the next layout.

@@ -20,8 +20,10 @@ east side, the join's register files in the south-west, standard cells elsewhere
 
 The design is routed at full size, with scan, clock tree, a repair on the extracted
 routes and a merged GDS, and CI runs the flow through detailed routing. A whole
-sign-off run has been made and its failures are listed in `signoff/pending`. The design
-is **not signed off**.
+sign-off run has been made on the first routed layout; the kernel stopped it for want of
+memory before the audit of the constraints ended, so four checks gave no result. Its
+failures and the checks without a result are listed in `signoff/pending`. The design is
+**not signed off**.
 
 RTL freeze is declared at commit `19569ad` (2026-12-21), with the outline of
 190.512 x 285.120 um (see the plan, section Floorplan). Later RTL changes need a reason
