@@ -138,5 +138,19 @@ these checks were run, with a copy of the configuration that names its build fol
          note: 60355 markers lie in 16 rules that stock blocks break too, and are not judged
 
 The crossings entry for shift now matches, and with four cuts a stack the macro power
-stacks no longer break M5.W.3 or M7.W.2 in the windows drawn. Not run on this layout: gatesim, timing (slack, corners), power, ir, lvs, equiv and rtl (the flow's
-own equivalence proof passed), and the function checks beyond CI's.
+stacks no longer break M5.W.3 or M7.W.2 in the windows drawn. A run of power and ir on the
+same layout:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 11.052 % (at most 2.4), 77.4 mV at clkbuf_leaf_12_clk_core (176.418, 105.03)
+         fail drop/VSS: 27.93 % (at most 2.4), 196 mV at u_buffer.gen_bank[0].gen_slice[9].u_sram.u_macro
+   figures: power_mw=183.67
+
+The fewer cuts raised the drop over the macros (VSS 21.1% before), so the grid change
+that the IR drop needs must also give the macro stacks more cuts within the width rules.
+Not run on this layout: gatesim, timing (slack, corners), lvs, equiv and rtl (the flow's
+own equivalence proof passed), electrical, clocks and routing (still running when this
+record was written), and the function checks beyond CI's.

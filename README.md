@@ -52,7 +52,7 @@ the run column names the record "Routed design and the first whole sign-off" (RT
 | idle power | at most 15% of full load | 14.7% (7.70 of 52.45 mW, TT, extracted) | Clock gates and the frozen RTL |
 | quarter-load power | at most 40% of full load | 37.7% | Clock gates and the frozen RTL |
 | no SRAM enabled in an idle cycle | none | none in 5,140 idle cycles | Clock gates and the frozen RTL |
-| static IR drop | 2.4% at the peak workload | 10.4% VDD, 21.1% VSS (miss, pending) | Routed design and the first whole sign-off |
+| static IR drop | 2.4% at the peak workload | 11.1% VDD, 27.9% VSS at 183.7 mW (miss, pending) | Clock gates and the frozen RTL |
 | control outputs after reset | never unknown | 12 of 12 known | Clock gates and the frozen RTL |
 | scan | 32 chains, placement-ordered, flush | 32 chains of 1,168 or 1,169 flops, 3 lockup latches, flush passes on every chain | Clock gates and the frozen RTL |
 | equivalence, routed netlist and RTL | proved | proved (scan_en at 0) | Clock gates and the frozen RTL |
@@ -83,8 +83,8 @@ Closed:
 
 Open (each row of `signoff/pending` gives its figure):
 
-* Static IR drop is four to nine times its limit. The grid spreads a bump's current
-  too little, and it is the next change.
+* Static IR drop is five to twelve times its limit. The grid spreads a bump's current
+  too little, and the macro power stacks have too few cuts; the grid is the next change.
 * Clock skew is 0.9 ps over its limit at SS.
 * Sign-off's gate simulation failed because the testbench judged outputs before the
   reset had acted from a random start. The bench is fixed and passes from random starts
