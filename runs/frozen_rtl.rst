@@ -151,6 +151,16 @@ same layout:
 
 The fewer cuts raised the drop over the macros (VSS 21.1% before), so the grid change
 that the IR drop needs must also give the macro stacks more cuts within the width rules.
-Not run on this layout: gatesim, timing (slack, corners), lvs, equiv and rtl (the flow's
-own equivalence proof passed), electrical, clocks and routing (still running when this
-record was written), and the function checks beyond CI's.
+The rest of the layout checks on the same layout:
+
+.. code-block:: text
+
+   PASS  macros       11 of 11 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  electrical   18 of 19 items passed
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: trst_n
+
+The scan inputs now have their buffers, but a repair after placement took the port buffer
+of ``trst_n`` out; it stands in ``signoff/pending``. Not run on this layout: gatesim,
+timing (slack, corners), lvs, equiv and rtl (the flow's own equivalence proof passed),
+clocks (still running when this record was written), and the function checks beyond CI's.
