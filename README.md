@@ -85,7 +85,11 @@ Open (each row of `signoff/pending` gives its figure):
 
 * Static IR drop is five to twelve times its limit. The grid spreads a bump's current
   too little, and the macro power stacks have too few cuts; the grid is the next change.
-* Clock skew is 0.9 ps over its limit at SS.
+* Clock skew is 1.3 ps over its limit at SS.
+* On the layout of the frozen RTL, `trst_n` lost its port buffer in a repair after
+  placement (sign-off's electrical check).
+* The whole sign-off run has not been repeated on the layout of the frozen RTL, and its
+  constraint audit (clocks, sdc, constrained, exceptions) gave no result.
 * Sign-off's gate simulation failed because the testbench judged outputs before the
   reset had acted from a random start. The bench is fixed and passes from random starts
   in the simulator, but sign-off's gate simulation, and with it MBIST on the final
