@@ -2,10 +2,13 @@ include = ["signoff/dws.limits.toml", "signoff/dws_bumps.toml"]
 design = "design.json"
 patience = 3                   # about 160,000 placed instances, twice the planned size
 
+[vars]
+layout = "build/dws"           # the flow's build folder; -D layout=FOLDER judges another layout run
+
 [files]
-synth = "build/dws/synth.v"
-def = "build/dws/final.def"
-gds = "build/dws/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
