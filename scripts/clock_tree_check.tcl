@@ -81,6 +81,14 @@ foreach corner [string tolower $corners] {
       lappend failures "$corner $name: no clock arrival in '[string trim $text]'"
     }
   }
+  if {[set dump [setting CLOCK_CHECK_ARRIVALS ""]] ne ""} {
+    # every sink's arrival, for a study of the tree: corner, clock, pin, ps
+    set handle [open $dump.$corner w]
+    dict for {clock arrivals} $times {
+      dict for {name late} $arrivals { puts $handle "$corner $clock $name $late" }
+    }
+    close $handle
+  }
   dict for {clock arrivals} $times {
     set ranked [lsort -real -stride 2 -index 1 $arrivals]
     lassign [lrange $ranked 0 1] first_pin first
