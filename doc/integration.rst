@@ -232,10 +232,10 @@ Power and bumps
 ===============
 
 The block has one supply pair, VDD and VSS, with no power domains. Its supply
-pins are the M9 straps, 1.2 um wide, with one VDD and one VSS strap in every
-10.8 um across the block. M8 carries narrower straps under them. Signal
-routing inside the block uses M1 to M7, so the chip can route over the block on
-M8 and M9 only where the straps leave room.
+pins are the M9 straps, which run east to west, 2 um wide, VDD and VSS
+alternating every 3 um, with 1 um between them. M8 is filled with upright
+straps, 0.48 um wide and 0.75 um apart. Signal routing inside the block uses M1
+to M7, so the chip cannot route over the block on M8 or M9.
 
 Bumps sit on the chip's 50-um array above the block, VDD and VSS alternating.
 They are not drawn in the block. The block's IR analysis takes each bump as

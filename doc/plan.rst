@@ -806,27 +806,40 @@ Power grid and bumps
 ====================
 
 * M1 follow-pin rails, 0.018 um wide, on every row.
-* M9 straps 1.2 um wide (M9 may not exceed 2 um), one VDD and one VSS in every
-  10.8 um. The M9 straps are the block's supply pins.
-* M8 straps 0.36 um wide, one VDD and one VSS in every 10.26 um, each centred
-  over a rail of its own net and joined to every M9 strap of that net. They run
-  parallel to the rails, so each is cut where the other net's stacks rise, and
-  0.36 um is the widest strap that keeps those stacks legal.
-* Single-cut via stacks from the M1 rails up to M9, so that the stacks block
-  few tracks on M2 to M7, and stacks from the macros' M4 power pins to M9.
+* M8 straps upright (across the rails), 0.48 um wide, VDD and VSS alternating
+  every 0.75 um, so that each net has a strap every 1.5 um. 0.48 um stays under
+  the 0.5-um width from which the technology asks 0.5 um of spacing along long
+  runs.
+* M9 straps across the block, 2 um wide (the technology's limit), VDD and VSS
+  alternating every 3 um with the 1 um of spacing that 2-um straps need. The M9
+  straps are the block's supply pins.
+* A via array at every crossing of an M8 and an M9 strap of one net.
+* Single-cut via stacks from the M1 rails to M8, on one M8 strap of the rail's
+  net in four (every 6 um along a rail), with the first and last strap over
+  each rail segment, so that the stacks block few tracks on M2 to M7. Stacks of
+  four cuts from the macros' M4 power pins to M8: on one M8 strap of the net in
+  two over a buffer macro, which keeps the tracks over the macro columns open
+  for M5 to M7, and on every strap over a register file, which is narrower and
+  draws twice the current. A stack whose pad would reach past its strap's edge
+  is left out, since the notch breaks the M8 step rule.
 * No supply straps on M2 to M7, which are left to signals.
 * Bumps on a 50-um array above the block, VDD and VSS alternating. They are not
   drawn in the block (a 25-um pad cannot be drawn on M9). Each bump is given to
   the IR analysis as source points on the M9 straps under its footprint.
 * The frozen die takes a 4 x 6 array centred on it, 12 VDD and 12 VSS bumps.
   Each bump gives a point every 5 um along each M9 strap of its net that lies
-  under its 25-um footprint (146 VDD and 135 VSS points). The points are
-  written from the routed DEF into the sign-off configuration by
-  ``make bump-sources``, and the sign-off target checks that the committed list
-  matches the layout.
+  wholly under its 25-um footprint. The points are written from the routed DEF
+  into the sign-off configuration by ``make bump-sources``, and the sign-off
+  target checks that the committed list matches the layout.
 
-If the IR drop misses its limit, the M9 straps are widened first, up to the
-2-um limit.
+The first grid (M9 straps of 1.2 um, one pair every 10.8 um; M8 straps of
+0.36 um along the rails, one pair every 10.26 um; stacks from every rail to
+every M9 strap of its net) dropped 11.1% on VDD and 27.9% on VSS. An analysis of
+that layout showed three causes: the two narrow M9 straps under each bump, the
+M8 straps too sparse to spread current across, and M8 straps parallel to the
+rails, which left the macro columns joined to the rest of the grid only at
+their ends. Upright M8 straps cross every rail and every macro pin, so the
+macros share the whole mesh.
 
 The IR limit is 3% per rail at 1.25 times the peak workload's power, which is
 2.4% at the peak power itself (15.1 mV at 0.63 V). The peak workload is the

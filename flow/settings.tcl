@@ -30,8 +30,10 @@ set tap_distance 25                 ;# taps fall every 50 um in a row, offset by
 
 # POWER
 set rail_width 0.018
-set m8_strap {width 0.36 pitch 10.26 offset 2.7}   ;# kept clear of the other net's rail stacks
-set m9_strap {width 1.2 pitch 10.8 offset 2.7}
+set m8_strap {width 0.48 step 0.75 offset 0.375}  ;# upright, under the 0.5 um of wide-metal spacing
+set m9_strap {width 2.0 step 3.0 offset 1.5}    ;# across
+set rail_stack_every 4               ;# a rail stack on one M8 strap of a net in four: every 6 um
+set macro_stack_every {fakeram7_128x64 2 fakeregfile_64x64 1}   ;# macro pin stacks: one strap in N
 set supply_cut_pitch 0.114
 set macro_stack_cuts 4                ;# cuts per via array over a macro
 set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}

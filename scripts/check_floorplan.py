@@ -350,7 +350,8 @@ def main():
     for name, pin in signal_pins.items():
         if "layer" in pin and layer_number(pin["layer"]) > 7:
             fail(f"pin {name} is on {pin['layer']}")
-    m9_width = float(setting(settings, "m9_strap")[1])
+    strap = setting(settings, "m9_strap")
+    m9_width = float(strap[strap.index("width") + 1])
     if m9_width > 2.0:
         fail(f"M9 straps of {m9_width} um are wider than 2 um")
     stray = 0
