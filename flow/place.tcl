@@ -17,6 +17,30 @@ global_placement -timing_driven -routability_driven -density $place_density
 # record); held, it closed the functional paths.
 estimate_parasitics -placement
 buffer_ports
+# Each port net keeps its buffer as its only load or driver through every later repair: a
+# rebuffering of trst_n's net once joined a reset pin straight to the port, which sign-off's
+# electrical check fails. Nets that got no buffer here (the clocks, and the test inputs under
+# case analysis, whose tree comes below) stay free.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_nets_held 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1
+      || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+  if {[string match BUF* [$master getName]]} {
+    $net setDoNotTouch 1
+    incr port_nets_held
+  }
+}
+puts "PORT BUFFERS $port_nets_held port nets held with their buffers"
 repair_design
 repair_timing -setup -max_passes 10
 

@@ -208,6 +208,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set buffered [odb::dbNet_create $block scan_in_buffered_$chain]
   [$port_buffer findITerm Y] connect $buffered
   $port_buffer setDoNotTouch 1
+  [$port getNet] setDoNotTouch 1
   set gate [odb::dbInst_create $block $gate_master scan_in_gate_$chain]
   place_near $gate $x $y
   [$gate findITerm A] connect $buffered
