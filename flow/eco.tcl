@@ -23,6 +23,39 @@ report_mode_slack
 set hold_margin 2
 remove_fillers
 global_route -start_incremental
+# Slew and capacitance are repaired on the extracted routes as well. Every mode holds scan_en and
+# test_mode by case analysis, so the timer gives their trees no slew and a repair would pass them
+# by, while sign-off's electrical check reads them all the same: on the first layout of the second
+# grid ten inverters of scan_en's tree read 328 ps of input slew at SS, against Liberty's 320 ps.
+# The repair therefore sees the test inputs free, as in placement, and the cases are set again
+# from each mode's constraints afterwards.
+proc port_cases {file} {
+  set cases {}
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+(\S+)\]} $line -> value port]} {
+      lappend cases $value $port
+    }
+  }
+  close $handle
+  return $cases
+}
+set mode_files [dict create func $sdc_file {*}$mode_constraints]
+dict for {mode file} $mode_files {
+  set_mode $mode
+  foreach {value port} [port_cases $file] {
+    unset_case_analysis [get_ports $port]
+  }
+}
+set_mode func
+repair_design -slew_margin 10 -cap_margin 10
+dict for {mode file} $mode_files {
+  set_mode $mode
+  foreach {value port} [port_cases $file] {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+set_mode func
 repair_timing -setup -max_passes 5
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
