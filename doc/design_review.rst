@@ -166,8 +166,10 @@ Findings on the first plan
      - Clock insertion and skew script after the tree
      - met on the first tree: 286 to 325 ps of insertion and 39 ps of skew
        at SS over every register and macro clock pin, with placement
-       parasitics (Scan, clock tree and first route). Routed figures not
-       run yet
+       parasitics (Scan, clock tree and first route). Routed and extracted,
+       on the layout of the second power grid: 298.7 to 353.3 ps of
+       insertion and 54.6 ps of skew at SS (The second power grid and the
+       whole sign-off of the frozen RTL)
    * - 14
      - A 25-um bump pad cannot be drawn on M9, whose width is limited to
        2 um.
@@ -175,7 +177,10 @@ Findings on the first plan
      - Bumps are not drawn in the block. They enter the IR analysis as
        source points on the M9 straps under each footprint.
      - Sign-off IR drop with the bump sources
-     - not run yet, the power grid has not been analysed
+     - met: with the bumps as points on the M9 straps under each footprint,
+       the first grid dropped 11.1% and 27.9%, and the second 2.18% on VDD
+       and 2.14% on VSS, within 2.4% (The second power grid and the whole
+       sign-off of the frozen RTL)
 
 Cases from the second reading
 =============================

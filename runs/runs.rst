@@ -131,3 +131,23 @@ standard-cell area without macros.
      - 0
      - 163,574 cells, 171,980 instances
      - Clock gates and the frozen RTL
+   * - whole sign-off of the frozen RTL, first grid
+     - 19569ad (flow d7a45cb)
+     - whole sign-off run
+     - see the record
+     - see the record
+     - see the record
+     - as above
+     - 0
+     - as above
+     - The second power grid and the whole sign-off of the frozen RTL
+   * - second power grid, slew repair of the test-input trees on the extracted routes
+     - 19569ad (flow 2a8a69f)
+     - GDS, own checks, sign-off of layout, power and timing
+     - +0.0108 (routed, extracted, SS)
+     - 0
+     - +0.0059 (FF)
+     - 923 edges over (910 on M6)
+     - 0
+     - 163,469 cells, 171,875 instances
+     - The second power grid and the whole sign-off of the frozen RTL
