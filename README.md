@@ -12,53 +12,57 @@ all 24 macros and an IEEE 1149.1 TAP.
 
 <img src="doc/layout_routed.png" width="240" alt="routed layout">
 
-The picture shows the routed design (M5 to M7, fill hidden) of the run in the record
-"Routed design and the first whole sign-off": the buffer's two macro columns on the
-east side, the join's register files in the south-west, standard cells elsewhere.
+The picture shows the routed design (M5 to M7, fill hidden) of the layout in the record
+"The second power grid and the whole sign-off of the frozen RTL": the buffer's two macro
+columns on the east side, the join's register files in the south-west, standard cells
+elsewhere.
 
 ## State
 
-The design is routed at full size, with scan, clock tree, a repair on the extracted
-routes and a merged GDS, and CI runs the flow through detailed routing. A whole
-sign-off run has been made on the first routed layout; the kernel stopped it for want of
-memory before the audit of the constraints ended, so four checks gave no result. Its
-failures and the checks without a result are listed in `signoff/pending`. The design is
-**not signed off**.
+The design is routed at full size, with scan, clock tree, the second power grid, a repair
+on the extracted routes and a merged GDS, and CI runs the flow through detailed routing.
+A whole sign-off run was made on the layout of the frozen RTL with the first power grid;
+the layout of the second grid was judged by the sign-off command's layout, power and timing
+checks (not its function checks, gate simulation or constraint audit, which did not run
+again on it). Open items are listed in `signoff/pending`. The design is **not signed off**.
 
 RTL freeze is declared at commit `19569ad` (2026-12-21), with the outline of
 190.512 x 285.120 um (see the plan, section Floorplan). Later RTL changes need a reason
 from a report, a review or a failing test.
 
-Figures come from the RTL of commit `19569ad` with the flow of commit `d7a45cb`, unless
-the run column names the record "Routed design and the first whole sign-off" (RTL
-`1f7bd32`, flow `880ad88`), which holds the whole sign-off run. Bench runs are named by
-`+test`, other runs by the title of their record in `runs/`.
+Figures come from the RTL of commit `19569ad` with the flow of commit `2a8a69f` (the
+second grid, build folder `f6`), unless the run column names the whole sign-off run, which
+was on the same RTL with the flow of commit `d7a45cb` (first grid, build folder `f4`). Both
+are in the record "The second power grid and the whole sign-off of the frozen RTL", named
+"The second power grid" and "whole sign-off run" below; other runs are named by the title
+of their record in `runs/`, bench runs by `+test`.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| clk_core setup, routed, every mode | 0 at SS | +7.8 ps at SS (+116.8 TT, +166.7 FF) | Clock gates and the frozen RTL |
-| hold, routed, every mode | 0 at SS and FF | +6.2 ps at FF (+20.9 SS) | Clock gates and the frozen RTL |
-| sign-off timing (slack, corners) | pass | 63 of 63 and 14 of 14 items pass | Routed design and the first whole sign-off |
+| clk_core setup, routed, every mode | 0 at SS | +10.8 ps at SS (+114.9 TT, +158.7 FF) | The second power grid |
+| hold, routed, every mode | 0 at SS and FF | +5.9 ps at FF (+24.8 SS, +10.7 TT) | The second power grid |
+| sign-off timing (slack, corners, electrical) | pass | 63 of 63, 14 of 14 and 19 of 19 items pass; setup +17.5 ps, hold +4.9 ps on sign-off's extraction | The second power grid |
 | throughput ratio | at least 0.99 | 0.9925 / min(1, 16 x 11 / 160) = 0.9925 | bench `workload` |
 | request latency | at most 10 cycles | 9 | bench `latency` |
 | data latency | at most 8 cycles | 6 | bench `latency` |
-| size | about 82,000 placed instances | 140,105 synthesized cells, 171,980 routed instances without fill (163,574 standard cells) | Clock gates and the frozen RTL |
-| outline | height 1.5 x width at 62% | 190.512 x 285.120 um, 62.3% before placement (frozen) | Clock gates and the frozen RTL |
-| SLVT share | at most 25% of cells | 8.84% of standard cells | Clock gates and the frozen RTL |
-| clock skew | 60 ps | 61.3 ps at SS (miss, pending), 47.1 TT, 39.8 FF | Clock gates and the frozen RTL |
-| clock insertion delay | 380 ps | 287.7 to 349.0 ps at SS | Clock gates and the frozen RTL |
-| routing | no router marker, signals on M1 to M7 | 0 markers | Clock gates and the frozen RTL |
-| DRC (sign-off deck) | no class beyond a stock block's | none in the 116 windows drawn, after the macro power stacks were cut to four cuts (the first layout broke M5.W.3 and M7.W.2) | Clock gates and the frozen RTL |
-| idle power | at most 15% of full load | 14.7% (7.70 of 52.45 mW, TT, extracted) | Clock gates and the frozen RTL |
-| quarter-load power | at most 40% of full load | 37.7% | Clock gates and the frozen RTL |
-| no SRAM enabled in an idle cycle | none | none in 5,140 idle cycles | Clock gates and the frozen RTL |
-| static IR drop | 2.4% at the peak workload | 11.1% VDD, 27.9% VSS at 183.7 mW (miss, pending) | Clock gates and the frozen RTL |
-| control outputs after reset | never unknown | 12 of 12 known | Clock gates and the frozen RTL |
-| scan | 32 chains, placement-ordered, flush | 32 chains of 1,168 or 1,169 flops, 3 lockup latches, flush passes on every chain | Clock gates and the frozen RTL |
-| equivalence, routed netlist and RTL | proved | proved (scan_en at 0) | Clock gates and the frozen RTL |
+| size | about 82,000 placed instances | 140,105 synthesized cells, 171,875 routed instances without fill (163,469 standard cells) (miss, pending) | The second power grid |
+| outline | height 1.5 x width at 62% | 190.512 x 285.120 um, 62.2% before placement (frozen) | The second power grid |
+| SLVT share | at most 25% of cells | 7.90% of standard cells | The second power grid |
+| clock skew | 60 ps | 54.6 ps at SS, 43.5 TT, 40.4 FF | The second power grid |
+| clock insertion delay | 380 ps | 298.7 to 353.3 ps at SS | The second power grid |
+| routing | no router marker, signals on M1 to M7 | 0 markers | The second power grid |
+| DRC (sign-off deck) | no class beyond a stock block's | none in the 116 windows drawn (69,650 markers in 14 rules that stock blocks break too) | The second power grid |
+| idle power | at most 15% of full load | 14.8% (7.80 of 52.68 mW, TT, extracted) | The second power grid |
+| quarter-load power | at most 40% of full load | 37.8% | The second power grid |
+| no SRAM enabled in an idle cycle | none | none in 5,140 idle cycles | The second power grid |
+| static IR drop | 2.4% at the peak workload | 2.18% VDD (15.3 mV), 2.14% VSS (14.9 mV) at 183.7 mW, of which 141.5 mW in the macros (see the pending row `macro_power`) | The second power grid |
+| control outputs after reset | never unknown | 12 of 12 known | The second power grid |
+| scan | 32 chains, placement-ordered, flush | 32 chains of 1,168 or 1,169 flops, 3 lockup latches, flush passes on every chain | The second power grid |
+| equivalence, routed netlist and RTL | proved | proved (scan_en at 0) | The second power grid |
 | coverage | 90% of lines and branches | 99.84% and 99.80% | Bench runs on the RTL |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | Bench runs on the RTL |
-| MBIST on the final netlist | passes in sign-off's gate simulation | failed with every other run from random starts, because the bench judged outputs before reset acted; the fixed bench passes `mbist` from two random starts and all ones in the simulator on the synthesized and the routed netlist, and sign-off's gate simulation has not been run again (pending) | Routed design and the first whole sign-off, Clock gates and the frozen RTL |
+| MBIST on the final netlist | passes in sign-off's gate simulation | `mbist` and `mbist_fault` pass on the synthesized and the final netlist, from two random starts and all ones (gatesim 24 of 24 runs); the final netlist of the second grid was not simulated again | whole sign-off run |
+| constraint audit (clocks, sdc, constrained, exceptions) | pass | no result yet on the routed design: the whole run's audit had finished two of its three modes when these figures were written (pending); CI's early run passes sdc, constrained and exceptions on the placed design | whole sign-off run |
 
 ## What is closed and what is open
 
@@ -69,33 +73,34 @@ Closed:
 * The two Murphi models (`make model`, outside CI).
 * Full RTL at full size with `TRACKERS_PER_HOME` = 11, frozen.
 * The self-checking testbench with its reference model, twelve runs; coverage and
-  mutants above their bars.
+  mutants above their bars; every run passes in sign-off's gate simulation on the
+  synthesized and the final netlist (first grid's layout).
 * Constraints for the func, shift and mbist modes, timed and repaired together.
 * The flow from synthesis to a routed, filled and merged GDS, with scan stitching, the
-  clock tree, a repair on the extracted routes and the routed checks, all in CI.
+  clock tree, the power grid, a repair on the extracted routes and the routed checks, all
+  in CI.
+* Static IR drop within its limit with the second power grid.
+* Clock skew and insertion delay within their limits at every corner.
+* A buffer at every switching port.
 * Equivalence of the synthesized and the routed netlist with the RTL, in CI.
 * The project's own checks: clock tree, scan flush, SLVT share, power ratios, idle macro
   enables and the four-state check (`make signoff` runs them after the sign-off command).
 * The hand-off views (`make views`): GDS, abstract LEF, Liberty at SS, TT and FF, the
   final netlist, SPEF and the constraints.
-* Sign-off's DRC deck on the layout of the frozen RTL, after the macro power stacks were
-  cut to four cuts a via array.
 
 Open (each row of `signoff/pending` gives its figure):
 
-* Static IR drop is five to twelve times its limit. The grid spreads a bump's current
-  too little, and the macro power stacks have too few cuts; the grid is the next change.
-* Clock skew is 1.3 ps over its limit at SS.
-* On the layout of the frozen RTL, `trst_n` lost its port buffer in a repair after
-  placement (sign-off's electrical check).
-* The whole sign-off run has not been repeated on the layout of the frozen RTL, and its
-  constraint audit (clocks, sdc, constrained, exceptions) gave no result.
-* Sign-off's gate simulation failed because the testbench judged outputs before the
-  reset had acted from a random start. The bench is fixed and passes from random starts
-  in the simulator, but sign-off's gate simulation, and with it MBIST on the final
-  netlist, has not been run again.
 * The size is above the planned 82,000 instances at the smallest `TRACKERS_PER_HOME`
-  that meets the throughput goal.
+  that meets the throughput goal; the locked ceiling of 164,000 cells holds.
+* The locked macro power (`[power] macro_mw`) is added by sign-off to the macros' own
+  Liberty power, so the peak run counts 141.5 mW in the macros where the requirements
+  give at most 32.4 mW. The power and IR figures rest on the larger sum; the limits file
+  is locked, so the item stays listed.
+* The constraint audit of the routed design (clocks, sdc, constrained, exceptions) has
+  no result yet (see the pending rows).
+* The layout of the second grid has not had a whole sign-off run: its gate simulation,
+  function checks and constraint audit were run on the first grid's layout of the same
+  RTL only.
 
 ## Building and testing
 
@@ -109,7 +114,7 @@ the extracted routes), the early sign-off of the placed design beside the routin
 then the routed gate (router markers, unrouted nets, supplies, unconstrained endpoints,
 constraints that match nothing, slack in every mode and corner against
 `signoff/pending`), equivalence, the floorplan check, the scan flush and the clock tree
-check. It ends with a count of passed and failed steps, in about 20 to 30 minutes.
+check. It ends with a count of passed and failed steps, in about 12 to 20 minutes.
 `make signoff` rebuilds the layout to GDS, runs the whole sign-off and then the
 project's own checks. Other targets: `make synth`, `make place`, `make route`,
 `make final`, `make picture`, `make picture-routed`, `make power-ratios`,
