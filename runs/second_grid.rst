@@ -9,8 +9,8 @@ from it (build folder ``f6``) and the checks run on that layout.
 Whole sign-off of the frozen RTL, first grid
 --------------------------------------------
 
-``signoff run signoff/dws.toml -D layout=build/f4 -j 3 --record``, alone on the machine but
-for the layout runs of the second grid beside it, from 17:12. The run of the first routed
+``signoff run signoff/dws.toml -D layout=build/f4 -j 3 --record``, from 17:12, with the layout
+runs of the second grid and one CI run beside it. The run of the first routed
 layout was stopped by the kernel for want of memory after 4 hours at ``-j 2`` with CI and gate
 simulations beside it (record "Routed design and the first whole sign-off"); during this one
 the memory in use on the machine, layout runs included, peaked at 39.4 of 47 GB. Excerpt of
@@ -50,9 +50,27 @@ its report, rows as printed:
    PASS  mutants      2 of 2 items passed
          note: survivor 92 (control): rtl/dws_join.sv:264: '!jop_init' stuck at 1, in the logic of u_join.macro_ren
 
-The constraint audit behind clocks, sdc, constrained and exceptions runs one mode after
-another, each about 75 minutes at this size (func from 18:39 to 19:51, shift from 19:51 to
-21:02); its result follows below once the mbist mode has run.
+   FAIL  exceptions   3 of 4 items passed
+         fail pending/*: nothing fails under the pending row dws:exceptions: remove the row
+   FAIL  constrained  26 of 27 items passed
+         fail pending/*: nothing fails under the pending row dws:constrained: remove the row
+         note: timed by set_max_delay alone, with no port budget: rst_cfg_n, rst_core_n, trst_n
+   FAIL  clocks       33 of 34 items passed
+         fail pending/*: nothing fails under the pending row dws:clocks: remove the row
+   FAIL  sdc          34 of 35 items passed
+         fail pending/*: nothing fails under the pending row dws:sdc: remove the row
+   PASS  goals        3 of 3 items passed
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL dws (not signed off): 21 passed; failed: gatesim, clocks, sdc, constrained,
+   exceptions; open: ir, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The constraint audit behind clocks, sdc, constrained and exceptions ran one mode after
+another (func from 18:39 to 19:51, shift to 21:02, mbist to 21:40), and the whole run took
+269 minutes. Its only failing items are the pending rows written when the first whole run had
+ended without it. In the clocks check: every register clock pin on a built tree in every mode,
+clock-pin slew 33.1 ps at TT (at most 60), port register skew 22.3 ps at SS for clk_core (at
+most 35.7), and no port register over in any mode or corner. ``runs/signoff.csv`` holds the 19
+figures that this run's ``--record`` wrote.
 
 The gate simulation passed all 24 runs on the synthesized and the final netlist, each from two
 random starts and all ones, ``mbist`` and ``mbist_fault`` among them; its only failing item is

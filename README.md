@@ -21,10 +21,12 @@ elsewhere.
 
 The design is routed at full size, with scan, clock tree, the second power grid, a repair
 on the extracted routes and a merged GDS, and CI runs the flow through detailed routing.
-A whole sign-off run was made on the layout of the frozen RTL with the first power grid;
-the layout of the second grid was judged by the sign-off command's layout, power and timing
-checks (not its function checks, gate simulation or constraint audit, which did not run
-again on it). Open items are listed in `signoff/pending`. The design is **not signed off**.
+A whole sign-off run was made on the layout of the frozen RTL with the first power grid: its
+only misses were the IR drop and one port buffer, which the second grid and the flow now mend,
+and pending rows that had gone stale. The layout of the second grid was judged by the sign-off
+command's layout, power and timing checks, all passing, but not by its gate simulation or
+constraint audit, which did not run again on it. Open items are listed in `signoff/pending`.
+The design is **not signed off**.
 
 RTL freeze is declared at commit `19569ad` (2026-12-21), with the outline of
 190.512 x 285.120 um (see the plan, section Floorplan). Later RTL changes need a reason
@@ -62,7 +64,7 @@ of their record in `runs/`, bench runs by `+test`.
 | coverage | 90% of lines and branches | 99.84% and 99.80% | Bench runs on the RTL |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | Bench runs on the RTL |
 | MBIST on the final netlist | passes in sign-off's gate simulation | `mbist` and `mbist_fault` pass on the synthesized and the final netlist, from two random starts and all ones (gatesim 24 of 24 runs); the final netlist of the second grid was not simulated again | whole sign-off run |
-| constraint audit (clocks, sdc, constrained, exceptions) | pass | no result yet on the routed design: the whole run's audit had finished two of its three modes when these figures were written (pending); CI's early run passes sdc, constrained and exceptions on the placed design | whole sign-off run |
+| constraint audit (clocks, sdc, constrained, exceptions) | pass | pass in every mode: clock-pin slew 33.1 ps at TT (at most 60), port register skew 22.3 ps (at most 35.7), every exception with a reason and a path | whole sign-off run |
 
 ## What is closed and what is open
 
@@ -75,7 +77,8 @@ Closed:
 * The self-checking testbench with its reference model, twelve runs; coverage and
   mutants above their bars; every run passes in sign-off's gate simulation on the
   synthesized and the final netlist (first grid's layout).
-* Constraints for the func, shift and mbist modes, timed and repaired together.
+* Constraints for the func, shift and mbist modes, timed and repaired together; sign-off's
+  constraint audit passes in every mode (first grid's layout).
 * The flow from synthesis to a routed, filled and merged GDS, with scan stitching, the
   clock tree, the power grid, a repair on the extracted routes and the routed checks, all
   in CI.
@@ -96,8 +99,6 @@ Open (each row of `signoff/pending` gives its figure):
   Liberty power, so the peak run counts 141.5 mW in the macros where the requirements
   give at most 32.4 mW. The power and IR figures rest on the larger sum; the limits file
   is locked, so the item stays listed.
-* The constraint audit of the routed design (clocks, sdc, constrained, exceptions) has
-  no result yet (see the pending rows).
 * The layout of the second grid has not had a whole sign-off run: its gate simulation,
   function checks and constraint audit were run on the first grid's layout of the same
   RTL only.
