@@ -310,6 +310,14 @@ layout=build/f6``:
    figures: power_mw 183.74 (macros 141.54), ir_drop_pct 2.18 (15.3 mV), setup_slack_ns
    0.0175, hold_slack_ns 0.0049, router_violations 0, drc_violations 0
 
+A second draw of DRC windows on the same layout (``--only drc --seed 2``):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 116 of the die's 580 windows; --seed draws others
+         note: 68072 markers lie in 14 rules that stock blocks break too, and are not judged
+
 The drop is 2.18% on VDD (15.3 mV at ``clkbuf_8_2__f_clk_core``) and 2.14% on VSS (14.9 mV
 at the register file ``u_join.gen_rf[0]``), within 2.4%, as the estimate of variant 9
 (13.4 and 15.0 mV) had it. Sign-off's own extraction reads 17.5 ps of setup slack and 4.9 ps

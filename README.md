@@ -53,7 +53,7 @@ of their record in `runs/`, bench runs by `+test`.
 | clock skew | 60 ps | 54.6 ps at SS, 43.5 TT, 40.4 FF | The second power grid |
 | clock insertion delay | 380 ps | 298.7 to 353.3 ps at SS | The second power grid |
 | routing | no router marker, signals on M1 to M7 | 0 markers | The second power grid |
-| DRC (sign-off deck) | no class beyond a stock block's | none in the 116 windows drawn (69,650 markers in 14 rules that stock blocks break too) | The second power grid |
+| DRC (sign-off deck) | no class beyond a stock block's | none in two draws of 116 of the 580 windows (the default and `--seed 2`; 69,650 and 68,072 markers in 14 rules that stock blocks break too) | The second power grid |
 | idle power | at most 15% of full load | 14.8% (7.80 of 52.68 mW, TT, extracted) | The second power grid |
 | quarter-load power | at most 40% of full load | 37.8% | The second power grid |
 | no SRAM enabled in an idle cycle | none | none in 5,140 idle cycles | The second power grid |
