@@ -80,9 +80,12 @@ signoff-early: $(SYNTH_NETLIST)
 # 39 of 47 GB.
 SIGNOFF_OWN := clock-tree-check scan-flush slvt-share power-ratios idle-macro-check x-check
 
+# SIGNOFF_FLAGS=--record writes the run's main figures into runs/signoff.csv instead of comparing.
+SIGNOFF_FLAGS ?=
+
 signoff: final routed-timing bump-sources-current
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 3 --out build/signoff/$(DESIGN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 3 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	for check in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

@@ -70,11 +70,17 @@ max = 10
 figure = "bench_data_latency_cycles"      # home's pull to its data, without contention
 max = 8
 
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"        # frozen at RTL freeze: 190.512 x 285.120 um, height 1.5 x width, 62%
+min = 54318
+max = 54320
+
 # POWER AND IR DROP
 [power]
 workload = "test=peak"         # unaligned partial bursts at full rate across all homes, with retries
-macro_mw.fakeram7_128x64 = 1.4
-macro_mw.fakeregfile_64x64 = 1.1
+# No macro_mw: it would be added to the macros' Liberty power, which at full access already
+# exceeds the specification's 1.4 mW (128x64) and 1.1 mW (64x64 1R1W), so IR is judged high.
 
 [limits]
 ir_drop_pct = 2.4              # 3% per rail at 1.25 times the peak workload's power
