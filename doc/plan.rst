@@ -52,13 +52,15 @@ The sizing parameter is the number of tracker entries per home,
 ``TRACKERS_PER_HOME`` (T). We planned T = 12, with 11 to 16 allowed after trial
 synthesis (the lower end follows from the entry lifetime below and is finding 4
 of the Design review record). The RTL takes T up to 15 only, because each home
-needs at least one queue slot (16 - T). The tracker is the largest unit, so T sets most of
-the area. The first synthesis at T = 12 came out far above the planned size (see
-Flop estimate per unit), and T is now 11, the smallest value in the range and
-the smallest that keeps one line per cycle (run record "First synthesis and the
-tracker count"). The sizes below are for T = 11. Going below the range would
-cost throughput, because the formula below then gives less than one line per
-cycle.
+needs at least one queue slot (16 - T). The tracker is the largest unit, but T moves
+the size little, because the buffer holds 256 lines at every T and a step trades
+tracker entries for queue slots. The first synthesis at T = 12 came out far above
+the specification's size of about 82,000 placed instances, and T is now 11, the
+smallest value in the range and the smallest that keeps one line per cycle (run
+record "First synthesis and the tracker count"). The sizes below are for T = 11,
+and section Planned size at T = 11 gives the size of the block that results. Going
+below the range would cost throughput, because an entry lives longer than the home
+round trip (below).
 
 .. list-table:: Derived sizes (T = 11)
    :header-rows: 1
@@ -120,7 +122,10 @@ home. At T = 12 that left 1.6 spare entries per home. At T = 11 only 0.6 are lef
 and the queue of 5 must absorb the short-term imbalance of random addresses.
 The margin is small but holds. The ``workload`` run reached 0.9925 lines per
 cycle at T = 11 and R = 160 on commit 4ed887d (run record "Bench runs on the
-RTL").
+RTL"). The same run on a copy of the frozen RTL at T = 10 counted 0.9367 lines per
+cycle against the goal of 0.99, and no entry of home 0 lived fewer than 167
+cycles, which is R + 7 (run record "First synthesis and the tracker count",
+section Workload at T = 10).
 
 Join table size
 ---------------
@@ -664,21 +669,184 @@ entry, so no candidate holds a copy of the address. The join is above its
 estimate mostly by the copy of each stream head's done flag, tag and status
 (704 flops), and further by its held slot and its spare transaction ID.
 
-The requirements plan about 82,000 placed instances. The first synthesis gave
-38,198 flops and 146,583 cells at T = 12, with 22,441 um² of standard cells
-(run record "First synthesis and the tracker count"). The synthesis of commit
-4ed887d gives 37,469 flops, 1,145 clock gates, 102,297 other cells and the 24
-macros, 140,935 cells in all, at T = 11. The second placement held 160,392
-instances at commit c884980 (run record "Second placement"). Flops are within
-1% of the estimate, but the logic is about twice the estimate, mostly in the
-join table's per-transaction records and the chunk table's row writes and
-256-way read multiplexers. T = 11 is already the smallest value in the range,
-and going from T = 12 to 11 removed 16 entries and their compare logic but added
-16 queue slots. On the RTL of the first synthesis it saved only 2.3% of the
-cells (143,184 against 146,583). The block therefore stays far above the
-planned instance count and above the about 110,000 synthesized cells that the
-full sign-off run is known to fit on one machine. A leaner structure of the
-join table and the chunk table is the first step to close this gap.
+Planned size at T = 11
+----------------------
+
+The specification plans about 82,000 placed instances. The block does not come near
+it. At T = 11, the smallest value that meets the throughput goal, the frozen RTL
+synthesizes to 140,105 cells. The plan's size is therefore derived from that synthesis
+(run record "Clock gates and the frozen RTL") and from the layout built from it with
+the second power grid (run record "The second power grid and the whole sign-off of the
+frozen RTL").
+
+.. list-table:: Synthesized cells per unit, frozen RTL at T = 11
+   :header-rows: 1
+   :widths: 32 12 12 14 14 16
+
+   * - Unit
+     - Flops
+     - Clock gates
+     - Logic cells
+     - All cells
+     - Logic per flop
+   * - ``dws_tracker``
+     - 15,217
+     - 272
+     - 29,418
+     - 44,907
+     - 1.9
+   * - ``dws_join`` (4 macros)
+     - 7,386
+     - 348
+     - 28,057
+     - 35,795
+     - 3.8
+   * - ``dws_chunk_table``
+     - 6,007
+     - 515
+     - 13,445
+     - 19,967
+     - 2.2
+   * - ``dws_buffer`` (20 macros)
+     - 2,355
+     - 23
+     - 7,025
+     - 9,423
+     - 3.0
+   * - ``dws_slicer``
+     - 1,977
+     - 5
+     - 6,264
+     - 8,246
+     - 3.2
+   * - ``dws_req_arb``
+     - 650
+     - 19
+     - 7,157
+     - 7,826
+     - 11.0
+   * - ``dws_egress``
+     - 2,001
+     - 7
+     - 5,111
+     - 7,119
+     - 2.6
+   * - ``dws_ingress``
+     - 1,332
+     - 3
+     - 2,019
+     - 3,354
+     - 1.5
+   * - ``dws_regs``
+     - 292
+     - 8
+     - 969
+     - 1,269
+     - 3.3
+   * - Register port, resets, MBIST and TAP
+     - 239
+     - 2
+     - 437
+     - 678
+     - 1.8
+   * - Top level
+     - 13
+     - 0
+     - 1,508
+     - 1,521
+     -
+   * - Block
+     - 37,469
+     - 1,202
+     - 101,410
+     - 140,105
+     - 2.7
+
+The macro wrappers are counted here in the buffer and the join (80 and 16 flops),
+while the flop table above lists them apart. The totals agree.
+
+The tracker and the join hold 57% of the logic cells, and the chunk table another 13%.
+In total the flops are within 1% of the estimate, and the logic lies in the structures
+around them:
+
+* The tracker compares each home's queue head with the home's 11 entries on 46
+  address bits within the one cycle of S5, and keeps for every pair of entries of a
+  home whether one waits on the other, so that a free reaches its waiter in the same
+  cycle. Its 80 queue slots of 55 bits shift down on every pop to keep the head in
+  slot 0. The entries load through their own clock gates and need no hold
+  multiplexer.
+* The join keeps a 19-bit record for each of its 256 transactions (next pointer,
+  done, tag and status) and a record for each of the 64 streams (head, tail, tag and
+  status) in flops. Every transaction record is written from four sources (the stream
+  link, the open and the two completion ports) and read through 256-way multiplexers,
+  and the stream records through 64-way ones. The search for a free transaction ID
+  runs over 256 bits.
+* The chunk table holds 256 rows of 23 bits in flops. Every row decodes five write
+  events (push, issue, pull, data-error mark and the J2 decision), and two 256-way
+  multiplexers read it (the whole row in J1, its state for the pull legality).
+* The arbiter has 11 logic cells per flop, because R2 reads the granted entry's
+  address, line and full flag (55 bits) out of all 176 entries.
+
+.. list-table:: Instances of the layout of the second power grid, frozen RTL at T = 11
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Group
+     - Instances
+     - Source
+   * - Flops
+     - 37,469
+     - Synthesis, those on the chains swapped to scan flops after the floorplan
+   * - Clock gates
+     - 1,202
+     - Synthesis
+   * - Macros
+     - 24
+     - Synthesis
+   * - Logic cells
+     - 100,527
+     - 97,415 of the 101,410 of synthesis, and 3,112 that the setup repairs rebuilt
+   * - Port buffers
+     - 1,341
+     - Placement, 640 on inputs and 701 on outputs
+   * - Setup, slew and load repair
+     - 10,593
+     - Buffers and inverters, from placement to the repair on the extracted routes
+   * - Scan stitching
+     - 98
+     - 32 chain input buffers, 63 gates, 3 lockup latches
+   * - Clock tree
+     - 1,995
+     - 1,933 buffers on ``clk_core``, 19 each on ``clk_cfg`` and ``tck``, and one
+       beside each macro clock pin
+   * - Hold buffers
+     - 10,244
+     - 5,568 after the clock tree, 3,517 after global routing, 1,159 in the repair on
+       the extracted routes
+   * - Taps and end caps
+     - 8,382
+     - Floorplan, 2,226 taps and 6,156 end caps
+   * - Instances without fill
+     - 171,875
+     - 163,469 standard cells, 8,382 taps and end caps, 24 macros
+
+The groups were counted by instance name and cell in the final layout. The taps, port
+buffers, clock tree and hold buffers agree with the counts that the flow's logs print
+at each stage. Placement alone held 160,214 instances. From synthesis to the final
+layout the count grows by 23%, most of it in taps, hold buffers and repair buffers.
+
+The planned size at T = 11 is therefore about 172,000 placed instances without fill,
+from 140,105 synthesized cells, which is 2.1 times the specification's figure. It is
+also above the about 110,000 synthesized cells that the whole sign-off run is known to
+fit on one machine. The whole run on the first grid's layout of the frozen RTL still
+ran to its end, in 269 minutes, with the machine's memory in use at up to 39.4 of
+47 GB while layout runs ran beside it (run record "The second power grid and the whole
+sign-off of the frozen RTL").
+
+T leaves little room. From T = 12 to 11 the first synthesis lost only 2.3% of its cells
+(143,184 against 146,583), and T = 10 misses the throughput goal (section Entry
+lifetime and T). A leaner structure of the tracker compare, the join's records and the
+chunk table's rows is the first step to close the gap.
 
 Floorplan
 =========

@@ -56,3 +56,61 @@ What follows from it:
   machine. At this size it may not fit, so the logic of the join and the chunk
   table (3.4 to 3.9 logic cells per flop, mostly multi-port row writes and 256-way
   read multiplexers) is the first target for a leaner structure.
+
+Workload at T = 10
+------------------
+
+The decision rests on the entry lifetime, so we ran the ``workload`` bench once at
+T = 10 on the RTL. The bench cannot set the parameter, so the run used a copy of the
+frozen RTL (commit 19569ad) in the build folder ``hB`` with ``TRACKERS_PER_HOME`` = 10 in
+``dws_pkg`` and every other file unchanged, and a file list of its own: the copy, the two
+macro models and the bench files of design.json at commit 594d88b, in the order that
+``make sim-workload`` uses. The simulator ran it with ``+test=workload +period_ns=0.714``,
+as sign-off does. The same command on the unchanged RTL gives the T = 11 column below.
+
+.. code-block:: text
+
+   [10184] workload: 7494 requests and 509 cycles with a beat waiting on in_ready in the window
+   FIGURE lines_per_cycle 0.9367
+   FIGURE trackers_per_home 10
+   FIGURE round_trip_cycles 160.00
+   [10243] 130 bursts completed, 8320 requests, 0 retries, 0 failed, 0 early dones
+   BENCH PASS
+
+==========================================  ============  ============
+figure                                      T = 11        T = 10
+==========================================  ============  ============
+lines per cycle                             0.9929        0.9367
+round trip (cycles)                         160.00        160.00
+min(1, 16 x T / 160)                        1             1
+throughput ratio (at least 0.99)            0.9929        0.9367, miss
+requests in the 8,000-cycle window          7,943         7,494
+cycles with a beat waiting on ``in_ready``  45            509
+entry lifetime on home 0, least and mean    167, 171.6    167, 167.7
+bench result                                BENCH PASS    BENCH PASS
+==========================================  ============  ============
+
+The formula gives 1 at both values, because it counts an entry for one round trip only.
+An entry is held longer. It is allocated in S5, its request is on the pins at least four
+cycles later (R0 to R2), and J2 frees it three cycles after the done is on the pins, in a
+cycle in which S5 can take it again. An entry therefore carries at most one line in
+R + 7 = 167 cycles. A monitor outside the bench read exactly that on home 0 as the least
+lifetime at both values of T (at least 4 cycles from allocation to the request, always 3
+from the done to the free). Sixteen homes of 10 entries then carry at most 160 / 167 =
+0.958 lines per cycle, below the goal before any imbalance between homes. The wait for a
+grant raised the mean lifetime to 167.7 cycles (0.954 lines per cycle), and the rest of
+the loss, down to 0.9367, was not broken down further. At T = 11 the bound is
+176 / 167 = 1.05, and the run meets the goal.
+
+The bench passes at T = 10. It prints the figures and checks function only. The goal is
+judged from the FIGURE lines, and the ratio above was computed from them by hand.
+Sign-off's goals check was not run on the copy, and T = 10 was not synthesized. The
+T = 11 figure of this simulator, 0.9929, is close to the 0.9925 of sign-off's bench on
+commit 4ed887d (record "Bench runs on the RTL").
+
+``make sim-workload`` does not run on the RTL as it stands. Its file list holds no model
+of the LVT clock gate cell that ``dws_clock_gate`` instantiates, and elaboration stops
+there. With the model but without design.json's time unit of 1 ns the bench fails its
+reset checks from cycle 7. Both runs above add the PDK's clock gate model renamed to the
+LVT cell, as the project's gate simulations build their cell library, with its timing
+checks off, and the time unit of 1 ns.
