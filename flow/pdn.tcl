@@ -36,6 +36,37 @@ add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $supply_cut_pitch -max_c
 
 pdngen
 
+# STACK PADS ON M6
+# The grid builder gives each single V5 cut 11 nm of M6 on every side and then fills the stack's
+# M6 with a patch 54 nm tall. That is wider than an M6 wire, so it asks the wide spacing and takes
+# three horizontal tracks at every stack. The V5 pads are drawn instead as the technology's own V5
+# via draws them, long along M6 and as long as M6's minimum area asks, so that with the V6 pad
+# above they form one rectangle one track tall, and the patches go.
+set stack_vias 0
+foreach via [$block getVias] {
+  if {![$via hasParams]} continue
+  set params [$via getViaParams]
+  if {[[$params getTopLayer] getName] ne "M6" || [$params getNumCutRows] != 1
+      || [$params getNumCutCols] != 1} continue
+  $params setXTopEnclosure 23
+  $params setYTopEnclosure 0
+  $via setViaParams $params
+  incr stack_vias
+}
+set m6_patches 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6" && [$box getWireShapeType] eq "DRCFILL"} {
+        odb::dbSBox_destroy $box
+        incr m6_patches
+      }
+    }
+  }
+}
+puts "single-cut V5 vias redrawn: $stack_vias, M6 patches removed: $m6_patches"
+
 set tech [$db getTech]
 set m8 [$tech findLayer M8]
 set v8 [$tech findLayer V8]
