@@ -507,7 +507,12 @@ Where requests meet
        transaction, two chunks in one update. The start or end waits longer
        only in a cycle in which the held slot is taken and a new response
        arrives. No response can reach a transaction before its start is
-       recorded
+       recorded. In traffic, a macro word is read only for a response update
+       or a burst's end, which change an entry that the burst's start wrote
+       without a read, so no word is read before it has been written after
+       the core reset ended. A write in the same cycle counts, because the
+       join forwards the new entry in place of the old word that the read
+       returns
    * - Pull for an ID that is being written
      - The ID belongs to a new chunk that has not been requested, so the
        pull gets no data and counts as a protocol error

@@ -276,6 +276,10 @@ module dws_tb;
     in_quiesce = since_fall >= QUIESCE_AFTER && (core_low || since_rise <= RELEASE_AFTER);
     in_quarantine = since_fall >= QUIESCE_AFTER && (core_low || since_rise <= QUARANTINE_END);
 
+    // The join table model judges reads from the end of the power-up reset on, and
+    // forgets its written words while the core is surely in reset.
+    fakeregfile_64x64_check::judge_reads = core_rise >= 0 && !(core_low && since_fall >= RESET_AFTER);
+
     if (core_low && since_fall == RESET_AFTER) begin
       scoreboard.core_reset();
       u_homes.core_reset();
