@@ -4,148 +4,122 @@ Emmonsite-DWS integration notes
 
 Emmonsite-DWS is placed eight times on the I/O die, one copy per x16 root-port
 stack, between the root complex on its west side and a mesh stop across a
-channel on its east side. Each copy is one flat hard block (``dws``) in ASAP7.
-These notes give what the chip needs to connect, clock, reset, test and power
-the block. Port behaviour is in the Emmonsite-DWS interface specification, and
-the derivations are in the Emmonsite-DWS block plan and specification.
+channel on its east side. Each copy is one flat hard block (``dws``) in ASAP7,
+190.512 um wide and 285.120 um tall. These notes give what the chip needs to
+connect, clock, reset, test and power the block. Port behaviour is in the
+Emmonsite-DWS interface specification, and the derivations are in the
+Emmonsite-DWS block plan and specification.
+
+Unless a figure names another record, the layout figures below come from the
+routed layout of the record "The second power grid and the whole sign-off of
+the frozen RTL" (frozen RTL, second power grid). Figures that rest on the
+macros' typical-only or abstract views are marked as estimates.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 24 48
+   :widths: 12 12 16 20 40
 
    * - Clock
      - Period
+     - Pin (south edge)
      - Source
      - Notes
    * - ``clk_core``
      - 714 ps
+     - x = 2.652 um
      - Die clock spine
-     - Pin on the south edge within 5 um of the southwest corner. Insertion
-       at most 380 ps and skew at most 60 ps inside the block
+     - Every unit and all 24 macros. The pin is the first on the south
+       edge, at the southwest corner
    * - ``clk_cfg``
      - 2.5 ns
-     - Chip register clock, any source
+     - x = 5.148 um
+     - Chip register clock
      - Asynchronous to ``clk_core``. Feeds only the register port handshake
    * - ``tck``
      - 10 ns
+     - x = 105.180 um
      - Chip TAP chain
      - TAP only. ``tdo`` changes on the falling edge
-
-The insertion limit lets the spine balance the eight splitters against each
-other. The insertion of each corner is to be measured and will be delivered
-with the timing models. In scan shift the tester drives every clock pin at
-10 ns.
 
 The block contains its own synchronisers for every crossing between
 ``clk_cfg``, ``tck`` and ``clk_core``. The chip needs no crossing logic at these
 ports.
 
-Resets and sequencing
-=====================
+Insertion delay and skew
+------------------------
 
-The three resets are active low, asynchronous at the pin and independent of
-each other. They can be asserted and released in any order.
+The chip's clock spine balances the eight splitters against each other with
+the insertion delay below. The figures come from the clock tree check on
+the routed and extracted layout of the record "The second power grid and the
+whole sign-off of the frozen RTL". Each is the late arrival of the rising edge
+from the clock pin, with no source latency and with the 5% late derate. The sinks
+are every register clock pin and every macro clock pin. ``clk_core`` has 37,354
+sinks, 28 of them macro pins. ``clk_cfg`` has 68 and ``tck`` 75.
 
-* ``rst_core_n`` must be held low for at least 12 ``clk_core`` cycles at power-up,
-  with the clock running. In operation, 2 cycles low are enough to start a core
-  reset.
-* ``rst_cfg_n`` must be asserted at power-up with ``clk_cfg`` running, for at
-  least 5 ``clk_cfg`` cycles, so that ``cfg_ack`` is known.
-* ``trst_n`` acts at once, with or without ``tck``.
-
-After ``rst_core_n`` rises, ingress stays closed for the internal reset release
-(8 cycles) and the quarantine (1,024 cycles), about 0.74 us in all. The fabric
-must deliver every pull, response and credit for a request made before the
-reset within the quarantine. A core reset alone in traffic is allowed. The
-block lowers its pull and response ready, finishes the pulls it has taken, and
-drops the rest. Open transactions get no completion, and the root port must not
-wait for them.
-
-A register access during a core reset waits and completes after it. A register
-port reset alone does not disturb traffic, but an access cut off by it must be
-repeated by the host if it matters.
-
-Register port
-=============
-
-The register port is a four-phase request/acknowledge handshake on ``clk_cfg``
-with 16-bit byte addresses and 32-bit data. The host holds ``cfg_we``,
-``cfg_addr`` and ``cfg_wdata`` while ``cfg_req`` is high and waits for
-``cfg_ack`` to fall before the next request. An access takes about 18 ns. The
-register map is in the Emmonsite-DWS interface specification, section
-Registers. At reset the block is enabled with 32 request credits and a retry
-limit of 8, so it runs without any register write.
-
-Root port and fabric
-====================
-
-The root port may see ``in_ready`` fall in the middle of a burst and must hold
-the beat until it is taken. Completions come back per stream in burst order and
-may interleave across streams.
-
-The mesh stop must meet these rules, which the block relies on:
-
-* Each request is answered by retry, or by a pull and then done after the data.
-* The data of a pull carry only the ID, so the fabric routes them to the home
-  that pulled.
-* Credits are returned one per cycle on ``fab_req_credit``, and CREDITS must not
-  exceed the request queue space that the mesh stop offers (32 at reset).
-* After a core reset every answer and credit for an older request must arrive
-  within the 1,024-cycle quarantine.
-
-A home that breaks these rules is counted in PROTOCOL_ERRORS, and its
-transaction completes with status protocol error where the block can tell.
-
-TAP and memory BIST
-===================
-
-The TAP is an IEEE 1149.1 controller on ``tck`` with ``trst_n``, a 4-bit
-instruction register and no boundary scan register. It can sit in the chip's
-TAP chain. IDCODE is 0x1D550001. Memory BIST for the 24 macros is run through
-it:
-
-#. Set ``test_mode`` to 1, keep ``clk_core`` running, and bring the block to
-   idle (CTRL.ENABLE 0 and STATUS.IDLE 1), because BIST overwrites every macro.
-#. Reset the TAP and go to Run-Test/Idle.
-#. Load MBIST_CTRL (1000) and shift a 1 through Update-DR.
-#. Wait at least 1,300 ``clk_core`` cycles and 4 ``tck`` cycles.
-#. Load MBIST_STATUS (1001) and shift 25 bits. The run passed when bit 0 (done)
-   is 1 and bits [24:1] are 0. A set bit names the failing macro.
-#. Load MBIST_CTRL and shift a 0, or reset the TAP, to end BIST.
-
-The macros carry functional traffic again once done is set. ``test_mode`` must
-be 0 in function.
-
-Scan
-====
-
-.. list-table::
+.. list-table:: Insertion delay over the sinks (ps)
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 12 18 18 18
 
-   * - Port
-     - Use
-   * - ``scan_en``
-     - Shift enable and the clock gates' test enable. 0 in function
-   * - ``test_mode``
-     - 1 in test. Also allows BIST
-   * - ``scan_in[31:0]``
-     - Chain inputs
-   * - ``scan_out[31:0]``
-     - Chain outputs
+   * - Clock
+     - Corner
+     - Earliest
+     - Latest
+     - Skew
+   * - ``clk_core``
+     - SS
+     - 298.7
+     - 353.3
+     - 54.6
+   * - ``clk_core``
+     - TT
+     - 231.4
+     - 275.0
+     - 43.5
+   * - ``clk_core``
+     - FF
+     - 193.1
+     - 233.5
+     - 40.4
+   * - ``clk_cfg``
+     - SS
+     - 125.8
+     - 129.6
+     - 3.8
+   * - ``clk_cfg``
+     - TT
+     - 92.7
+     - 96.5
+     - 3.7
+   * - ``clk_cfg``
+     - FF
+     - 74.8
+     - 78.9
+     - 4.1
+   * - ``tck``
+     - SS
+     - 133.3
+     - 139.8
+     - 6.5
+   * - ``tck``
+     - TT
+     - 106.3
+     - 110.3
+     - 4.0
+   * - ``tck``
+     - FF
+     - 90.6
+     - 94.7
+     - 4.1
 
-There are 32 chains of the ``clk_core`` and ``clk_cfg`` flops, ordered by
-placement. A lockup latch sits where a ``clk_cfg`` segment joins a ``clk_core``
-segment. The TAP flops and the first flop of each synchroniser are not on the
-chains. The synthesis of commit 4ed887d has 37,469 flops, so a chain holds
-about 1,170. The chains are not stitched yet, and the chain lengths and the
-chain order file will come with the netlist. Shift runs at 100 MHz. The
-tester drives ``clk_core``, ``clk_cfg`` and ``tck`` from one edge in shift, so
-the three are timed as one clock in that mode and chains that pass between them
-keep their checks.
+The specification's limits are 380 ps of insertion and 60 ps of skew. At every
+corner the latest ``clk_core`` sink is the write clock of join register file 0,
+whose pin load comes from the macro's typical-only view. The latest
+``clk_core`` arrivals are therefore estimates in that part.
+
+In scan shift the tester drives all three clock pins at 10 ns from one edge.
 
 Port timing budgets
 ===================
@@ -153,10 +127,11 @@ Port timing budgets
 Each budget below is the time that the outside of the block may use, as a share
 of the clock period. It counts from the mean arrival of the clock at the
 block's registers, not from the clock pin. The chip timing must therefore place
-the block's port registers at the block's clock pin plus its mean insertion
-delay, which is delivered with the timing models. Every port has its register
-beside its pin, and the port registers are clocked within a few tens of
-picoseconds of the mean arrival.
+the block's port registers at the block's clock pin plus its insertion delay
+(section Clocks). Every port has its register beside its pin. The whole sign-off run of the record "The second power grid and the whole
+sign-off of the frozen RTL", on the first grid's layout of the same RTL,
+measured a port register skew of 22.3 ps for ``clk_core`` at SS, against
+sign-off's bar of 35.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -189,15 +164,405 @@ picoseconds of the mean arrival.
    * - Test ports
      - South
      - Their clock
-     -
+     - 45% of ``clk_cfg``
      - 1,125 ps
      - BUFx2, 5 fF
 
 The figures hold at the slow corner (SS, 0.63 V, 100 C, 5% OCV), with hold also
-checked at the fast corner.
+checked at the fast corner. The reset pins have no budget. Each is bounded to
+one ``clk_core`` period into its synchroniser or, for ``trst_n``, the TAP's
+asynchronous clear.
 
-Pins and pin order
-==================
+Register port
+=============
+
+The register port is a four-phase request/acknowledge handshake on ``clk_cfg``
+with 16-bit byte addresses and 32-bit data. The host holds ``cfg_we``,
+``cfg_addr`` and ``cfg_wdata`` while ``cfg_req`` is high and waits for
+``cfg_ack`` to fall before the next request. An access takes about 18 ns. The
+register map is in the Emmonsite-DWS interface specification, section
+Registers. At reset the block is enabled with 32 request credits and a retry
+limit of 8, so it runs without any register write.
+
+Root port and fabric
+====================
+
+The root port may see ``in_ready`` fall in the middle of a burst and must hold
+the beat until it is taken. Completions come back per stream in burst order and
+may interleave across streams.
+
+The mesh stop must meet these rules, which the block relies on:
+
+* Each request is answered by retry, or by a pull and then done after the data.
+* The data of a pull carry only the ID, so the fabric routes them to the home
+  that pulled.
+* Credits are returned one per cycle on ``fab_req_credit``, and CREDITS must not
+  exceed the request queue space that the mesh stop offers (32 at reset).
+* After a core reset every answer and credit for an older request must arrive
+  within the 1,024-cycle quarantine.
+
+A home that breaks these rules is counted in PROTOCOL_ERRORS, and its
+transaction completes with status protocol error where the block can tell.
+
+Resets
+======
+
+The three resets are active low, asynchronous at the pin and independent of
+each other. They can be asserted and released in any order. ``rst_core_n`` and
+``rst_cfg_n`` each pass a three-flop synchroniser in their own domain on both
+edges, so the clock of that domain must run for the reset to take effect.
+``trst_n`` clears the TAP directly. What each reset does alone is specified in
+the Emmonsite-DWS interface specification, section Resets. In short:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 32 32
+
+   * - Reset
+     - Low for at least
+     - Resets
+     - Leaves running
+   * - ``rst_core_n``
+     - 2 ``clk_core`` cycles, and 12 at power-up
+     - Every chunk, transaction, credit in use and counter, and the registers
+       to their reset values. Then the quarantine
+     - The register port's ``clk_cfg`` side and the TAP. A register access
+       waits and completes after the reset
+   * - ``rst_cfg_n``
+     - 5 ``clk_cfg`` rising edges, and asserted at power-up
+     - The ``clk_cfg`` side of the register port. ``cfg_ack`` is low from the
+       fifth edge
+     - The registers, counters and traffic. An access cut off by the reset may
+       or may not have been performed, never twice, and the host repeats it
+       if it matters
+   * - ``trst_n``
+     - Acts at once, with or without ``tck``
+     - The TAP, to Test-Logic-Reset with IDCODE selected. A running BIST stops
+     - The core and the register port
+
+A core reset in traffic is allowed. The block lowers ``in_ready``,
+``fab_pull_ready`` and ``fab_rsp_ready``, sends the data of the pulls it has
+taken, and drops the rest. Open transactions get no completion, and the root
+port must not wait for them.
+
+After ``rst_core_n`` rises, the synchronised request falls three or four
+edges later, the reset ends 8 cycles after that, and the quarantine of 1,024
+cycles follows, about 0.74 us in all. In the quarantine ``in_ready`` stays low
+and no request is sent. Every pull is answered with poison and zero data and
+mask, every done and retry is dropped and counted in PROTOCOL_ERRORS, returned
+credits are ignored, and STATUS.QUARANTINE is 1. The fabric must deliver every
+answer and credit for a request made before the reset within the quarantine,
+because after it an old answer can meet a new chunk with the same ID.
+
+After ``rst_cfg_n`` rises, the port waits 12 ``clk_cfg`` cycles before it takes
+a request. A request raised earlier, even in the first cycle after the reset, is
+held and completed normally.
+
+Modes and test
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 58
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - Function
+     - 0
+     - 0
+     - ``clk_core`` 714 ps, ``clk_cfg`` 2.5 ns and ``tck`` 10 ns, asynchronous
+   * - Scan shift
+     - 1
+     - 0
+     - All three at 10 ns from one tester edge
+   * - Memory BIST
+     - 0
+     - 1
+     - As in function. BIST runs at ``clk_core``
+
+Each mode has its own constraints (see Hand-off views). Both inputs must be 0 in
+function.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Use
+   * - ``scan_en``
+     - Shift enable and the clock gates' test enable
+   * - ``test_mode``
+     - 1 allows memory BIST. 0 in function and in scan shift
+   * - ``scan_in[31:0]``
+     - Chain inputs. Each enters through a port buffer and an AND with
+       ``scan_en``
+   * - ``scan_out[31:0]``
+     - Chain outputs, each from an AND with ``scan_en``, so low whenever
+       ``scan_en`` is 0
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The routed layout has 32
+chains over 37,389 scan flops. Chains 0 to 12 hold 1,169 flops and chains 13 to
+31 hold 1,168. The chains are ordered by placement, in four columns of eight
+bands of equal flop count, with a chain's ``clk_cfg`` flops ahead of its
+``clk_core`` flops, so that a chain changes domain at most once. Three chains
+(0, 8 and 16) have such a change, and each has a DLLx1 lockup latch there, open
+while ``clk_cfg`` is low. The TAP flops and the first flop of each synchroniser
+are not on the chains. The stitching step writes the chain order file, with the
+chain, position, instance, clock and cell of every element, as
+``scan_chains.txt`` in the build folder. ``make views`` does not copy it.
+
+Shift runs at 100 MHz. The tester drives ``clk_core``, ``clk_cfg`` and ``tck``
+from one edge, so the three are timed as one clock in shift and chains that pass
+between them keep their checks. The scan flush simulation passes on all 32
+chains of the layout of the record "The second power grid and the whole
+sign-off of the frozen RTL".
+
+TAP and memory BIST
+-------------------
+
+The TAP is an IEEE 1149.1 controller on ``tck`` with ``trst_n``, a 4-bit
+instruction register and no boundary scan register. It can sit in the chip's
+TAP chain. Its instructions are IDCODE (0001, captures 0x1D550001), MBIST_CTRL
+(1000), MBIST_STATUS (1001) and BYPASS (1111, and every other code). The data
+registers are defined in the Emmonsite-DWS interface specification, section
+TAP. Memory BIST runs March C- on all 24 macros:
+
+#. Set ``test_mode`` to 1 and ``scan_en`` to 0, keep ``clk_core`` running, and
+   bring the block to idle (CTRL.ENABLE 0 and STATUS.IDLE 1), because BIST
+   overwrites every macro.
+#. Reset the TAP and go to Run-Test/Idle.
+#. Load MBIST_CTRL and shift a 1 through Update-DR. The rise of the start level
+   starts one run.
+#. Wait at least 1,300 ``clk_core`` cycles (a run takes 1,288 from the
+   synchronised start) and then 4 ``tck`` cycles for done to cross into
+   ``tck``.
+#. Load MBIST_STATUS and shift 25 bits out of ``tdo``, least significant first.
+#. Load MBIST_CTRL and shift a 0, or reset the TAP, to end BIST.
+
+Bit 0 of MBIST_STATUS is done, and bit 1 + n is the fail bit of macro n, with
+the macros numbered as in the Emmonsite-DWS interface specification, section
+TAP (buffer macros 0 to 19, join register files 20 to 23).
+
+.. list-table:: MBIST_STATUS as shifted out
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Outcome
+     - Value
+     - ``tdo`` in Shift-DR
+   * - Pass
+     - 0x0000001
+     - 1, then 24 zeros
+   * - Fault
+     - bit 0 and a bit for each failing macro
+     - 1, then a 1 at each failing macro's place
+   * - Not done
+     - 0x0000000
+     - 25 zeros. Fail bits read 0 until done
+
+The ``mbist_fault`` bench run plants stuck bits in buffer macros 11 and 13
+(bank 1, slices 1 and 3) and in join register file 2 (macro 22), and expects
+fail bits 0x402800, which MBIST_STATUS shows as 0x0805001. ``tdo`` is 0 outside
+the shift states. The ``mbist`` and ``mbist_fault`` runs pass in sign-off's gate
+simulation on the synthesized and the final netlist of the first grid's layout
+(whole sign-off run of the record "The second power grid and the whole sign-off
+of the frozen RTL"). The final netlist of the second grid's layout has not been
+simulated again.
+
+The macros carry functional traffic again once done is set. A core reset
+during a run starts the run again while the start level is 1.
+
+Power and bumps
+===============
+
+Supply pins
+-----------
+
+The block has one supply pair, VDD and VSS, with no power domains. Its supply
+pins are the M9 straps, which run east to west across the core (x = 2.160 to
+188.352 um). They are 2 um wide, and VDD and VSS alternate every 3 um with 1 um
+between them. The 47 VDD straps are centred at y = 3.66 + 6k um (k = 0 to 46)
+and the 46 VSS straps at y = 6.66 + 6k um (k = 0 to 45). M8 is filled with
+upright straps, 0.48 um wide and 0.75 um apart. Signals inside the block use M1
+to M7 and the grid uses M8 and M9, so the chip cannot route over the block.
+
+Bumps
+-----
+
+The bumps sit on the chip's 50-um array above the block and are not drawn in
+the block. The IR figure assumed a 4 x 6 array centred on the die, 12 VDD and
+12 VSS bumps alternating in both directions, with VDD at the southwest bump:
+
+.. list-table:: Bump pattern assumed by the IR analysis
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y (um)
+     - x = 20.256
+     - x = 70.256
+     - x = 120.256
+     - x = 170.256
+   * - 267.56
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 217.56
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 167.56
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 117.56
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 67.56
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 17.56
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+Each bump gives a source point every 5 um along each M9 strap of its net that
+lies wholly under its 25-um footprint, 220 points on VDD and 240 on VSS.
+``make bump-sources`` writes them from the routed DEF into the sign-off
+configuration. The chip's bump placement must match this pattern, or the IR
+figure below does not hold.
+
+Power
+-----
+
+.. list-table:: Power at each load, routed and extracted layout at TT (estimates)
+   :header-rows: 1
+   :widths: 16 16 18 18 16 16
+
+   * - Load
+     - Bench run
+     - Standard cells (mW)
+     - Macros (mW, estimate)
+     - Share of full load
+     - Limit
+   * - Full load
+     - ``workload``
+     - 52.68
+     - 108.77
+     - 100%
+     - reference
+   * - Quarter load
+     - ``quarter``
+     - 19.92
+     - 108.80
+     - 37.8%
+     - at most 40%
+   * - Idle
+     - ``idle``
+     - 7.80
+     - 108.58
+     - 14.8%
+     - at most 15%
+
+The shares are of standard-cell power, as the specification's targets are. They
+come from the power ratio check on the routed layout of the record "The second
+power grid and the whole sign-off of the frozen RTL", which also lists the
+macros' power from the kit's Liberty. No macro is enabled in the 5,140 idle
+cycles of the same layout's idle macro check. The standard-cell figures take
+the macros' read data from their simulation models and the macros' pin loads from
+their typical-only views, so they are estimates too.
+
+The peak workload is the ``peak`` bench run (unaligned partial bursts at full
+rate across all homes, with retries). Sign-off's power check on it gave
+183.7 mW in all, of which 141.5 mW in the macros, on the same layout. This
+figure is an estimate.
+
+The static IR drop on that layout is 2.18% on VDD (15.3 mV) and 2.14% on VSS
+(14.9 mV), from the bumps down to the cells, against the block's limit of 2.4%
+at the peak power (3% per rail at 1.25 times it). This figure is an estimate.
+Because the drops of the levels add, the package and the die grid above the
+bumps need their own share of the chip's budget on top of it.
+
+Macro power
+-----------
+
+The SRAM and register-file macros have typical-only timing and power views. The
+kit's Liberty for the 128x64 macro charges 1.345 pJ on every clock edge, 3.8 mW
+at 1.4 GHz whether the macro is accessed or not. That is more than the
+specification's 1.4 mW for a 128x64 macro accessed every cycle, and 1.1 mW for
+a 64x64 register file, so the macro power above barely changes with the load.
+In the peak run sign-off also added the specification's figures to each macro's
+Liberty power, so the macros counted 141.5 mW where the specification gives at
+most 32.4 mW for all 24. The IR figure therefore rests on more power than the
+specification gives. The macro power, the peak power and the IR drop are
+estimates.
+
+Hand-off views
+==============
+
+``make views`` writes every view into the ``views`` folder of the build folder
+(``build/dws/views``). The Liberty models come from the routed database with its
+SPEF, one corner a session, and the abstract from the SS session. The GDS,
+netlist and SPEF are copied from their stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - View
+     - Content
+     - File
+   * - GDS
+     - Full layout with the standard cells merged. The SRAM and register-file
+       macros stay as empty cells, since the kit gives no layout for them
+     - ``final.gds``
+   * - LEF
+     - Abstract with the pins, and the layers in use blocked over the die
+     - ``dws.lef``
+   * - Liberty
+     - Timing model of the block in the functional mode at SS, TT and FF.
+       Each corner is written in a session with that corner alone, because
+       with several loaded the fast model took the slow clock-to-output. The
+       functional constraints are read without their ``set_driving_cell``
+       lines, so that the chip's own drivers count once. Clocks are
+       propagated on the extracted routes
+     - ``dws_SS.lib``, ``dws_TT.lib``, ``dws_FF.lib``
+   * - Netlist
+     - Final Verilog netlist with scan, the clock tree and repair buffers, no
+       fill or tap cells
+     - ``final.v``
+   * - SPEF
+     - Extracted parasitics of the routed block. The kit has one set of
+       extraction rules, so one file serves every corner
+     - ``final.spef``
+   * - SDC
+     - Constraints of the function, scan shift and memory BIST modes, and the
+       common parts that they read (margins, boundary, ports, crossings)
+     - the files of ``constraints/``
+
+The mode files read their common parts by their path under ``constraints/``.
+The port constraints take the mean clock arrival from the procedure
+``at_mean_arrival``, which comes with the sign-off command and which the chip's
+timer must also load. The arcs of the Liberty models that pass through a macro
+rest on the macros' typical-only views and are estimates. The views have not yet
+been built from the layout of the record "The second power grid and the whole
+sign-off of the frozen RTL". The tool that runs each step is listed in the notes
+"Tools" of the tools folder.
+
+Pin order
+=========
 
 .. list-table::
    :header-rows: 1
@@ -210,77 +575,43 @@ Pins and pin order
      - ``in_`` on the north two thirds, ``cpl_`` on the south third
      - 677
    * - East
-     - ``fab_req_``, ``fab_dat_``, ``fab_pull_``, ``fab_rsp_``
+     - ``fab_`` control below the buffer columns, ``fab_dat_data`` and
+       ``fab_dat_mask`` level with the buffer slice that holds each bit
      - 668
    * - South
-     - Clocks, resets, ``cfg_`` and test
+     - Clocks and resets at the southwest corner, then ``cfg_`` and test
      - 159
    * - North
      - none
      - 0
 
-Pins on the west and east edges are on M4 and pins on the south edge on M5. The
-data and mask bits of ``fab_dat`` lie beside the buffer macro rows that hold
-them. The pin order of each edge is delivered as a list with one port bit per
-line, in the flow folder (``pins_west.txt``, ``pins_east.txt`` and
-``pins_south.txt``). The west and east lists run from south to north, and the
-south list from west to east, starting with ``clk_core`` at the southwest
-corner. The positions on each edge are set by the placed design and will come
-with the LEF.
+Pins on the west and east edges are on M4 and pins on the south edge on M5.
+In the routed DEF each signal pin is a rectangle 0.024 um wide along the edge
+and 0.084 um deep, starting at the die edge. Within each segment below the pins are spread evenly
+over the routing tracks (a 48-nm pitch from a 12-nm offset on both layers), in
+the order of the committed pin list of that edge. The west and east lists run
+from south to north, and the south list from west to east, starting with
+``clk_core`` at the southwest corner.
 
-Power and bumps
-===============
+The segments are:
 
-The block has one supply pair, VDD and VSS, with no power domains. Its supply
-pins are the M9 straps, which run east to west, 2 um wide, VDD and VSS
-alternating every 3 um, with 1 um between them. M8 is filled with upright
-straps, 0.48 um wide and 0.75 um apart. Signal routing inside the block uses M1
-to M7, so the chip cannot route over the block on M8 or M9.
+* West: ``cpl_`` from 1 um above the core's south edge to 1 um below the line
+  at one third of the core's height, and ``in_`` from 1 um above that line to
+  1 um below the core's north edge. The core edges lie 2.16 um inside the die
+  edges.
+* East: control from 1 um above the core's south edge to 1 um below the buffer
+  columns, and the data and mask bits of each of the ten buffer slices within
+  that slice's height, 0.5 um in from each end.
+* South: ``clk_core``, ``rst_core_n``, ``clk_cfg`` and ``rst_cfg_n`` between
+  2 um and 7 um from the southwest corner, and the other pins from 10 um off
+  the southwest corner to 10 um off the southeast corner.
 
-Bumps sit on the chip's 50-um array above the block, VDD and VSS alternating.
-They are not drawn in the block. The block's IR analysis takes each bump as
-source points on the M9 straps under its footprint, so the chip's bump
-placement must match the one in the block's power grid script. The block's own
-static IR limit is 3% per rail at 1.25 times the power of the peak workload,
-from the bump down to the cells. Because the drops of the levels add, the
-package and the die grid above the bumps need their own share on top of it.
-The block's power at each load and its IR drop are to be measured.
+The tables below are generated by ``scripts/pin_table.py`` from the committed
+pin lists and these rules, with the frozen outline from the flow's settings and
+the buffer macro's height from the kit's LEF. We compared every computed
+position with the PINS section of the placed and of the routed DEF of the layout
+of the record "The second power grid and the whole sign-off of the frozen RTL".
+All 1,504 signal pins agree exactly in layer and position, and the supply pins
+are on M9.
 
-Hand-off views
-==============
-
-``make views`` writes every view into ``build/dws/views`` from the routed database.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 50 34
-
-   * - View
-     - Content
-     - Written by
-   * - GDS
-     - Full layout, standard cells merged; the SRAM and register-file macros
-       stay as empty cells, since the kit gives no layout for them
-     - ``final.gds`` (GDS merge)
-   * - LEF
-     - Abstract with pins and the layers in use blocked over the die
-     - ``dws.lef``
-   * - Liberty
-     - Timing model of the block, one file for each of SS, TT and FF, each
-       written in a session with that corner alone and without port drivers
-     - ``dws_SS.lib``, ``dws_TT.lib``, ``dws_FF.lib``
-   * - Netlist
-     - Final Verilog netlist with scan, the clock tree and repair buffers, no
-       fill or tap cells
-     - ``final.v``
-   * - SPEF
-     - Extracted parasitics of the routed block (one rule set serves every
-       corner)
-     - ``final.spef``
-   * - SDC
-     - Constraints by mode (function, scan shift, memory BIST)
-     - the files of ``constraints/``
-
-The timing models and the SPEF rest on the macros' typical-only views, so the
-paths through a macro are estimates. The tool that runs each step is listed in
-the tools folder's README.
+.. include:: pin_order.rst

@@ -113,8 +113,18 @@ clock-tree-check: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
 pin-order:
 	tclsh flow/pin_order.tcl
 
+# The integration notes' pin tables must be those that the pin lists give, and agree with the
+# placed pins.
+PIN_TABLE = doc/pin_order.rst
+
 check-floorplan: $(BUILD_DIR)/placed.def
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/placed.def --settings flow/settings.tcl --pins flow
+	python3 scripts/pin_table.py --out $(BUILD_DIR)/pin_order.rst --def $(BUILD_DIR)/placed.def
+	cmp $(BUILD_DIR)/pin_order.rst $(PIN_TABLE) || { echo "$(PIN_TABLE) is out of date: make pin-table" >&2; exit 1; }
+
+.PHONY: pin-table
+pin-table: $(BUILD_DIR)/placed.def
+	python3 scripts/pin_table.py --out $(PIN_TABLE) --def $(BUILD_DIR)/placed.def
 
 # The flush simulates the netlist written from the stitched database, with the kit's cell models
 # and no cell timing.
