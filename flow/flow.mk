@@ -178,21 +178,40 @@ bump-sources-current: $(BUILD_DIR)/final.def scripts/bump_sources.py
 	cmp $(BUILD_DIR)/bumps.toml $(BUMP_SOURCES) || { echo "$(BUMP_SOURCES) is out of date: make bump-sources" >&2; exit 1; }
 
 # HAND-OFF VIEWS
-# GDS, netlist and SPEF come from their stages; the abstract and one timing model a corner come
-# from the routed database, each corner in a session of its own.
+# GDS, netlist and SPEF come from their stages. The abstract, one timing model a corner and the
+# constraints of each mode come from the routed database, each in a session of its own. Each view
+# begins with a line naming its generator and the last commit that changed the design's inputs; the
+# committed abstract and models are copies of these (signoff/dws.toml compares them).
 VIEWS_DIR = $(BUILD_DIR)/views
+VIEW_INPUTS = rtl design.json models constraints tools flow/*.tcl flow/*.txt
+VIEW_COMMIT = $(shell git log -1 --format=%h -- $(VIEW_INPUTS))$(if $(shell git status --porcelain -- $(VIEW_INPUTS)),-modified)
+VIEW_MODES = func shift mbist
 .PHONY: views
+
+# $(call view_header,FILE,COMMENT_START,COMMENT_END,WHAT) puts our first line in place of the timer's.
+view_header = sed -i -e "1i $(2) $(4), from the routed layout of commit $(VIEW_COMMIT)$(if $(3), $(3))" -e '/generated-by:/d' $(1)
 
 views: $(VIEWS_DIR)/dws.lef $(BUILD_DIR)/final.gds
 	cp $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.gds $(VIEWS_DIR)/
-	cp constraints/*.sdc $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)
 
-$(VIEWS_DIR)/dws.lef: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/views.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC_FILES)
+$(VIEWS_DIR)/dws.lef: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/views.tcl flow/views_sdc.tcl flow/corners.tcl \
+    $(FLOW_COMMON) $(SDC_FILES)
 	@mkdir -p $(VIEWS_DIR) $(BUILD_DIR)/logs
 	@for corner in SS TT FF; do \
 	    CORNER=$$corner $(PNR_RUN) -log $(BUILD_DIR)/logs/views_$$corner.log flow/views.tcl > /dev/null & \
 	done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
 	test $$status -eq 0 || { tail -n 20 $(BUILD_DIR)/logs/views_*.log; exit 1; }
-	test -s $@ && for corner in SS TT FF; do test -s $(VIEWS_DIR)/dws_$$corner.lib || exit 1; done
+	@for mode in $(VIEW_MODES); do \
+	    VIEW_MODE=$$mode $(PNR_RUN) -log $(BUILD_DIR)/logs/views_$$mode.log flow/views_sdc.tcl > /dev/null & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	test $$status -eq 0 || { tail -n 20 $(BUILD_DIR)/logs/views_*.log; exit 1; }
+	test -s $(VIEWS_DIR)/dws_pg.v
+	for corner in SS TT FF; do test -s $(VIEWS_DIR)/dws_$$corner.lib || exit 1; \
+	    $(call view_header,$(VIEWS_DIR)/dws_$$corner.lib,/*,*/,Timing model of dws in the functional mode at $$corner$(comma) written by flow/views.tcl); done
+	for mode in $(VIEW_MODES); do test -s $(VIEWS_DIR)/dws_$$mode.sdc || exit 1; \
+	    $(call view_header,$(VIEWS_DIR)/dws_$$mode.sdc,#,,Constraints of dws in mode $$mode$(comma) written by flow/views_sdc.tcl); done
+	$(call view_header,$(VIEWS_DIR)/dws_pg.v,//,,Netlist of dws with supply pins$(comma) written by flow/views.tcl)
+	test -s $@ && $(call view_header,$@,#,,Abstract of dws$(comma) written by flow/views.tcl)

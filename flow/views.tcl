@@ -25,4 +25,5 @@ write_timing_model -library_name dws_[string tolower $corner] $views/dws_$corner
 # ABSTRACT
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/dws.lef
+  write_verilog -include_pwr_gnd $views/dws_pg.v
 }
