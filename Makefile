@@ -31,6 +31,12 @@ $(BUILD)/rtl.f: design.json | $(BUILD)
 $(BUILD)/bench.f: design.json $(MACRO_MODELS) | $(BUILD)
 	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + "$(MACRO_MODELS)".split() + d["bench"]["files"]))' > $@
 
+# The RTL instantiates kit cells (clock gates), whose models come from the platform in each flavour.
+BENCH_TIMESCALE := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
+
+$(BUILD)/bench_cells.v: scripts/scan_flush.py | $(BUILD)
+	python3 -c 'import sys; sys.path.insert(0, "scripts"); import scan_flush; open("$@", "w").write(scan_flush.cell_library("$(CELL_MODELS)", "R L SL".split()))'
+
 # SYNTHESIS
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 

@@ -108,9 +108,10 @@ Sign-off's goals check was not run on the copy, and T = 10 was not synthesized. 
 T = 11 figure of this simulator, 0.9929, is close to the 0.9925 of sign-off's bench on
 commit 4ed887d (record "Bench runs on the RTL").
 
-``make sim-workload`` does not run on the RTL as it stands. Its file list holds no model
+``make sim-workload`` did not run on the RTL at that commit. Its file list holds no model
 of the LVT clock gate cell that ``dws_clock_gate`` instantiates, and elaboration stops
 there. With the model but without design.json's time unit of 1 ns the bench fails its
 reset checks from cycle 7. Both runs above add the PDK's clock gate model renamed to the
 LVT cell, as the project's gate simulations build their cell library, with its timing
-checks off, and the time unit of 1 ns.
+checks off, and the time unit of 1 ns. The target now does the same: it builds the cell models from the platform's in each
+flavour and passes design.json's time unit, and ``make sim-latency`` passes with it.
