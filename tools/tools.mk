@@ -39,8 +39,8 @@ KLAYOUT_RUN := $(KLAYOUT) -zz
 # One testbench run: make sim-workload, or make sim-random PLUSARGS=+seed=3.
 PLUSARGS ?=
 
-sim-%: build/$(DESIGN)/bench.f
-	$(SIM) sim -f $< --top $(BENCH_TOP) +test=$* $(PLUSARGS)
+sim-%: $(BUILD)/bench.f $(BUILD)/bench_cells.v
+	$(SIM) sim --timescale $(BENCH_TIMESCALE) -v $(BUILD)/bench_cells.v -f $< --top $(BENCH_TOP) +test=$* $(PLUSARGS)
 
 # A gate-level netlist runs with the cells' specify blocks off: $(call SIM_NETLIST,FILE_LIST,TOP).
 SIM_NETLIST = $(SIM) sim -nospecify --threads $(THREADS) -f $(1) --top $(2)
