@@ -215,3 +215,17 @@ $(VIEWS_DIR)/dws.lef: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/views.
 	    $(call view_header,$(VIEWS_DIR)/dws_$$mode.sdc,#,,Constraints of dws in mode $$mode$(comma) written by flow/views_sdc.tcl); done
 	$(call view_header,$(VIEWS_DIR)/dws_pg.v,//,,Netlist of dws with supply pins$(comma) written by flow/views.tcl)
 	test -s $@ && $(call view_header,$@,#,,Abstract of dws$(comma) written by flow/views.tcl)
+
+# TIMING MODEL CHECK
+# Each corner's model against the routed design's own timing at that corner, one session at a time.
+.PHONY: timing-model-check
+
+timing-model-check: $(VIEWS_DIR)/dws.lef scripts/check_timing_model.tcl
+	@mkdir -p $(BUILD_DIR)/reports
+	@for corner in SS TT FF; do \
+	    report=$(BUILD_DIR)/reports/timing_model_$$corner.txt; \
+	    CORNER=$$corner DATABASE=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final.spef MODEL=$(VIEWS_DIR)/dws_$$corner.lib \
+	      $(PNR_RUN) scripts/check_timing_model.tcl > $$report 2>&1 \
+	      || { grep -E 'FAIL|^Error' $$report | head -n 20; exit 1; }; \
+	    grep '^timing model' $$report; \
+	done
