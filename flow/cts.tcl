@@ -134,6 +134,12 @@ dict for {inst_name iterms} $macro_pins_by_inst {
 }
 detailed_placement
 
+# The macro buffers came after the tree was balanced, and the nets that took them, along the
+# macro columns, came late with every register below them. The tree is evened out again with the
+# buffers in it, by skew alone: judged by slack, the rounds were taken back.
+repair_clock_tree -max_skew $clock_max_skew -no_timing -rounds 4
+detailed_placement
+
 report_clock_latency -digits 1
 
 # TIMING REPAIR
