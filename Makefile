@@ -81,15 +81,16 @@ signoff-early: $(SYNTH_NETLIST)
 
 # The whole sign-off rebuilds the layout to GDS, runs the command, and then the project's own
 # checks of the targets that the command does not measure. Each part runs even when one failed.
+# The views come first, since sign-off holds the committed abstract and models equal to them.
 # Three cores: the whole run of the record "The second power grid and the whole sign-off of the
 # frozen RTL" used three, and the machine's memory in use, with layout runs beside it, peaked at
 # 39 of 47 GB.
-SIGNOFF_OWN := clock-tree-check scan-flush slvt-share power-ratios idle-macro-check x-check
+SIGNOFF_OWN := clock-tree-check scan-flush slvt-share power-ratios idle-macro-check x-check timing-model-check
 
 # SIGNOFF_FLAGS=--record writes the run's main figures into runs/signoff.csv instead of comparing.
 SIGNOFF_FLAGS ?=
 
-signoff: final routed-timing bump-sources-current
+signoff: final routed-timing bump-sources-current views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 3 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	for check in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$check || status=1; done; \

@@ -10,6 +10,16 @@ synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# HAND-OFF VIEWS
+# The committed abstract and timing models are those that make views builds from this layout.
+[[rebuilt]]
+committed = "views/dws.lef"
+built = "$layout/views/dws.lef"
+
+[[rebuilt]]
+committed = "views/dws_*.lib"
+built = "$layout/views/dws_*.lib"
+
 # MODES
 [[mode]]
 name = "func"
