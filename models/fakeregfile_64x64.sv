@@ -1,9 +1,11 @@
 // Simulation model of the 64x64 register file macro (one read, one write port), with a stuck-at-1 fault plant and a check on reads of unwritten words.
 
 // The testbench sets judge_reads once it knows which words were written since the
-// core reset ended, and clears it while the core is held in reset.
+// core reset ended, and clears it while the core is held in reset. It counts epoch up
+// each time judging starts.
 package fakeregfile_64x64_check;
-  bit judge_reads = 0;
+  bit          judge_reads = 0;
+  int unsigned epoch = 0;
 endpackage
 
 module fakeregfile_64x64 (
@@ -95,19 +97,20 @@ module fakeregfile_64x64 (
   // READ CHECK
   // A read of a word not written since the core reset ended is an error. A write at
   // the edge of the read counts, because the join forwards that entry over the old
-  // word. Both ports run on one clock in the join.
-  logic [63:0] written;
+  // word. Both ports run on one clock in the join, which stops it between accesses,
+  // so each word keeps the epoch of its last write.
+  int unsigned written_epoch [64] = '{default: 0};
 
   always @(posedge wclk) begin
-    if (!fakeregfile_64x64_check::judge_reads) begin
-      written <= '0;
-    end else if (wen_in) begin
-      written[waddr_in] <= 1'b1;
+    if (wen_in) begin
+      written_epoch[waddr_in] <= fakeregfile_64x64_check::epoch;
     end
   end
 
   always @(posedge rclk) begin
-    if (fakeregfile_64x64_check::judge_reads && ren_in && !written[raddr_in] && !(wen_in && waddr_in == raddr_in)) begin
+    if (fakeregfile_64x64_check::judge_reads && ren_in
+        && written_epoch[raddr_in] != fakeregfile_64x64_check::epoch
+        && !(wen_in && waddr_in == raddr_in)) begin
       $error("read of word %0d, not written since the core reset ended", raddr_in);
     end
   end

@@ -294,6 +294,7 @@ module dws_buffer
 
       dws_sram_128x64 u_sram (
         .clk       (clk),
+        .scan_en   (scan_en),
         .bist      (bist),
         .bist_fail (bist_fail[b*SLICES + s]),
         .ce        (bank_read | bank_write),

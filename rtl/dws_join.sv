@@ -372,6 +372,7 @@ module dws_join
   for (genvar m = 0; m < MACROS; m++) begin : gen_rf
     dws_rf_64x64 u_rf (
       .clk       (clk),
+      .scan_en   (scan_en),
       .bist      (bist),
       .bist_fail (bist_fail[m]),
       .ren       (macro_ren[m]),

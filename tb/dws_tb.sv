@@ -270,6 +270,7 @@ module dws_tb;
   always @(posedge clk_core) begin
     longint since_fall;
     longint since_rise;
+    bit     judge_reads;
     since_fall = cycle - core_fall;
     since_rise = cycle - core_rise;
     in_core_reset = since_fall >= RESET_AFTER && (core_low || since_rise <= RELEASE_AFTER);
@@ -277,8 +278,13 @@ module dws_tb;
     in_quarantine = since_fall >= QUIESCE_AFTER && (core_low || since_rise <= QUARANTINE_END);
 
     // The join table model judges reads from the end of the power-up reset on, and
-    // forgets its written words while the core is surely in reset.
-    fakeregfile_64x64_check::judge_reads = core_rise >= 0 && !(core_low && since_fall >= RESET_AFTER);
+    // forgets its written words while the core is surely in reset: each time judging
+    // starts, words count as written only once they are written again.
+    judge_reads = core_rise >= 0 && !(core_low && since_fall >= RESET_AFTER);
+    if (judge_reads && !fakeregfile_64x64_check::judge_reads) begin
+      fakeregfile_64x64_check::epoch++;
+    end
+    fakeregfile_64x64_check::judge_reads = judge_reads;
 
     if (core_low && since_fall == RESET_AFTER) begin
       scoreboard.core_reset();
