@@ -1,4 +1,4 @@
-CHECK_TARGETS := slvt-share power-ratios idle-macro-check x-check
+CHECK_TARGETS := slvt-share power-ratios power-breakdown idle-macro-check x-check
 .PHONY: $(CHECK_TARGETS)
 
 CHECK_BUILD ?= $(or $(BUILD),build/dws)
@@ -87,6 +87,23 @@ power-ratios:
 	python3 scripts/power_ratios.py --full $(POWER_DIR)/workload.txt \
 	  --run idle $(POWER_DIR)/idle.txt $(POWER_LIMIT_idle) --run quarter $(POWER_DIR)/quarter.txt $(POWER_LIMIT_quarter) \
 	  | tee $(POWER_DIR)/ratios.txt
+
+# POWER BREAKDOWN
+# The idle and full-load power by class, flavour and unit, from the VCD files that the power
+# ratios keep with POWER_KEEP_VCD=1.
+BREAKDOWN_RUNS := idle workload
+
+power-breakdown:
+	@for run in $(BREAKDOWN_RUNS); do \
+	  test -s $(POWER_DIR)/$$run.vcd || { echo "missing $(POWER_DIR)/$$run.vcd: make power-ratios POWER_KEEP_VCD=1" >&2; exit 1; }; \
+	done
+	@for run in $(BREAKDOWN_RUNS); do \
+	  POWER_NETLIST=$(NETLIST) POWER_SPEF=$(SPEF) POWER_VCD=$(POWER_DIR)/$$run.vcd POWER_SCOPE=dws_gate_bench/bench/dut SDC=$(SDC) \
+	    BREAKDOWN_RESULT=$(POWER_DIR)/$$run.breakdown.txt \
+	    timeout $(CHECK_TIMEOUT) env $(OPENROAD_RUN) scripts/power_breakdown.tcl > $(POWER_DIR)/$$run.breakdown.log 2>&1 \
+	    || { tail -20 $(POWER_DIR)/$$run.breakdown.log; exit 1; }; \
+	  sed -n '1,/^BY CLASS AND FLAVOUR/p' $(POWER_DIR)/$$run.breakdown.txt; \
+	done
 
 # IDLE MACRO ENABLES
 IDLE_DIR = $(CHECKS_DIR)/idle
