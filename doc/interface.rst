@@ -19,13 +19,16 @@ Conventions
   transfers taken count.
 * Every ready output is registered and does not depend on the valid input of
   the same cycle.
-* Every output comes straight from a register, except ``tdo`` and ``scan_out``.
+* Every output comes straight from a register, except ``scan_out``.
 * Cycle numbers in a rule count from the cycle in which the message that starts
   it is on the pins.
 * A home is one of 16 agents on the fabric, numbered 0 to 15.
 
 Ports
 =====
+
+The supplies VDD and VSS are not signal ports. They are given in the
+Emmonsite-DWS integration notes, section Supply pins.
 
 .. list-table:: Clocks, resets and test
    :header-rows: 1
@@ -50,11 +53,13 @@ Ports
    * - ``rst_core_n``
      - in
      - 1
-     - Core reset, active low, asynchronous at the pin
+     - Core reset, active low, asynchronous at the pin, synchronised to
+       ``clk_core``
    * - ``rst_cfg_n``
      - in
      - 1
-     - Register port reset, active low, asynchronous at the pin
+     - Register port reset, active low, asynchronous at the pin,
+       synchronised to ``clk_cfg``
    * - ``trst_n``
      - in
      - 1
@@ -62,19 +67,23 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     - Scan shift enable, also the clock gates' test enable. 0 in function
+     - Scan shift enable, also the clock gates' test enable. Timed to
+       ``clk_core``. 0 in function
    * - ``test_mode``
      - in
      - 1
-     - 1 allows memory BIST. 0 in function
+     - 1 allows memory BIST. Static, sampled on ``clk_core``. 0 in function
+       and in scan shift
    * - ``scan_in``
      - in
      - 32
-     - Scan chain inputs
+     - Scan chain inputs, bit n for chain n. Timed to ``clk_core``, which the
+       tester drives from one edge with ``clk_cfg`` and ``tck`` in scan shift
    * - ``scan_out``
      - out
      - 32
-     - Scan chain outputs
+     - Scan chain outputs, bit n for chain n. Timed to ``clk_core``. 0 while
+       ``scan_en`` is 0
    * - ``tms``, ``tdi``
      - in
      - 1 each
@@ -398,11 +407,14 @@ Requests and credits
 --------------------
 
 The block counts the credits in use. A request adds one, and a cycle with
-``fab_req_credit`` high takes one away. A credit returned while none is in use is
-ignored. A request and a credit in the same cycle leave the count unchanged. The
-count is cleared only by a core reset, and neither CTRL.ENABLE nor a write to
-CREDITS changes it. When CREDITS is written below the count, requests stop until
-the count falls below the new value. STATUS shows the count.
+``fab_req_credit`` high takes one away. A request is counted from the cycle
+before it is on the pins, and a credit from the second cycle after it is on the
+pins, so a credit returned in cycle n allows a request on the pins in cycle
+n + 4 at the earliest. A credit returned while none is in use is ignored. A
+request and a credit that are counted in the same cycle leave the count
+unchanged. The count is cleared only by a core reset, and neither CTRL.ENABLE
+nor a write to CREDITS changes it. When CREDITS is written below the count,
+requests stop until the count falls below the new value. STATUS shows the count.
 
 The home is ``h[b] = XOR of addr[b + 4k]`` over every k with ``b + 4k < 46``, where
 ``addr`` is the line address and b is 0 to 3.
@@ -489,16 +501,34 @@ Where requests meet
        bursts, streams and homes' retries
    * - Back-to-back lines to one address
      - Ordered as above, also when the second arrives in the next cycle
+   * - Later chunk to a line whose earlier chunk is returning
+     - Its request is on the pins 7 cycles after the response that returned
+       the earlier chunk at the earliest. This holds also when the later
+       chunk reaches its home in the cycle of the return, so it never waits
+       on a chunk that has returned
    * - Chunks of one transaction
      - Requested, answered and returned in any order. The transaction
        completes once all have returned
+   * - Ready chunks of different lines, retried ones included
+     - One request issues per cycle, round robin over the homes and with a
+       rotating priority within a home. The order among them is free. A
+       later chunk to a retried chunk's line still waits until the retried
+       chunk returns
    * - Bursts of one stream
      - Completions in arrival order. Across streams the order is free
+   * - Two bursts of one stream that complete in one cycle
+     - Both are kept. They leave in the order of their first beats, at least
+       3 cycles apart
+   * - Bursts with one tag
+     - The tag is only carried to the completion. Bursts with the same tag,
+       in one stream or in several, are handled as distinct bursts
    * - One buffer bank
      - A pull's read has priority. The line written in that cycle goes to
        the other bank. If the other bank has no free line, the write waits
        and ingress may stall, even when the read bank has free lines. With
-       no read, the bank with more free lines is written, bank 0 on a tie
+       no read, the bank with more free lines is written, bank 0 on a tie.
+       Every pull taken reads its bank, also one that gets no data or is
+       answered in the quarantine
    * - One join table macro
      - A response update goes first, and a burst's start or end that needs
        the same macro waits, with ingress stalled. After one cycle of waiting
@@ -513,14 +543,34 @@ Where requests meet
        the core reset ended. A write in the same cycle counts, because the
        join forwards the new entry in place of the old word that the read
        returns
+   * - A burst's start and a response of one transaction
+     - They cannot meet. The start is recorded no later than the burst's
+       first line is written to the buffer, and a transaction is used again
+       only after its completion, when none of its chunks is left
+   * - Request and pull for one ID in one cycle
+     - The pull counts as after the request and gets the data. A pull one
+       cycle before the request gets no data and counts as a protocol error
    * - Pull for an ID that is being written
      - The ID belongs to a new chunk that has not been requested, so the
        pull gets no data and counts as a protocol error
+   * - Two pulls for one ID
+     - The first pull of a requested chunk gets the data. Every later pull
+       gets none and counts as a protocol error, also one in the next cycle
    * - Pull and response for one ID in one cycle
      - The pull is taken first. A done then counts as after the data. A
        retry then counts as a protocol error, and the data are still sent
    * - Pull and response for one ID in different cycles
      - Taken in the order in which they were on the pins
+   * - Done 0 to 3 cycles after the pull of its ID
+     - Taken as after the data. The chunk returns with status ok even when
+       those data carry poison, and UNCORRECTABLE still counts the line.
+       With the done in the same cycle as the pull, the poison marks instead
+       the next chunk of that ID if that chunk takes the ID 4 cycles after
+       the pull, and its burst gets data error. Only a home that breaks the
+       protocol can cause this
+   * - Two responses for one ID
+     - Handled in pin order, the second by the state that the first left
+       (see Home protocol), also in the next cycle
    * - Response for a freed ID
      - Dropped and counted as a protocol error while the ID is free. Once the
        ID holds a new chunk, the block cannot tell the response from one for
@@ -530,16 +580,41 @@ Where requests meet
        from the home that sent the early done takes the new chunk's data.
        Only a home that breaks the protocol can cause this
    * - Credit and request in one cycle
-     - Both counted, the count is unchanged
+     - Both counted, and neither is lost (see Requests and credits)
+   * - Two register accesses
+     - They cannot meet. The port performs one access at a time and takes a
+       new request only after the previous ``cfg_ack`` has fallen
    * - Counter clear and event in one cycle
      - The event is counted after the clear, so the counter reads 1 (or 2 for
        two protocol errors in one cycle)
-   * - CTRL.ENABLE cleared
-     - ``in_ready`` falls, mid-burst too. Everything already taken goes on.
-       No count or credit is changed
-   * - RETRY_LIMIT or CREDITS written in traffic
-     - Used from the next decision. Requests already outstanding are not
-       affected
+   * - CTRL.ENABLE written in traffic
+     - In force before the write's ``cfg_ack`` rises. A clear lowers
+       ``in_ready``, mid-burst too, and a set raises it unless another cause
+       holds it low. Everything already taken goes on. No count or credit is
+       changed
+   * - CREDITS written in traffic
+     - In force before the write's ``cfg_ack`` rises, so every request on the
+       pins after that rise was allowed by the new value. Requests already
+       outstanding are not affected
+   * - RETRY_LIMIT written in traffic
+     - In force before the write's ``cfg_ack`` rises, so every retry on the
+       pins after that rise is judged by the new value. Requests already
+       outstanding are not affected
+   * - Memory BIST started in traffic
+     - The run takes all 24 macros from shortly after the start until done,
+       and the ports and the rest of the block go on. Writes to the macros in
+       the run are lost, and a whole run leaves every macro at 0. A line
+       written before a whole run and pulled after it is sent with data 0,
+       mask 0 and no poison. Data sent for pulls in the run and the completions
+       of bursts open at its start are undefined, and such bursts may never
+       complete. A core reset after the run restores normal operation. The
+       register port works as usual. ``test_mode`` at 1 alone changes nothing
+       in function
+   * - TAP access while BIST runs
+     - IDCODE, BYPASS and MBIST_STATUS do not affect the run, and
+       MBIST_STATUS captures 0 until done. An Update-DR of MBIST_CTRL with 1
+       neither stops nor restarts the run. The run stops at an Update-DR with
+       0 and at Test-Logic-Reset, and a core reset restarts it (see TAP)
    * - Core reset with answers in flight
      - See Core reset below
    * - Register access during each reset
@@ -642,7 +717,8 @@ except when a register port reset cuts it off.
    * - Reset in progress
      - Outcome of an access
    * - Core drain or quarantine
-     - Completes normally. STATUS shows the quarantine
+     - Completes normally. STATUS shows the quarantine. A write performed in
+       the drain is undone by the reset that follows
    * - Core reset
      - ``cfg_ack`` is held low until the reset ends. An access not yet
        performed is then performed on the reset values. An access performed
@@ -660,11 +736,14 @@ Registers
 =========
 
 Registers are 32 bits wide at byte addresses that are multiples of 4. Only the
-addresses below are mapped. An access to any other address, a write to a
-read-only register, or a write to CREDITS whose bits [5:0] are 0 sets
-``cfg_err`` and changes nothing. Unused bits read 0 and ignore writes. Every register and counter takes
-its reset value at a core reset only. The counters (access WC) stop at all
-ones, and any write clears them, whatever the data, without an error.
+addresses below are mapped. An access to any other address (an unaligned one
+included), a write to a read-only register, or a write to CREDITS whose bits
+[5:0] are 0 sets ``cfg_err`` and changes nothing. Such an access returns
+``cfg_rdata`` 0, so a read of an unmapped address gives 0 with ``cfg_err`` 1.
+Unused bits read 0 and ignore writes. A read never changes a register. Every
+register and counter takes its reset value at a core reset only. The counters
+(access WC) are 32 bits wide and stop at 0xFFFFFFFF instead of wrapping. Any
+write clears them, whatever the data, without an error.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -742,8 +821,9 @@ TAP
 ===
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, whose capture
-value is 0101. IDCODE is selected after reset. Data shift out least significant
-bit first. There is no boundary scan register.
+value is 0101. Update-IR loads the shifted code. Test-Logic-Reset, entered by
+``trst_n`` or by ``tms``, selects IDCODE and sets the BIST start level to 0.
+Data shift out least significant bit first. There is no boundary scan register.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -760,7 +840,8 @@ bit first. There is no boundary scan register.
    * - MBIST_CTRL
      - 1000
      - 1
-     - Captures the start level. Update-DR sets it to the shifted bit. A
+     - Captures the start level. Update-DR sets the start level to the
+       register's bit, so an Update-DR without a shift leaves it unchanged. A
        rise from 0 to 1 starts one BIST run, and 0 stops BIST
    * - MBIST_STATUS
      - 1001
@@ -770,13 +851,15 @@ bit first. There is no boundary scan register.
    * - BYPASS
      - 1111
      - 1
-     - Bypass. Every other code also selects bypass
+     - Captures 0. Every other code also selects bypass
 
 Fail bits [19:0] are the buffer macros, bit ``10 x bank + slice``, and bits
-[23:20] are the join table macros 0 to 3. BIST runs only with ``test_mode`` at 1,
-and stops when ``test_mode`` falls, when MBIST_CTRL is set to 0 or when the TAP
-is reset. A run writes every macro, so it must be started with the block idle
-(STATUS.IDLE 1, CTRL.ENABLE 0). The macros carry functional traffic again once
-done is set. One run takes 1,288 ``clk_core`` cycles from the synchronised start,
-and done stays set until the start level returns to 0. A core reset during a
-run starts the run again while the start level is 1.
+[23:20] are the join table macros 0 to 3. A fail bit is cleared at the start of
+each run and set when any read of its macro in the run returns a wrong word.
+BIST runs only with ``test_mode`` at 1, and stops when ``test_mode`` falls, when
+MBIST_CTRL is set to 0 or when the TAP is reset. A run writes every macro, so it
+must be started with the block idle (STATUS.IDLE 1, CTRL.ENABLE 0). The macros
+carry functional traffic again once done is set. One run takes 1,288
+``clk_core`` cycles from the synchronised start, and done stays set until the
+start level returns to 0 or ``test_mode`` falls. A core reset during a run
+starts the run again while the start level is 1.

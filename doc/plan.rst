@@ -477,9 +477,36 @@ never ICGx1. SLVT gates would save under 10 ps and count against the SLVT limit.
      - Against the specification's 380 ps. Skew aim 50 ps against 60 ps
 
 The first plan used RVT clock cells and ICGx1 and came to about 440 ps, which is
-why the clock cells are LVT or SLVT. Measured insertion and skew come from the
-project's own clock script after the tree is built and are recorded in runs/.
-They are to be measured.
+why the clock buffers are SLVT and the gates LVT. A tree in LVT buffers reached 395.7 ps at SS, over the
+specification's 380 ps.
+
+The macros' clock pins hang on clock gates of their own, which the tree builder
+balances like the other gates. After the tree is built it is evened out once more by
+skew alone. On the routed and extracted layout of commit c95e021 the project's clock
+script reads, with the 5% late derate:
+
+.. list-table:: clk_core insertion and skew, routed (commit c95e021)
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Skew
+   * - SS
+     - 284.0 to 322.5 ps
+     - 38.5 ps
+   * - TT
+     - 218.4 to 246.5 ps
+     - 28.1 ps
+   * - FF
+     - 181.4 to 213.8 ps
+     - 32.4 ps
+
+Earlier trees placed a buffer at each macro clock pin once the tree stood, on the net
+that fed the nearest leaf. The macro columns have few registers, so two nets along
+them took 18 of the 24 buffers and their wires, and the registers below those nets
+were the latest sinks at every corner (54.6 ps of skew at SS on the second grid's
+first layout). The record "Stack pads, macro clock gates and the whole sign-off of
+commit 0135e59" lists the trees tried.
 
 Clock gating
 ------------
@@ -524,6 +551,16 @@ change its group, and also while the local reset is high:
      - valid of the stage before
    * - Ingress length left
      - main register valid
+   * - Macro clock pins (one gate per macro)
+     - the macro's chip enable, or its read or write enable
+   * - BIST comparator of each macro wrapper
+     - the memory test active, or active in the cycle before
+
+The macro gates were added after RTL freeze, on the breakdown of the idle run in the record
+"Stack pads, macro clock gates and the whole sign-off of commit 0135e59". The macros'
+Liberty charges energy on every clock edge, enabled or not, and the buffers at their clock
+pins were 8.5% of the idle standard-cell power. A gated macro sees exactly the edges on
+which it was enabled before, so its function does not change.
 
 The tracker gate is never driven from the S5 compare, and the pool gate never
 from the ID search, because a gate enable needs about 50 ps more setup than a
@@ -990,6 +1027,10 @@ Power grid and bumps
   for M5 to M7, and on every strap over a register file, which is narrower and
   draws twice the current. A stack whose pad would reach past its strap's edge
   is left out, since the notch breaks the M8 step rule.
+* The single-cut stacks have pads one track tall on M6, drawn like the technology's own
+  V5 via (70 x 32 nm with the V6 pad). The grid builder's pads were 54 nm tall, wider than
+  an M6 wire, so each took three horizontal tracks with the wide spacing, and global routing
+  overflowed on 923 edges, 910 of them on M6. With the thin pads it overflowed on 179.
 * No supply straps on M2 to M7, which are left to signals.
 * Bumps on a 50-um array above the block, VDD and VSS alternating. They are not
   drawn in the block (a 25-um pad cannot be drawn on M9). Each bump is given to
@@ -1015,9 +1056,18 @@ The IR limit is 3% per rail at 1.25 times the peak workload's power, which is
 retries). The macros' share is taken from the specification's figures of 1.4 mW
 for a 128x64 macro accessed every cycle, 1.1 mW for a 64x64 register file and
 0.05 mW for a disabled macro. At one write and one read per cycle the buffer
-macros come to at most 28 mW and the join macros to 4.4 mW. These figures rest
-on the abstract macro model and are estimates. The standard-cell power of the
-peak run and the IR drop are to be measured.
+macros come to at most 28 mW and the join macros to 4.4 mW.
+
+Sign-off takes the macros' power from the kit's Liberty alone, which is a typical-only
+view and charges 1.345 pJ on each clock edge. That is about 3.9 mW for a buffer macro
+clocked every cycle, against the specification's 1.4 mW, so sign-off's peak power and IR
+drop rest on more macro power than the specification gives, and the IR target holds if
+sign-off's figure holds. On the layout of commit 0135e59, whose macros were clocked in
+every cycle, sign-off's static drop was 1.72% on VDD (12.0 mV) and 1.92% on VSS (13.4 mV)
+against 2.4% (record "Stack pads, macro clock gates and the whole sign-off of commit
+0135e59"). The macro clock gates of commit c95e021 remove the edges of disabled macros,
+so that layout draws less. These power and IR figures rest on the typical-only macro
+view and are estimates.
 
 Timing budgets
 ==============
@@ -1193,15 +1243,21 @@ Power targets
    * - Full load
      - reference
      - ``workload``
-     - to be measured
+     - 51.70 mW
    * - Quarter load
      - at most 40% of full
      - ``quarter``
-     - to be measured
+     - 19.25 mW, 37.2%
    * - Idle
      - at most 15% of full
      - ``idle``
-     - to be measured
+     - 7.20 mW, 13.9%
+
+The measured column comes from ``make power-ratios`` on the routed and extracted layout of
+commit c95e021, at TT (record "Stack pads, macro clock gates and the whole sign-off of commit
+0135e59"). Without the macro clock gates the same RTL gave 14.8% and 15.5% on two layouts:
+the free-running clock tree is about three quarters of the idle power, and its share moves
+with the tree.
 
 No macro may be enabled on an idle cycle. Power is computed from the bench's
 switching activity on the routed design. SLVT cells are held to at most 25% of
