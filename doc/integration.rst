@@ -10,10 +10,12 @@ connect, clock, reset, test and power the block. Port behaviour is in the
 Emmonsite-DWS interface specification, and the derivations are in the
 Emmonsite-DWS block plan and specification.
 
-Unless a figure names another record, the layout figures below come from the
-routed layout of the record "The second power grid and the whole sign-off of
-the frozen RTL" (frozen RTL, second power grid). Figures that rest on the
-macros' typical-only or abstract views are marked as estimates.
+Unless a figure names another run, the layout figures below come from the
+routed layout of commit c95e021, the layout of the record "Stack pads, macro
+clock gates and the whole sign-off of commit 0135e59". The figures of that
+record's whole sign-off run come from the layout of commit 0135e59, before the
+macro clock gates, and say so. Figures that rest on the macros' typical-only or
+abstract views are marked as estimates.
 
 Clocks
 ======
@@ -52,11 +54,11 @@ Insertion delay and skew
 ------------------------
 
 The chip's clock spine balances the eight splitters against each other with
-the insertion delay below. The figures come from the clock tree check on
-the routed and extracted layout of the record "The second power grid and the
-whole sign-off of the frozen RTL". Each is the late arrival of the rising edge
-from the clock pin, with no source latency and with the 5% late derate. The sinks
-are every register clock pin and every macro clock pin. ``clk_core`` has 37,354
+the insertion delay below. The figures come from the project's clock tree
+check on the routed and extracted layout of commit c95e021. Each is the late
+arrival of the rising edge from the clock pin, with no source latency and with
+the 5% late derate. The sinks are every register clock pin and every macro
+clock pin. ``clk_core`` has 37,354
 sinks, 28 of them macro pins. ``clk_cfg`` has 68 and ``tck`` 75.
 
 .. list-table:: Insertion delay over the sinks (ps)
@@ -70,54 +72,60 @@ sinks, 28 of them macro pins. ``clk_cfg`` has 68 and ``tck`` 75.
      - Skew
    * - ``clk_core``
      - SS
-     - 298.7
-     - 353.3
-     - 54.6
+     - 284.0
+     - 322.5
+     - 38.5
    * - ``clk_core``
      - TT
-     - 231.4
-     - 275.0
-     - 43.5
+     - 218.4
+     - 246.5
+     - 28.1
    * - ``clk_core``
      - FF
-     - 193.1
-     - 233.5
-     - 40.4
+     - 181.4
+     - 213.8
+     - 32.4
    * - ``clk_cfg``
      - SS
-     - 125.8
-     - 129.6
-     - 3.8
+     - 104.5
+     - 105.7
+     - 1.2
    * - ``clk_cfg``
      - TT
-     - 92.7
-     - 96.5
-     - 3.7
+     - 76.2
+     - 77.8
+     - 1.6
    * - ``clk_cfg``
      - FF
-     - 74.8
-     - 78.9
-     - 4.1
+     - 61.1
+     - 63.2
+     - 2.1
    * - ``tck``
      - SS
-     - 133.3
-     - 139.8
-     - 6.5
+     - 147.4
+     - 152.8
+     - 5.4
    * - ``tck``
      - TT
-     - 106.3
-     - 110.3
-     - 4.0
+     - 112.6
+     - 115.8
+     - 3.3
    * - ``tck``
      - FF
-     - 90.6
-     - 94.7
-     - 4.1
+     - 93.4
+     - 96.9
+     - 3.5
 
-The specification's limits are 380 ps of insertion and 60 ps of skew. At every
-corner the latest ``clk_core`` sink is the write clock of join register file 0,
-whose pin load comes from the macro's typical-only view. The latest
-``clk_core`` arrivals are therefore estimates in that part.
+The specification's limits are 380 ps of insertion and 60 ps of skew.
+
+Each macro clock pin is driven by a clock gate of its own, enabled by the
+macro's chip enable or its read or write enable, and the tree balances these
+gates like the other clock gates. No buffer sits at a macro clock pin. The BIST
+comparator registers of each macro wrapper are clocked through a gate that is
+open while the memory test runs and for one cycle after. The macro clock pins
+take their load from the macros' typical-only views, so their arrivals are
+estimates. At every corner the earliest and the latest ``clk_core`` sinks are
+register clock pins.
 
 In scan shift the tester drives all three clock pins at 10 ns from one edge.
 
@@ -128,10 +136,10 @@ Each budget below is the time that the outside of the block may use, as a share
 of the clock period. It counts from the mean arrival of the clock at the
 block's registers, not from the clock pin. The chip timing must therefore place
 the block's port registers at the block's clock pin plus its insertion delay
-(section Clocks). Every port has its register beside its pin. The whole sign-off run of the record "The second power grid and the whole
-sign-off of the frozen RTL", on the first grid's layout of the same RTL,
-measured a port register skew of 22.3 ps for ``clk_core`` at SS, against
-sign-off's bar of 35.7 ps.
+(section Clocks). Every port has its register beside its pin. The whole
+sign-off run of the record "Stack pads, macro clock gates and the whole sign-off
+of commit 0135e59" measured a port register skew of 20.4 ps for ``clk_core`` at
+SS, against sign-off's bar of 35.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -169,8 +177,11 @@ sign-off's bar of 35.7 ps.
      - BUFx2, 5 fF
 
 The figures hold at the slow corner (SS, 0.63 V, 100 C, 5% OCV), with hold also
-checked at the fast corner. The reset pins have no budget. Each is bounded to
-one ``clk_core`` period into its synchroniser or, for ``trst_n``, the TAP's
+checked at the fast corner. On the layout of commit c95e021 the flow's routed
+timing over the three modes has a worst setup slack of +19.0 ps at SS and a
+worst hold slack of +9.4 ps at FF (+25.9 ps at SS and +16.7 ps at TT), and the
+router left no DRC marker. The reset pins have no budget. Each is bounded to one
+``clk_core`` period into its synchroniser or, for ``trst_n``, the TAP's
 asynchronous clear.
 
 Register port
@@ -305,22 +316,25 @@ Scan
      - Chain outputs, each from an AND with ``scan_en``, so low whenever
        ``scan_en`` is 0
 
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The routed layout has 32
-chains over 37,389 scan flops. Chains 0 to 12 hold 1,169 flops and chains 13 to
-31 hold 1,168. The chains are ordered by placement, in four columns of eight
-bands of equal flop count, with a chain's ``clk_cfg`` flops ahead of its
-``clk_core`` flops, so that a chain changes domain at most once. Three chains
-(0, 8 and 16) have such a change, and each has a DLLx1 lockup latch there, open
-while ``clk_cfg`` is low. The TAP flops and the first flop of each synchroniser
-are not on the chains. The stitching step writes the chain order file, with the
-chain, position, instance, clock and cell of every element, as
-``scan_chains.txt`` in the build folder. ``make views`` does not copy it.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The routed layout of
+commit c95e021 has 32 chains over 37,389 scan flops. Chains 0 to 12 hold 1,169
+flops and chains 13 to 31 hold 1,168. The chains are ordered by placement, in
+four columns of eight bands of equal flop count, with a chain's ``clk_cfg``
+flops ahead of its ``clk_core`` flops, so that a chain changes domain at most
+once. Only chain 0 has such a change, after its 66 ``clk_cfg`` flops. A DLLx1
+lockup latch (``scan_lockup_0``) sits there, at position 66, so chain 0 has
+1,170 elements. The latch takes the clock of the last ``clk_cfg`` flop before
+it, a leaf of the register port's response clock gate, which ``scan_en`` holds
+open in shift. The latch is open while ``clk_cfg`` is low. The TAP flops and the
+first flop of each synchroniser are not on the chains. The stitching step writes
+the chain order file, with the chain, position, instance, clock and cell of
+every element, as ``scan_chains.txt`` in the build folder. ``make views`` does
+not copy it.
 
 Shift runs at 100 MHz. The tester drives ``clk_core``, ``clk_cfg`` and ``tck``
 from one edge, so the three are timed as one clock in shift and chains that pass
 between them keep their checks. The scan flush simulation passes on all 32
-chains of the layout of the record "The second power grid and the whole
-sign-off of the frozen RTL".
+chains of the layout of commit c95e021.
 
 TAP and memory BIST
 -------------------
@@ -371,8 +385,9 @@ fail bits 0x402800, which MBIST_STATUS shows as 0x0805001. ``tdo`` is 0 outside
 the shift states. The ``mbist`` and ``mbist_fault`` runs pass in sign-off's gate
 simulation on the synthesized and the final netlist of the first grid's layout
 (whole sign-off run of the record "The second power grid and the whole sign-off
-of the frozen RTL"). The final netlist of the second grid's layout has not been
-simulated again.
+of the frozen RTL"). The final netlist of the layout of commit c95e021, whose
+macro wrappers gate the macro and comparator clocks, has not been through
+sign-off's gate simulation yet.
 
 The macros carry functional traffic again once done is set. A core reset
 during a run starts the run again while the start level is 1.
@@ -459,54 +474,62 @@ Power
      - Limit
    * - Full load
      - ``workload``
-     - 52.68
-     - 108.77
+     - 51.70
+     - 86.65
      - 100%
      - reference
    * - Quarter load
      - ``quarter``
-     - 19.92
-     - 108.80
-     - 37.8%
+     - 19.25
+     - 25.97
+     - 37.2%
      - at most 40%
    * - Idle
      - ``idle``
-     - 7.80
-     - 108.58
-     - 14.8%
+     - 7.20
+     - 3.09
+     - 13.9%
      - at most 15%
 
 The shares are of standard-cell power, as the specification's targets are. They
-come from the power ratio check on the routed layout of the record "The second
-power grid and the whole sign-off of the frozen RTL", which also lists the
-macros' power from the kit's Liberty. No macro is enabled in the 5,140 idle
-cycles of the same layout's idle macro check. The standard-cell figures take
-the macros' read data from their simulation models and the macros' pin loads from
-their typical-only views, so they are estimates too.
+come from the power ratio check (``make power-ratios``) on the routed layout of
+commit c95e021, which also lists the macros' power from the kit's Liberty. A
+macro takes a clock edge only when it is enabled, so the macro power follows
+the load. No macro is enabled in the 5,140 idle cycles of the same layout's
+idle macro check. The power breakdown of the idle run
+(``make power-breakdown``) puts 79% of the idle standard-cell power in the
+free-running clock tree (5.67 mW), 10% in the clock gates and 7% in the
+registers on ungated clocks. The standard-cell figures take the macros' read
+data from their simulation models and the macros' pin loads from their
+typical-only views, so they are estimates too.
 
 The peak workload is the ``peak`` bench run (unaligned partial bursts at full
-rate across all homes, with retries). Sign-off's power check on it gave
-183.7 mW in all, of which 141.5 mW in the macros, on the same layout. This
-figure is an estimate.
+rate across all homes, with retries). Sign-off's power check on it gave 109.1 mW
+in all on the layout of commit c95e021, of which 68.0 mW in the macros. On the
+layout of commit 0135e59, whose macros were clocked in every cycle, it gave
+152.0 mW, of which 109.1 mW in the macros (whole sign-off run of the record
+"Stack pads, macro clock gates and the whole sign-off of commit 0135e59"). These
+figures are estimates.
 
-The static IR drop on that layout is 2.18% on VDD (15.3 mV) and 2.14% on VSS
-(14.9 mV), from the bumps down to the cells, against the block's limit of 2.4%
-at the peak power (3% per rail at 1.25 times it). This figure is an estimate.
-Because the drops of the levels add, the package and the die grid above the
-bumps need their own share of the chip's budget on top of it.
+Sign-off's static IR drop on the layout of commit c95e021 is 1.43% on VDD
+(10.0 mV) and 1.63% on VSS (11.4 mV), from the bumps down to the cells, against
+the block's limit of 2.4% at the peak power (3% per rail at 1.25 times it). The
+whole run on commit 0135e59 read 1.72% and 1.92%. These figures are estimates.
+Because the drops of the levels add, the package and the die grid
+above the bumps need their own share of the chip's budget on top of it.
 
 Macro power
 -----------
 
-The SRAM and register-file macros have typical-only timing and power views. The
-kit's Liberty for the 128x64 macro charges 1.345 pJ on every clock edge, 3.8 mW
-at 1.4 GHz whether the macro is accessed or not. That is more than the
-specification's 1.4 mW for a 128x64 macro accessed every cycle, and 1.1 mW for
-a 64x64 register file, so the macro power above barely changes with the load.
-In the peak run sign-off also added the specification's figures to each macro's
-Liberty power, so the macros counted 141.5 mW where the specification gives at
-most 32.4 mW for all 24. The IR figure therefore rests on more power than the
-specification gives. The macro power, the peak power and the IR drop are
+The SRAM and register-file macros have typical-only timing and power views.
+Sign-off takes the macros' power from the kit's Liberty alone. That Liberty
+charges 1.345 pJ on each clock edge of the 128x64 macro, about 3.9 mW for a
+buffer macro clocked every cycle, against the specification's 1.4 mW for a
+128x64 macro accessed every cycle (1.1 mW for a 64x64 register file). Sign-off's
+peak power and IR drop therefore rest on more macro power than the
+specification gives, and the IR target holds if sign-off's figure holds. Before
+commit c95e021 every macro took every clock edge, so the macro power barely
+changed with the load. The macro power, the peak power and the IR drop are
 estimates.
 
 Hand-off views
@@ -514,8 +537,13 @@ Hand-off views
 
 ``make views`` writes every view into the ``views`` folder of the build folder
 (``build/dws/views``). The Liberty models come from the routed database with its
-SPEF, one corner a session, and the abstract from the SS session. The GDS,
-netlist and SPEF are copied from their stages.
+SPEF, one corner a session, and the abstract and the netlist with supply pins
+from the SS session. The constraints of each mode are written from the routed
+database with its SPEF, one mode a session. The GDS, netlist and SPEF are copied
+from their stages. The abstract and the three timing models are also committed,
+in the ``views`` folder of the repository. The committed copies come from the
+layout of commit c95e021, and sign-off's rebuilt check holds them equal to a
+rebuild.
 
 .. list-table::
    :header-rows: 1
@@ -543,23 +571,43 @@ netlist and SPEF are copied from their stages.
      - Final Verilog netlist with scan, the clock tree and repair buffers, no
        fill or tap cells
      - ``final.v``
+   * - Netlist with supply pins
+     - The final netlist with the VDD and VSS pins of the block and of every
+       cell, fill and tap cells included
+     - ``dws_pg.v``
    * - SPEF
      - Extracted parasitics of the routed block. The kit has one set of
        extraction rules, so one file serves every corner
      - ``final.spef``
    * - SDC
-     - Constraints of the function, scan shift and memory BIST modes, and the
-       common parts that they read (margins, boundary, ports, crossings)
-     - the files of ``constraints/``
+     - Constraints of the function, scan shift and memory BIST modes, one file
+       a mode, written from the routed layout. Every port delay is a plain
+       number, taken from the clock pin of the register whose arrival is
+       nearest the mean of its clock
+     - ``dws_func.sdc``, ``dws_shift.sdc``, ``dws_mbist.sdc``
 
-The mode files read their common parts by their path under ``constraints/``.
-The port constraints take the mean clock arrival from the procedure
-``at_mean_arrival``, which comes with the sign-off command and which the chip's
-timer must also load. The arcs of the Liberty models that pass through a macro
-rest on the macros' typical-only views and are estimates. The views have not yet
-been built from the layout of the record "The second power grid and the whole
-sign-off of the frozen RTL". The tool that runs each step is listed in the notes
-"Tools" of the tools folder.
+The written constraints hold plain numbers and need no procedure in the chip's
+timer. The source files in ``constraints/`` take the mean arrival from a
+procedure of the sign-off command, so the chip should read the written files.
+The arcs of the Liberty models that pass through a macro rest on the macros'
+typical-only views and are estimates. The tool that runs each step is listed in
+the notes "Tools" of the tools folder.
+
+The timing model check (``make timing-model-check``) compares each corner's
+model with the routed design's own setup, hold and clock-to-output at the port
+budgets. On the layout of commit c95e021 all 5,630 figures of each corner agree
+within 0.5 ps or 1%. The chip's timing should allow for three points:
+
+* The clock-to-output arcs of the outputs are nominal. The chip's timer must
+  apply the 5% cell derates to them.
+* At the block's own budgets the routed slack of an output includes up to
+  19.5 ps of clock reconvergence credit at SS, which no model can carry. An
+  output can therefore look up to about 19 ps worse at the top than in the
+  block's sign-off.
+* The models' arcs of the reset ports include the latency of the capturing
+  clock inside the block (``rst_core_n`` -135.2 ps at TT for a rising edge).
+  The block itself bounds these ports with a ``set_max_delay`` of 714 ps that
+  ignores clock latency.
 
 Pin order
 =========
@@ -610,8 +658,7 @@ The tables below are generated by ``scripts/pin_table.py`` from the committed
 pin lists and these rules, with the frozen outline from the flow's settings and
 the buffer macro's height from the kit's LEF. We compared every computed
 position with the PINS section of the placed and of the routed DEF of the layout
-of the record "The second power grid and the whole sign-off of the frozen RTL".
-All 1,504 signal pins agree exactly in layer and position, and the supply pins
-are on M9.
+of commit c95e021. All 1,504 signal pins agree exactly in layer and position,
+and the supply pins are on M9.
 
 .. include:: pin_order.rst
