@@ -151,3 +151,103 @@ standard-cell area without macros.
      - 0
      - 163,469 cells, 171,875 instances
      - The second power grid and the whole sign-off of the frozen RTL
+   * - workload at T = 10, copy of the frozen RTL
+     - 19569ad (T = 10 copy)
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.9367 lines per cycle (goal 0.99), miss
+     - First synthesis and the tracker count
+   * - stack pads redrawn without removing the grid builder's M6 patches; macro buffers beside the leaf buffers (v1, rejected)
+     - 19569ad (flow f5c3981, uncommitted changes)
+     - routed, extracted
+     - -0.0010 (routed, extracted, SS)
+     - not recorded
+     - +0.0058 (FF)
+     - 988 edges over (965 on M6)
+     - 0
+     - not recorded
+     - Stack pads, macro clock gates and the whole sign-off of commit 0135e59
+   * - macro buffers beside the leaf buffers (v3, rejected)
+     - 19569ad (flow f5c3981, uncommitted change)
+     - routed, extracted
+     - +0.0080 (routed, extracted, SS)
+     - 0
+     - +0.0058 (FF)
+     - 949 edges over
+     - 0
+     - clock skew 60.5 ps SS, over the limit
+     - Stack pads, macro clock gates and the whole sign-off of commit 0135e59
+   * - thin stack pads on M6, grid builder's M6 patches removed (v4)
+     - 19569ad (flow e40837c)
+     - GDS, views
+     - +0.0187 (routed, extracted, SS)
+     - 0
+     - +0.0057 (FF)
+     - 179 edges over (175 on M6)
+     - 0
+     - idle power 15.5% of full load, over the limit
+     - Stack pads, macro clock gates and the whole sign-off of commit 0135e59
+   * - whole sign-off of commit 0135e59 (the v4 layout, rebuilt from a clean checkout)
+     - 19569ad (flow 0135e59)
+     - whole sign-off run
+     - see the record
+     - see the record
+     - see the record
+     - as v4
+     - 0
+     - as v4
+     - Stack pads, macro clock gates and the whole sign-off of commit 0135e59
+   * - at most two macro buffers on a net (v6, rejected)
+     - 19569ad (uncommitted change)
+     - routed, extracted
+     - +0.0169 (routed, extracted, SS)
+     - 0
+     - +0.0060 (FF)
+     - 170 edges over
+     - 0
+     - clock skew 101.7 ps SS, insertion 392.2 ps
+     - Stack pads, macro clock gates and the whole sign-off of commit 0135e59
+   * - clock tree repair judged by slack (v7, no gain)
+     - 19569ad (uncommitted change)
+     - routed, extracted
+     - +0.0338 (routed, extracted, SS)
+     - 0
+     - +0.0058 (FF)
+     - 172 edges over
+     - 0
+     - clock skew 43.2 ps SS, 47.7 FF
+     - Stack pads, macro clock gates and the whole sign-off of commit 0135e59
+   * - clock tree repair by skew after the macro buffers (v8)
+     - 19569ad (flow b4fc502)
+     - GDS, views
+     - +0.0116 (routed, extracted, SS)
+     - 0
+     - +0.0061 (FF)
+     - 176 edges over
+     - 0
+     - clock skew 37.7 ps SS, 35.2 TT, 41.2 FF
+     - Stack pads, macro clock gates and the whole sign-off of commit 0135e59
+   * - clock buffers in LVT (v10, rejected)
+     - 19569ad (uncommitted change)
+     - routed, extracted
+     - +0.0026 (routed, extracted, SS)
+     - 0
+     - +0.0077 (FF)
+     - not recorded
+     - 0
+     - insertion 395.7 ps SS, over the limit
+     - Stack pads, macro clock gates and the whole sign-off of commit 0135e59
+   * - macro clock gates and gated BIST comparators (v11)
+     - c95e021
+     - GDS, views, own checks, partial sign-off
+     - +0.0190 (routed, extracted, SS)
+     - 0
+     - +0.0094 (FF)
+     - 504 edges over (all on M6, over the join register files)
+     - 0
+     - 140,761 synthesized cells; idle power 13.9%
+     - Stack pads, macro clock gates and the whole sign-off of commit 0135e59

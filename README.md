@@ -12,96 +12,101 @@ all 24 macros and an IEEE 1149.1 TAP.
 
 <img src="doc/layout_routed.png" width="240" alt="routed layout">
 
-The picture shows the routed design (M5 to M7, fill hidden) of the layout in the record
-"The second power grid and the whole sign-off of the frozen RTL": the buffer's two macro
-columns on the east side, the join's register files in the south-west, standard cells
-elsewhere.
+The picture shows the routed design (M5 to M7, fill hidden) of commit `c95e021`, in the
+record "Stack pads, macro clock gates and the whole sign-off of commit 0135e59": the
+buffer's two macro columns on the east side, the join's register files in the south-west,
+standard cells elsewhere.
 
 ## State
 
-The design is routed at full size, with scan, clock tree, the second power grid, a repair
-on the extracted routes and a merged GDS, and CI runs the flow through detailed routing.
-A whole sign-off run was made on the layout of the frozen RTL with the first power grid: its
-only misses were the IR drop and one port buffer, which the second grid and the flow now mend,
-and pending rows that had gone stale. The layout of the second grid was judged by the sign-off
-command's layout, power and timing checks, all passing, but not by its gate simulation or
-constraint audit, which did not run again on it. Open items are listed in `signoff/pending`.
-The design is **not signed off**.
+The design is routed at full size with scan, clock tree, power grid, a repair on the
+extracted routes and a merged GDS, and CI runs the flow through detailed routing. The
+design is **not signed off**.
+
+The last whole run, `make signoff` from a clean checkout of commit `0135e59`, gave
+SIGNOFF PASS: all 28 of sign-off's checks that had something to judge passed. Of the
+project's own checks that `make signoff` runs after the command, the power ratios failed:
+that layout's idle power was 15.5% of full load, against the specification's 15%. The
+macro clock gates of commit `c95e021`, an RTL change after freeze with the
+idle power breakdown as its reason, brought it to 13.9%. The layout of `c95e021`, which is
+the one the flow builds now, has passed sign-off's timing, power, IR, gate simulation, DRC,
+LVS and rebuilt checks and every project check, each run on its own, but no whole run yet.
+Open items are listed below. `signoff/pending` is empty, since sign-off fails on none of
+them.
 
 RTL freeze is declared at commit `19569ad` (2026-12-21), with the outline of
-190.512 x 285.120 um (see the plan, section Floorplan). Later RTL changes need a reason
-from a report, a review or a failing test.
+190.512 x 285.120 um (see the plan, section Floorplan). The macro clock gates changed the
+RTL after freeze, on the report named above.
 
-Figures come from the RTL of commit `19569ad` with the flow of commit `2a8a69f` (the
-second grid, build folder `f6`), unless the run column names the whole sign-off run, which
-was on the same RTL with the flow of commit `d7a45cb` (first grid, build folder `f4`). Both
-are in the record "The second power grid and the whole sign-off of the frozen RTL", named
-"The second power grid" and "whole sign-off run" below; other runs are named by the title
-of their record in `runs/`, bench runs by `+test`.
+Figures come from the record "Stack pads, macro clock gates and the whole sign-off of
+commit 0135e59". "c95e021" in the run column is the layout of that commit (build `v11`),
+measured by the flow, the project's checks and sign-off with `--only`. "whole run" is the
+whole sign-off of commit `0135e59` (the layout before the macro clock gates, build `v4`
+rebuilt from a clean checkout). Bench runs are named by `+test`.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| clk_core setup, routed, every mode | 0 at SS | +10.8 ps at SS (+114.9 TT, +158.7 FF) | The second power grid |
-| hold, routed, every mode | 0 at SS and FF | +5.9 ps at FF (+24.8 SS, +10.7 TT) | The second power grid |
-| sign-off timing (slack, corners, electrical) | pass | 63 of 63, 14 of 14 and 19 of 19 items pass; setup +17.5 ps, hold +4.9 ps on sign-off's extraction | The second power grid |
+| clk_core setup, routed, every mode | 0 at SS | +29.8 ps at SS on sign-off's extraction (+19.0 by the flow), +136.7 TT, +179.5 FF | c95e021 |
+| hold, routed, every mode | 0 at SS and FF | +5.5 ps at FF on sign-off's extraction (+9.4 by the flow), +27.0 SS, +15.9 TT | c95e021 |
+| sign-off timing (slack, corners, electrical, parasitics) | pass | 63 of 63, 14 of 14, 19 of 19 and 3 of 3 items pass | c95e021 |
+| constraint audit (clocks, sdc, constrained, exceptions) | pass | pass in every mode: clock-pin slew 27.3 ps (at most 60), port register skew 20.4 ps (at most 35.7), 16 exceptions each with a reason and a path | whole run |
 | throughput ratio | at least 0.99 | 0.9925 / min(1, 16 x 11 / 160) = 0.9925 | bench `workload` |
 | request latency | at most 10 cycles | 9 | bench `latency` |
 | data latency | at most 8 cycles | 6 | bench `latency` |
-| size | about 82,000 placed instances | 140,105 synthesized cells, 171,875 routed instances without fill (163,469 standard cells) (miss, pending) | The second power grid |
-| outline | height 1.5 x width at 62% | 190.512 x 285.120 um, 62.2% before placement (frozen) | The second power grid |
-| SLVT share | at most 25% of cells | 7.90% of standard cells | The second power grid |
-| clock skew | 60 ps | 54.6 ps at SS, 43.5 TT, 40.4 FF | The second power grid |
-| clock insertion delay | 380 ps | 298.7 to 353.3 ps at SS | The second power grid |
-| routing | no router marker, signals on M1 to M7 | 0 markers | The second power grid |
-| DRC (sign-off deck) | no class beyond a stock block's | none in two draws of 116 of the 580 windows (the default and `--seed 2`; 69,650 and 68,072 markers in 14 rules that stock blocks break too) | The second power grid |
-| idle power | at most 15% of full load | 14.8% (7.80 of 52.68 mW, TT, extracted) | The second power grid |
-| quarter-load power | at most 40% of full load | 37.8% | The second power grid |
-| no SRAM enabled in an idle cycle | none | none in 5,140 idle cycles | The second power grid |
-| static IR drop | 2.4% at the peak workload | 2.18% VDD (15.3 mV), 2.14% VSS (14.9 mV) at 183.7 mW, of which 141.5 mW in the macros (see the pending row `macro_power`) | The second power grid |
-| control outputs after reset | never unknown | 12 of 12 known | The second power grid |
-| scan | 32 chains, placement-ordered, flush | 32 chains of 1,168 or 1,169 flops, 3 lockup latches, flush passes on every chain | The second power grid |
-| equivalence, routed netlist and RTL | proved | proved (scan_en at 0) | The second power grid |
-| coverage | 90% of lines and branches | 99.84% and 99.80% | Bench runs on the RTL |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | Bench runs on the RTL |
-| MBIST on the final netlist | passes in sign-off's gate simulation | `mbist` and `mbist_fault` pass on the synthesized and the final netlist, from two random starts and all ones (gatesim 24 of 24 runs); the final netlist of the second grid was not simulated again | whole sign-off run |
-| constraint audit (clocks, sdc, constrained, exceptions) | pass | pass in every mode: clock-pin slew 33.1 ps at TT (at most 60), port register skew 22.3 ps (at most 35.7), every exception with a reason and a path | whole sign-off run |
+| size | about 82,000 placed instances (the specification's estimate) | 140,761 synthesized cells; the plan's derivation at T = 11 gives about 172,000 placed instances without fill, and T = 10 misses the throughput goal (0.9367) | c95e021; the plan, section Planned size at T = 11 |
+| outline | height 1.5 x width at 62%, frozen | 190.512 x 285.120 um | whole run (goal `die_area_um2`) |
+| SLVT share | at most 25% of cells | 7.85% of standard cells | c95e021 |
+| clock skew | 60 ps | 38.5 ps at SS, 28.1 TT, 32.4 FF | c95e021 |
+| clock insertion delay | 380 ps | 284.0 to 322.5 ps at SS | c95e021 |
+| routing | no router marker, signals on M1 to M7 | 0 markers; global-route overflow 504 edges on M6 over the join register files (923 before the thin stack pads) | c95e021 |
+| DRC and LVS (sign-off decks) | no class beyond a stock block's | DRC: none judged in 116 of the 580 windows (66,710 markers in 18 rules that stock blocks break too); LVS 7 of 7 items | c95e021 |
+| idle power | at most 15% of full load | 13.9% (7.20 of 51.70 mW, TT, extracted) | c95e021 |
+| quarter-load power | at most 40% of full load | 37.2% | c95e021 |
+| no SRAM enabled in an idle cycle | none | none in 5,140 idle cycles | c95e021 |
+| static IR drop | 2.4% at the peak workload | 1.43% VDD (10.0 mV), 1.63% VSS (11.4 mV) at 109.1 mW, of which 68.0 mW in the macros; an estimate on the macros' typical-only Liberty, which gives each macro more power than the specification, so the target holds if this figure holds | c95e021 |
+| control outputs after reset | never unknown | 12 of 12 known | c95e021 |
+| scan | 32 chains, placement-ordered, flush | 32 chains of 1,168 or 1,169 flops, 1 lockup latch, flush passes on every chain | c95e021 |
+| equivalence, routed netlist and RTL | proved | proved (scan_en at 0) | c95e021 |
+| coverage | 90% of lines and branches | 99.84% and 99.80% | whole run |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (survivor 92 caught) | whole run |
+| MBIST on the final netlist | passes in sign-off's gate simulation | `mbist` and `mbist_fault` pass on the synthesized and the final netlist, from random starts and all ones (24 of 24 runs) | c95e021 |
+| timing models | agree with the routed timing | 5,630 of 5,630 figures a corner within 0.5 ps or 1% | c95e021 |
 
 ## What is closed and what is open
 
 Closed:
 
 * The block plan and specification, the interface specification, the design review
-  record and the integration notes, all in `doc/`.
+  record and the integration notes with the pin order per edge, all in `doc/`.
 * The two Murphi models (`make model`, outside CI).
-* Full RTL at full size with `TRACKERS_PER_HOME` = 11, frozen.
-* The self-checking testbench with its reference model, twelve runs; coverage and
-  mutants above their bars; every run passes in sign-off's gate simulation on the
-  synthesized and the final netlist (first grid's layout).
-* Constraints for the func, shift and mbist modes, timed and repaired together; sign-off's
-  constraint audit passes in every mode (first grid's layout).
+* Full RTL at full size with `TRACKERS_PER_HOME` = 11, frozen, with the macro clock gates
+  added after freeze.
+* The self-checking testbench with its reference model, twelve runs, and the join
+  register file model's check on reads of unwritten words.
+* Constraints for the func, shift and mbist modes, timed and repaired together.
 * The flow from synthesis to a routed, filled and merged GDS, with scan stitching, the
   clock tree, the power grid, a repair on the extracted routes and the routed checks, all
-  in CI.
-* Static IR drop within its limit with the second power grid.
-* Clock skew and insertion delay within their limits at every corner.
-* A buffer at every switching port.
-* Equivalence of the synthesized and the routed netlist with the RTL, in CI.
-* The project's own checks: clock tree, scan flush, SLVT share, power ratios, idle macro
-  enables and the four-state check (`make signoff` runs them after the sign-off command).
+  in CI. A rebuild from a clean checkout gives the same layout byte for byte at the
+  pinned four threads (`final.def` of commit `0135e59` rebuilt equal to build `v4`).
 * The hand-off views (`make views`): GDS, abstract LEF, Liberty at SS, TT and FF, the
-  final netlist, SPEF and the constraints.
+  final netlist with and without supply pins, SPEF and the constraints of each mode. The
+  LEF and the models are committed in `views/`, and sign-off holds them equal to a
+  rebuild.
+* The project's own checks: clock tree, scan flush, SLVT share, power ratios, power
+  breakdown, idle macro enables, the four-state check and the timing model check (`make
+  signoff` runs them after the sign-off command).
 
-Open (each row of `signoff/pending` gives its figure):
+Open:
 
-* The size is above the planned 82,000 instances at the smallest `TRACKERS_PER_HOME`
-  that meets the throughput goal; the locked ceiling of 164,000 cells holds.
-* The locked macro power (`[power] macro_mw`) is added by sign-off to the macros' own
-  Liberty power, so the peak run counts 141.5 mW in the macros where the requirements
-  give at most 32.4 mW. The power and IR figures rest on the larger sum; the limits file
-  is locked, so the item stays listed.
-* The layout of the second grid has not had a whole sign-off run: its gate simulation,
-  function checks and constraint audit were run on the first grid's layout of the same
-  RTL only.
+* No whole sign-off run has been made on the layout of commit `c95e021`. Its mutants,
+  coverage and constraint audit ran only on the RTL and layout of commit `0135e59`.
+* Global routing overflows on 504 edges over the join register files, which keep a via
+  stack on every strap because the worst VSS drop lies beside them.
+* Reading the RTL for the interface specification found that a done sent 0 to 3 cycles
+  after its pull, which only a home that breaks the protocol sends, can lose a poison mark
+  or put it on the next chunk of that ID (interface specification, Where requests meet).
+  No bench run covers it.
+* Release 1.0 waits for a whole run that gives SIGNOFF PASS.
 
 ## Building and testing
 
@@ -118,8 +123,9 @@ constraints that match nothing, slack in every mode and corner against
 check. It ends with a count of passed and failed steps, in about 12 to 20 minutes.
 `make signoff` rebuilds the layout to GDS, runs the whole sign-off and then the
 project's own checks. Other targets: `make synth`, `make place`, `make route`,
-`make final`, `make picture`, `make picture-routed`, `make power-ratios`,
-`make x-check`, `make model`.
+`make final`, `make views`, `make timing-model-check`, `make picture`,
+`make picture-routed`, `make power-ratios`, `make power-breakdown`, `make x-check`,
+`make pin-table`, `make model`.
 
 The project needs the sign-off command `signoff` (the project's sign-off: only
 SIGNOFF PASS is signed off), the ASAP7 platform of the OpenROAD flow scripts under
