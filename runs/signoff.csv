@@ -4,17 +4,17 @@ dws,bench_lines_per_cycle,0.9925
 dws,bench_request_latency_cycles,9
 dws,bench_round_trip_cycles,160
 dws,bench_trackers_per_home,11
-dws,cell_area_um2,26159.8
+dws,cell_area_um2,26132
 dws,core_area_um2,52282.7
 dws,die_area_um2,54318.8
 dws,excepted_endpoints,420
 dws,exceptions,16
-dws,hold_slack_ns,0.005092
+dws,hold_slack_ns,0.005456
 dws,max_delays_ns,0.714
 dws,period_ns,0.714
-dws,power_mw,183.673
-dws,setup_slack_ns,0.010705
-dws,synth_cells,140081
+dws,power_mw,109.066
+dws,setup_slack_ns,0.029834
+dws,synth_cells,140737
 dws,throughput_ratio,0.9925
 dws,timed_endpoints,235588
-dws,wire_length_um,1.25048e+06
+dws,wire_length_um,1.2405e+06
