@@ -92,14 +92,17 @@ Closed:
   final netlist with and without supply pins, SPEF and the constraints of each mode. The
   LEF and the models are committed in `views/`, and sign-off holds them equal to a
   rebuild.
-* The project's own checks: clock tree, scan flush, SLVT share, power ratios, power
-  breakdown, idle macro enables, the four-state check and the timing model check (`make
-  signoff` runs them after the sign-off command).
+* The project's own checks: clock tree, scan flush, SLVT share, power ratios, idle macro
+  enables, the four-state check and the timing model check, which `make signoff` runs after
+  the sign-off command, and the power breakdown (`make power-breakdown`).
 
 Open:
 
 * No whole sign-off run has been made on the layout of commit `c95e021`. Its mutants,
   coverage and constraint audit ran only on the RTL and layout of commit `0135e59`.
+* Hold at FF is met by 5.5 ps on sign-off's extraction of the layout of commit `c95e021`,
+  with 6 ps kept in hand by the flow's repair; a top that reads hold inside the block a few
+  ps worse has little room.
 * Global routing overflows on 504 edges over the join register files, which keep a via
   stack on every strap because the worst VSS drop lies beside them.
 * Reading the RTL for the interface specification found that a done sent 0 to 3 cycles
