@@ -100,9 +100,9 @@ Open:
 
 * No whole sign-off run has been made on the layout of commit `c95e021`. Its mutants,
   coverage and constraint audit ran only on the RTL and layout of commit `0135e59`.
-* Hold at FF is met by 5.5 ps on sign-off's extraction of the layout of commit `c95e021`,
-  with 6 ps kept in hand by the flow's repair; a top that reads hold inside the block a few
-  ps worse has little room.
+* Hold at FF is met by 5.5 ps on sign-off's extraction of the layout of commit `c95e021`.
+  A top that reads hold inside the block a few ps worse than the block alone has little
+  room.
 * Global routing overflows on 504 edges over the join register files, which keep a via
   stack on every strap because the worst VSS drop lies beside them.
 * Reading the RTL for the interface specification found that a done sent 0 to 3 cycles
