@@ -180,7 +180,10 @@ The figures hold at the slow corner (SS, 0.63 V, 100 C, 5% OCV), with hold also
 checked at the fast corner. On the layout of commit c95e021 the flow's routed
 timing over the three modes has a worst setup slack of +19.0 ps at SS and a
 worst hold slack of +9.4 ps at FF (+25.9 ps at SS and +16.7 ps at TT), and the
-router left no DRC marker. The reset pins have no budget. Each is bounded to one
+router left no DRC marker. Sign-off's extraction reads hold at FF 4 ps tighter,
++5.5 ps. Hold inside a block can read a few ps worse in the chip's flat timing
+than in the block alone, so the chip should time the block flat with its SPEF and
+report hold on the block's own paths, not only at its ports. The reset pins have no budget. Each is bounded to one
 ``clk_core`` period into its synchroniser or, for ``trst_n``, the TAP's
 asynchronous clear.
 
@@ -540,7 +543,10 @@ Hand-off views
 SPEF, one corner a session, and the abstract and the netlist with supply pins
 from the SS session. The constraints of each mode are written from the routed
 database with its SPEF, one mode a session. The GDS, netlist and SPEF are copied
-from their stages. The abstract and the three timing models are also committed,
+from their stages. Every text view begins with a line that names its generator
+and the last commit that changed the layout's inputs. A GDS has no room for such
+a line, so ``MANIFEST.txt`` names the GDS's generator and gives the checksum of
+every view. The abstract and the three timing models are also committed,
 in the ``views`` folder of the repository. The committed copies come from the
 layout of commit c95e021, and sign-off's rebuilt check holds them equal to a
 rebuild.
@@ -555,7 +561,7 @@ rebuild.
    * - GDS
      - Full layout with the standard cells merged. The SRAM and register-file
        macros stay as empty cells, since the kit gives no layout for them
-     - ``final.gds``
+     - ``dws.gds``
    * - LEF
      - Abstract with the pins, and the layers in use blocked over the die
      - ``dws.lef``
@@ -570,15 +576,16 @@ rebuild.
    * - Netlist
      - Final Verilog netlist with scan, the clock tree and repair buffers, no
        fill or tap cells
-     - ``final.v``
+     - ``dws.v``
    * - Netlist with supply pins
      - The final netlist with the VDD and VSS pins of the block and of every
        cell, fill and tap cells included
      - ``dws_pg.v``
    * - SPEF
-     - Extracted parasitics of the routed block. The kit has one set of
-       extraction rules, so one file serves every corner
-     - ``final.spef``
+     - Extracted parasitics of the routed block, one file a corner. The kit
+       has one set of extraction rules, so the three files are equal below
+       their first two lines
+     - ``dws_SS.spef``, ``dws_TT.spef``, ``dws_FF.spef``
    * - SDC
      - Constraints of the function, scan shift and memory BIST modes, one file
        a mode, written from the routed layout. Every port delay is a plain

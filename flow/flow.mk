@@ -191,8 +191,22 @@ VIEW_MODES = func shift mbist
 # $(call view_header,FILE,COMMENT_START,COMMENT_END,WHAT) puts our first line in place of the timer's.
 view_header = sed -i -e "1i $(2) $(4), from the routed layout of commit $(VIEW_COMMIT)$(if $(3), $(3))" -e '/generated-by:/d' $(1)
 
+# A GDS has no room for a text line, so the manifest names its generator and every file's checksum.
 views: $(VIEWS_DIR)/dws.lef $(BUILD_DIR)/final.gds
-	cp $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.gds $(VIEWS_DIR)/
+	rm -f $(VIEWS_DIR)/final.v $(VIEWS_DIR)/final.spef $(VIEWS_DIR)/final.gds
+	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/dws.gds
+	{ echo "// Netlist of dws with its scan chains, written by flow/eco.tcl, from the routed layout of commit $(VIEW_COMMIT)"; \
+	  cat $(BUILD_DIR)/final.v; } > $(VIEWS_DIR)/dws.v
+	for corner in SS TT FF; do \
+	  { echo "// Parasitics of dws at $$corner, written by flow/extract.tcl, from the routed layout of commit $(VIEW_COMMIT)"; \
+	    echo "// The kit has one set of extraction rules, so the files of the three corners are equal below these lines"; \
+	    cat $(BUILD_DIR)/final.spef; } > $(VIEWS_DIR)/dws_$$corner.spef || exit 1; \
+	done
+	cd $(VIEWS_DIR) && { \
+	  echo "Hand-off views of dws, written by make views, from the routed layout of commit $(VIEW_COMMIT)"; \
+	  echo "dws.gds is final.gds, merged from final.def and the cells' layouts by the platform's def2stream.py"; \
+	  echo; sha256sum dws.gds dws.lef dws.v dws_pg.v dws_SS.lib dws_TT.lib dws_FF.lib \
+	    dws_SS.spef dws_TT.spef dws_FF.spef $(foreach mode,$(VIEW_MODES),dws_$(mode).sdc); } > MANIFEST.txt
 	ls -l $(VIEWS_DIR)
 
 $(VIEWS_DIR)/dws.lef: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/views.tcl flow/views_sdc.tcl flow/corners.tcl \
