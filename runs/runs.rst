@@ -251,3 +251,13 @@ standard-cell area without macros.
      - 0
      - 140,761 synthesized cells; idle power 13.9%
      - Stack pads, macro clock gates and the whole sign-off of commit 0135e59
+   * - release run, clean checkout (layout of v11 rebuilt exactly)
+     - 48654c4 (layout of c95e021)
+     - GDS, views, whole sign-off with release bars, own checks
+     - +0.0298 (routed, extracted, SS)
+     - 0
+     - +0.0055 (FF)
+     - 504 edges over
+     - 0
+     - 164,259 placed cells; SIGNOFF FAIL on the record's excepted endpoints alone (412 against 420)
+     - First release run of commit 48654c4

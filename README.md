@@ -23,16 +23,14 @@ The design is routed at full size with scan, clock tree, power grid, a repair on
 extracted routes and a merged GDS, and CI runs the flow through detailed routing. The
 design is **not signed off**.
 
-The last whole run, `make signoff` from a clean checkout of commit `0135e59`, gave
-SIGNOFF PASS: all 28 of sign-off's checks that had something to judge passed. Of the
-project's own checks that `make signoff` runs after the command, the power ratios failed:
-that layout's idle power was 15.5% of full load, against the specification's 15%. The
-macro clock gates of commit `c95e021`, an RTL change after freeze with the
-idle power breakdown as its reason, brought it to 13.9%. The layout of `c95e021`, which is
-the one the flow builds now, has passed sign-off's timing, power, IR, gate simulation, DRC,
-LVS and rebuilt checks and every project check, each run on its own, but no whole run yet.
-Open items are listed below. `signoff/pending` is empty, since sign-off fails on none of
-them.
+The last whole run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+commit `48654c4` (record "First release run of commit 48654c4"), rebuilt the layout of
+commit `c95e021` byte for byte and gave SIGNOFF FAIL on one item alone: the record's
+count of excepted endpoints (412 measured, 420 recorded from the older layout of commit
+`0135e59`). Every other check of the sign-off command that had something to judge
+passed, and so did every project check that `make signoff` runs after it. The record
+must be renewed from this layout and the release run again. Open items are listed below.
+`signoff/pending` is empty.
 
 RTL freeze is declared at commit `19569ad` (2026-12-21), with the outline of
 190.512 x 285.120 um (see the plan, section Floorplan). The macro clock gates changed the
@@ -42,14 +40,17 @@ Figures come from the record "Stack pads, macro clock gates and the whole sign-o
 commit 0135e59". "c95e021" in the run column is the layout of that commit (build `v11`),
 measured by the flow, the project's checks and sign-off with `--only`. "whole run" is the
 whole sign-off of commit `0135e59` (the layout before the macro clock gates, build `v4`
-rebuilt from a clean checkout). Bench runs are named by `+test`.
+rebuilt from a clean checkout). "release run" is the release run of commit `48654c4` on
+the layout of `c95e021` (record "First release run of commit 48654c4"), which also
+repeated every "c95e021" figure of sign-off and of the project's checks unchanged. Bench
+runs are named by `+test`.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
 | clk_core setup, routed, every mode | 0 at SS | +29.8 ps at SS on sign-off's extraction (+19.0 by the flow), +136.7 TT, +179.5 FF | c95e021 |
 | hold, routed, every mode | 0 at SS and FF | +5.5 ps at FF on sign-off's extraction (+9.4 by the flow), +27.0 SS, +15.9 TT | c95e021 |
 | sign-off timing (slack, corners, electrical, parasitics) | pass | 63 of 63, 14 of 14, 19 of 19 and 3 of 3 items pass | c95e021 |
-| constraint audit (clocks, sdc, constrained, exceptions) | pass | pass in every mode: clock-pin slew 27.3 ps (at most 60), port register skew 20.4 ps (at most 35.7), 16 exceptions each with a reason and a path | whole run |
+| constraint audit (clocks, sdc, constrained, exceptions) | pass | pass in every mode: clock-pin slew 36.4 ps (at most 60), port register skew 17.2 ps (at most 35.7), 16 exceptions each with a reason and a path | release run |
 | throughput ratio | at least 0.99 | 0.9925 / min(1, 16 x 11 / 160) = 0.9925 | bench `workload` |
 | request latency | at most 10 cycles | 9 | bench `latency` |
 | data latency | at most 8 cycles | 6 | bench `latency` |
@@ -67,8 +68,8 @@ rebuilt from a clean checkout). Bench runs are named by `+test`.
 | control outputs after reset | never unknown | 12 of 12 known | c95e021 |
 | scan | 32 chains, placement-ordered, flush | 32 chains of 1,168 or 1,169 flops, 1 lockup latch, flush passes on every chain | c95e021 |
 | equivalence, routed netlist and RTL | proved | proved (scan_en at 0) | c95e021 |
-| coverage | 90% of lines and branches | 99.84% and 99.80% | whole run |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (survivor 92 caught) | whole run |
+| coverage | 90% of lines and branches | 99.84% and 99.80% | release run |
+| mutants | 26 of 30, 14 of 20 | 100% of 30 and of 20 (survivor 92 caught) | release run |
 | MBIST on the final netlist | passes in sign-off's gate simulation | `mbist` and `mbist_fault` pass on the synthesized and the final netlist, from random starts and all ones (24 of 24 runs) | c95e021 |
 | timing models | agree with the routed timing | 5,630 of 5,630 figures a corner within 0.5 ps or 1% | c95e021 |
 
@@ -98,8 +99,10 @@ Closed:
 
 Open:
 
-* No whole sign-off run has been made on the layout of commit `c95e021`. Its mutants,
-  coverage and constraint audit ran only on the RTL and layout of commit `0135e59`.
+* The release run of commit `48654c4` failed on the record alone: `runs/signoff.csv`
+  holds 420 excepted endpoints from the layout of commit `0135e59`, and the layout of
+  `c95e021` has 412. The constraint audit's figures must be recorded again
+  (`--only exceptions --record`) and the release run again.
 * Hold at FF is met by 5.5 ps on sign-off's extraction of the layout of commit `c95e021`.
   A top that reads hold inside the block a few ps worse than the block alone has little
   room.
@@ -109,7 +112,7 @@ Open:
   after its pull, which only a home that breaks the protocol sends, can lose a poison mark
   or put it on the next chunk of that ID (interface specification, Where requests meet).
   No bench run covers it.
-* Release 1.0 waits for a whole run that gives SIGNOFF PASS.
+* Release 1.0 waits for a release run that gives SIGNOFF PASS. Nothing is tagged.
 
 ## Building and testing
 
