@@ -14,7 +14,9 @@ Unless a figure names another run, the layout figures below come from the
 routed layout of commit c95e021, the layout of the record "Stack pads, macro
 clock gates and the whole sign-off of commit 0135e59". The figures of that
 record's whole sign-off run come from the layout of commit 0135e59, before the
-macro clock gates, and say so. Figures that rest on the macros' typical-only or
+macro clock gates, and say so. The whole sign-off of that layout, rebuilt from a clean
+checkout of commit 2181f82 (record "Whole sign-off of commit 2181f82 with the record
+renewed"), gave SIGNOFF PASS with the same figures. Figures that rest on the macros' typical-only or
 abstract views are marked as estimates.
 
 Clocks

@@ -84,3 +84,8 @@ The project's own checks that ``make signoff`` runs after the command all passed
 
 So every check of the design passed on the layout of commit ``c95e021``, and the release
 is not made: the record holds one figure of the older layout.
+
+Afterwards (2026-12-22, 14:34 to 19:02): the record was renewed by a whole run with
+``--record`` of commit ``2181f82`` on the same rebuilt layout, which gave SIGNOFF PASS
+(record "Whole sign-off of commit 2181f82 with the record renewed"). The release has not
+been run again yet.

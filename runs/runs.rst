@@ -261,3 +261,13 @@ standard-cell area without macros.
      - 0
      - 164,259 placed cells; SIGNOFF FAIL on the record's excepted endpoints alone (412 against 420)
      - First release run of commit 48654c4
+   * - whole run with --record, clean checkout (layout of v11 rebuilt exactly)
+     - 2181f82 (layout of c95e021)
+     - GDS, views, whole sign-off, own checks
+     - +0.0298 (routed, extracted, SS)
+     - 0
+     - +0.0055 (FF)
+     - 504 edges over
+     - 0
+     - 164,259 placed cells; SIGNOFF PASS, record renewed (412 excepted endpoints)
+     - Whole sign-off of commit 2181f82 with the record renewed

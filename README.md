@@ -20,58 +20,57 @@ standard cells elsewhere.
 ## State
 
 The design is routed at full size with scan, clock tree, power grid, a repair on the
-extracted routes and a merged GDS, and CI runs the flow through detailed routing. The
-design is **not signed off**.
+extracted routes and a merged GDS, and CI runs the flow through detailed routing.
 
-The last whole run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-commit `48654c4` (record "First release run of commit 48654c4"), rebuilt the layout of
-commit `c95e021` byte for byte and gave SIGNOFF FAIL on one item alone: the record's
-count of excepted endpoints (412 measured, 420 recorded from the older layout of commit
-`0135e59`). Every other check of the sign-off command that had something to judge
-passed, and so did every project check that `make signoff` runs after it. The record
-must be renewed from this layout and the release run again. Open items are listed below.
-`signoff/pending` is empty.
+The layout of commit `c95e021` is **signed off, not released**. `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit `2181f82` (record "Whole
+sign-off of commit 2181f82 with the record renewed") rebuilt that layout byte for byte
+and gave SIGNOFF PASS: 29 checks passed, none failed, and frozen, antenna, levels, faults
+and record had nothing to judge (the record was written, not compared). Every project
+check that `make signoff` runs after the command passed. The figures that this run wrote
+are committed in `runs/signoff.csv`. The release run before it, of commit `48654c4`
+(record "First release run of commit 48654c4"), had failed on that record alone (420
+excepted endpoints recorded from an older layout, 412 measured). The release has not run
+on the renewed record yet, and nothing is tagged. `signoff/pending` is empty.
 
 RTL freeze is declared at commit `19569ad` (2026-12-21), with the outline of
 190.512 x 285.120 um (see the plan, section Floorplan). The macro clock gates changed the
-RTL after freeze, on the report named above.
+RTL after freeze, on the report in the record "Stack pads, macro clock gates and the
+whole sign-off of commit 0135e59".
 
-Figures come from the record "Stack pads, macro clock gates and the whole sign-off of
-commit 0135e59". "c95e021" in the run column is the layout of that commit (build `v11`),
-measured by the flow, the project's checks and sign-off with `--only`. "whole run" is the
-whole sign-off of commit `0135e59` (the layout before the macro clock gates, build `v4`
-rebuilt from a clean checkout). "release run" is the release run of commit `48654c4` on
-the layout of `c95e021` (record "First release run of commit 48654c4"), which also
-repeated every "c95e021" figure of sign-off and of the project's checks unchanged. Bench
-runs are named by `+test`.
+Figures come from the whole run named above ("whole run" in the run column): the layout
+of commit `c95e021` (build `v11`) rebuilt from commit `2181f82`, measured by the flow,
+by sign-off and by the project's checks that `make signoff` runs. The release run of
+commit `48654c4` gave the same figures on the same layout. Bench runs are named by
+`+test`.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| clk_core setup, routed, every mode | 0 at SS | +29.8 ps at SS on sign-off's extraction (+19.0 by the flow), +136.7 TT, +179.5 FF | c95e021 |
-| hold, routed, every mode | 0 at SS and FF | +5.5 ps at FF on sign-off's extraction (+9.4 by the flow), +27.0 SS, +15.9 TT | c95e021 |
-| sign-off timing (slack, corners, electrical, parasitics) | pass | 63 of 63, 14 of 14, 19 of 19 and 3 of 3 items pass | c95e021 |
-| constraint audit (clocks, sdc, constrained, exceptions) | pass | pass in every mode: clock-pin slew 36.4 ps (at most 60), port register skew 17.2 ps (at most 35.7), 16 exceptions each with a reason and a path | release run |
+| clk_core setup, routed, every mode | 0 at SS | +29.8 ps at SS on sign-off's extraction (+19.0 by the flow), +136.7 TT, +179.5 FF | whole run |
+| hold, routed, every mode | 0 at SS and FF | +5.5 ps at FF on sign-off's extraction (+9.4 by the flow), +27.0 SS, +15.9 TT | whole run |
+| sign-off timing (slack, corners, electrical, parasitics) | pass | 63 of 63, 14 of 14, 19 of 19 and 3 of 3 items pass | whole run |
+| constraint audit (clocks, sdc, constrained, exceptions) | pass | pass in every mode: clock-pin slew 36.4 ps (at most 60), port register skew 17.2 ps (at most 35.7), 16 exceptions each with a reason and a path | whole run |
 | throughput ratio | at least 0.99 | 0.9925 / min(1, 16 x 11 / 160) = 0.9925 | bench `workload` |
 | request latency | at most 10 cycles | 9 | bench `latency` |
 | data latency | at most 8 cycles | 6 | bench `latency` |
-| size | about 82,000 placed instances (the specification's estimate) | 140,761 synthesized cells; the plan's derivation at T = 11 gives about 172,000 placed instances without fill, and T = 10 misses the throughput goal (0.9367) | c95e021; the plan, section Planned size at T = 11 |
+| size | about 82,000 placed instances (the specification's estimate) | 140,737 synthesized cells; the plan's derivation at T = 11 gives about 172,000 placed instances without fill, and T = 10 misses the throughput goal (0.9367) | whole run; the plan, section Planned size at T = 11 |
 | outline | height 1.5 x width at 62%, frozen | 190.512 x 285.120 um | whole run (goal `die_area_um2`) |
-| SLVT share | at most 25% of cells | 7.85% of standard cells | c95e021 |
-| clock skew | 60 ps | 38.5 ps at SS, 28.1 TT, 32.4 FF | c95e021 |
-| clock insertion delay | 380 ps | 284.0 to 322.5 ps at SS | c95e021 |
-| routing | no router marker, signals on M1 to M7 | 0 markers; global-route overflow 504 edges on M6 over the join register files (923 before the thin stack pads) | c95e021 |
-| DRC and LVS (sign-off decks) | no class beyond a stock block's | DRC: none judged in 116 of the 580 windows (66,710 markers in 18 rules that stock blocks break too); LVS 7 of 7 items | c95e021 |
-| idle power | at most 15% of full load | 13.9% (7.20 of 51.70 mW, TT, extracted) | c95e021 |
-| quarter-load power | at most 40% of full load | 37.2% | c95e021 |
-| no SRAM enabled in an idle cycle | none | none in 5,140 idle cycles | c95e021 |
-| static IR drop | 2.4% at the peak workload | 1.43% VDD (10.0 mV), 1.63% VSS (11.4 mV) at 109.1 mW, of which 68.0 mW in the macros; an estimate on the macros' typical-only Liberty, which gives each macro more power than the specification, so the target holds if this figure holds | c95e021 |
-| control outputs after reset | never unknown | 12 of 12 known | c95e021 |
-| scan | 32 chains, placement-ordered, flush | 32 chains of 1,168 or 1,169 flops, 1 lockup latch, flush passes on every chain | c95e021 |
-| equivalence, routed netlist and RTL | proved | proved (scan_en at 0) | c95e021 |
-| coverage | 90% of lines and branches | 99.84% and 99.80% | release run |
-| mutants | 26 of 30, 14 of 20 | 100% of 30 and of 20 (survivor 92 caught) | release run |
-| MBIST on the final netlist | passes in sign-off's gate simulation | `mbist` and `mbist_fault` pass on the synthesized and the final netlist, from random starts and all ones (24 of 24 runs) | c95e021 |
-| timing models | agree with the routed timing | 5,630 of 5,630 figures a corner within 0.5 ps or 1% | c95e021 |
+| SLVT share | at most 25% of cells | 7.85% of standard cells | whole run |
+| clock skew | 60 ps | 38.5 ps at SS, 28.1 TT, 32.4 FF | whole run |
+| clock insertion delay | 380 ps | 284.0 to 322.5 ps at SS | whole run |
+| routing | no router marker, signals on M1 to M7 | 0 markers; global-route overflow 504 edges on M6 over the join register files (923 before the thin stack pads) | whole run |
+| DRC and LVS (sign-off decks) | no class beyond a stock block's | DRC: none judged in 116 of the 580 windows (66,710 markers in 18 rules that stock blocks break too); LVS 7 of 7 items | whole run |
+| idle power | at most 15% of full load | 13.9% (7.20 of 51.70 mW, TT, extracted) | whole run |
+| quarter-load power | at most 40% of full load | 37.2% | whole run |
+| no SRAM enabled in an idle cycle | none | none in 5,140 idle cycles | whole run |
+| static IR drop | 2.4% at the peak workload | 1.43% VDD (10.0 mV), 1.63% VSS (11.4 mV) at 109.1 mW, of which 68.0 mW in the macros; an estimate on the macros' typical-only Liberty, which gives each macro more power than the specification, so the target holds if this figure holds | whole run |
+| control outputs after reset | never unknown | 12 of 12 known | whole run |
+| scan | 32 chains, placement-ordered, flush | 32 chains of 1,168 or 1,169 flops, 1 lockup latch, flush passes on every chain | whole run |
+| equivalence, routed netlist and RTL | proved | proved (scan_en at 0) | whole run |
+| coverage | 90% of lines and branches | 99.84% and 99.80% | whole run |
+| mutants | 26 of 30, 14 of 20 | 100% of 30 and of 20 (survivor 92 caught) | whole run |
+| MBIST on the final netlist | passes in sign-off's gate simulation | `mbist` and `mbist_fault` pass on the synthesized and the final netlist, from random starts and all ones (24 of 24 runs) | whole run |
+| timing models | agree with the routed timing | 5,630 of 5,630 figures a corner within 0.5 ps or 1% | whole run |
 
 ## What is closed and what is open
 
@@ -88,7 +87,11 @@ Closed:
 * The flow from synthesis to a routed, filled and merged GDS, with scan stitching, the
   clock tree, the power grid, a repair on the extracted routes and the routed checks, all
   in CI. A rebuild from a clean checkout gives the same layout byte for byte at the
-  pinned four threads (`final.def` of commit `0135e59` rebuilt equal to build `v4`).
+  pinned four threads (`final.def` of the layout of commit `c95e021` rebuilt equal to
+  build `v11` by the release run of `48654c4` and by the whole run of `2181f82`).
+* The whole sign-off of the layout of commit `c95e021`: SIGNOFF PASS from a clean
+  checkout of commit `2181f82`, with every project check passing and the record renewed
+  from that run.
 * The hand-off views (`make views`): GDS, abstract LEF, Liberty at SS, TT and FF, the
   final netlist with and without supply pins, SPEF and the constraints of each mode. The
   LEF and the models are committed in `views/`, and sign-off holds them equal to a
@@ -99,10 +102,8 @@ Closed:
 
 Open:
 
-* The release run of commit `48654c4` failed on the record alone: `runs/signoff.csv`
-  holds 420 excepted endpoints from the layout of commit `0135e59`, and the layout of
-  `c95e021` has 412. The constraint audit's figures must be recorded again
-  (`--only exceptions --record`) and the release run again.
+* Release 1.0: the release run (`make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout, about 4.4 hours) has not run on the renewed record. Nothing is tagged.
 * Hold at FF is met by 5.5 ps on sign-off's extraction of the layout of commit `c95e021`.
   A top that reads hold inside the block a few ps worse than the block alone has little
   room.
@@ -112,7 +113,6 @@ Open:
   after its pull, which only a home that breaks the protocol sends, can lose a poison mark
   or put it on the next chunk of that ID (interface specification, Where requests meet).
   No bench run covers it.
-* Release 1.0 waits for a release run that gives SIGNOFF PASS. Nothing is tagged.
 
 ## Building and testing
 
