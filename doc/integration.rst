@@ -14,9 +14,12 @@ Unless a figure names another run, the layout figures below come from the
 routed layout of commit c95e021, the layout of the record "Stack pads, macro
 clock gates and the whole sign-off of commit 0135e59". The figures of that
 record's whole sign-off run come from the layout of commit 0135e59, before the
-macro clock gates, and say so. The whole sign-off of that layout, rebuilt from a clean
+macro clock gates, and say so. The whole sign-off of the layout of commit c95e021, rebuilt from a clean
 checkout of commit 2181f82 (record "Whole sign-off of commit 2181f82 with the record
-renewed"), gave SIGNOFF PASS with the same figures. Figures that rest on the macros' typical-only or
+renewed"), gave SIGNOFF PASS with the same figures, and so did the release run of
+commit a2cf690, which is release 1.0, tagged v1.0 (record "Release 1.0: release run of
+commit a2cf690"). The views of release 1.0 are the ones that ``make views`` builds from
+a checkout of v1.0. Figures that rest on the macros' typical-only or
 abstract views are marked as estimates.
 
 Clocks

@@ -87,5 +87,6 @@ is not made: the record holds one figure of the older layout.
 
 Afterwards (2026-12-22, 14:34 to 19:02): the record was renewed by a whole run with
 ``--record`` of commit ``2181f82`` on the same rebuilt layout, which gave SIGNOFF PASS
-(record "Whole sign-off of commit 2181f82 with the record renewed"). The release has not
-been run again yet.
+(record "Whole sign-off of commit 2181f82 with the record renewed"). The release run of
+commit ``a2cf690``, which carries that record, then gave SIGNOFF PASS on the same layout
+(record "Release 1.0: release run of commit a2cf690").

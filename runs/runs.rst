@@ -271,3 +271,13 @@ standard-cell area without macros.
      - 0
      - 164,259 placed cells; SIGNOFF PASS, record renewed (412 excepted endpoints)
      - Whole sign-off of commit 2181f82 with the record renewed
+   * - release run, clean checkout (layout of v11 rebuilt exactly); release 1.0
+     - a2cf690 (layout of c95e021)
+     - GDS, views, whole sign-off with release bars, own checks
+     - +0.0298 (routed, extracted, SS)
+     - 0
+     - +0.0055 (FF)
+     - 504 edges over
+     - 0
+     - 164,259 placed cells; SIGNOFF PASS with the record compared (412 excepted endpoints); tagged v1.0
+     - Release 1.0: release run of commit a2cf690

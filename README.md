@@ -22,55 +22,57 @@ standard cells elsewhere.
 The design is routed at full size with scan, clock tree, power grid, a repair on the
 extracted routes and a merged GDS, and CI runs the flow through detailed routing.
 
-The layout of commit `c95e021` is **signed off, not released**. `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit `2181f82` (record "Whole
-sign-off of commit 2181f82 with the record renewed") rebuilt that layout byte for byte
-and gave SIGNOFF PASS: 29 checks passed, none failed, and frozen, antenna, levels, faults
-and record had nothing to judge (the record was written, not compared). Every project
-check that `make signoff` runs after the command passed. The figures that this run wrote
-are committed in `runs/signoff.csv`. The release run before it, of commit `48654c4`
-(record "First release run of commit 48654c4"), had failed on that record alone (420
-excepted endpoints recorded from an older layout, 412 measured). The release has not run
-on the renewed record yet, and nothing is tagged. `signoff/pending` is empty.
+**Release 1.0 is commit `a2cf690`, tagged `v1.0`.** `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit (record "Release 1.0:
+release run of commit a2cf690") rebuilt the layout of commit `c95e021` byte for byte and
+gave SIGNOFF PASS with the release bars: 30 checks passed, none failed, frozen, antenna,
+levels and faults had nothing to judge, and the record compared every figure of
+`runs/signoff.csv` equal. Every project check that `make signoff` runs after the command
+passed. The first release run, of commit `48654c4`, had failed on a record figure of an
+older layout alone (record "First release run of commit 48654c4"); the whole run of commit
+`2181f82` renewed the record (record "Whole sign-off of commit 2181f82 with the record
+renewed"). `signoff/pending` is empty. Work after the release starts from `v1.0`, and
+`make signoff` still rebuilds and signs off the released design.
 
 RTL freeze is declared at commit `19569ad` (2026-12-21), with the outline of
 190.512 x 285.120 um (see the plan, section Floorplan). The macro clock gates changed the
 RTL after freeze, on the report in the record "Stack pads, macro clock gates and the
 whole sign-off of commit 0135e59".
 
-Figures come from the whole run named above ("whole run" in the run column): the layout
-of commit `c95e021` (build `v11`) rebuilt from commit `2181f82`, measured by the flow,
-by sign-off and by the project's checks that `make signoff` runs. The release run of
-commit `48654c4` gave the same figures on the same layout. Bench runs are named by
-`+test`.
+Figures come from the release run of commit `a2cf690` ("release" in the run column): the
+layout of commit `c95e021` (build `v11`) rebuilt from that commit, measured by the flow, by
+sign-off and by the project's checks that `make signoff` runs. The release run of commit
+`48654c4` and the whole run of commit `2181f82` gave the same figures on the same layout.
+Bench runs are named by `+test`; "CI" is `make ci` on a clean checkout of `a2cf690`,
+whose routed netlist equals the release run's.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| clk_core setup, routed, every mode | 0 at SS | +29.8 ps at SS on sign-off's extraction (+19.0 by the flow), +136.7 TT, +179.5 FF | whole run |
-| hold, routed, every mode | 0 at SS and FF | +5.5 ps at FF on sign-off's extraction (+9.4 by the flow), +27.0 SS, +15.9 TT | whole run |
-| sign-off timing (slack, corners, electrical, parasitics) | pass | 63 of 63, 14 of 14, 19 of 19 and 3 of 3 items pass | whole run |
-| constraint audit (clocks, sdc, constrained, exceptions) | pass | pass in every mode: clock-pin slew 36.4 ps (at most 60), port register skew 17.2 ps (at most 35.7), 16 exceptions each with a reason and a path | whole run |
+| clk_core setup, routed, every mode | 0 at SS | +29.8 ps at SS on sign-off's extraction (+19.0 by the flow), +136.7 TT, +179.5 FF | release |
+| hold, routed, every mode | 0 at SS and FF | +5.5 ps at FF on sign-off's extraction (+9.4 by the flow), +27.0 SS, +15.9 TT | release |
+| sign-off timing (slack, corners, electrical, parasitics) | pass | 63 of 63, 14 of 14, 19 of 19 and 3 of 3 items pass | release |
+| constraint audit (clocks, sdc, constrained, exceptions) | pass | pass in every mode: clock-pin slew 36.4 ps (at most 60), port register skew 17.2 ps (at most 35.7), 16 exceptions each with a reason and a path | release |
 | throughput ratio | at least 0.99 | 0.9925 / min(1, 16 x 11 / 160) = 0.9925 | bench `workload` |
 | request latency | at most 10 cycles | 9 | bench `latency` |
 | data latency | at most 8 cycles | 6 | bench `latency` |
-| size | about 82,000 placed instances (the specification's estimate) | 140,737 synthesized cells; the plan's derivation at T = 11 gives about 172,000 placed instances without fill, and T = 10 misses the throughput goal (0.9367) | whole run; the plan, section Planned size at T = 11 |
-| outline | height 1.5 x width at 62%, frozen | 190.512 x 285.120 um | whole run (goal `die_area_um2`) |
-| SLVT share | at most 25% of cells | 7.85% of standard cells | whole run |
-| clock skew | 60 ps | 38.5 ps at SS, 28.1 TT, 32.4 FF | whole run |
-| clock insertion delay | 380 ps | 284.0 to 322.5 ps at SS | whole run |
-| routing | no router marker, signals on M1 to M7 | 0 markers; global-route overflow 504 edges on M6 over the join register files (923 before the thin stack pads) | whole run |
-| DRC and LVS (sign-off decks) | no class beyond a stock block's | DRC: none judged in 116 of the 580 windows (66,710 markers in 18 rules that stock blocks break too); LVS 7 of 7 items | whole run |
-| idle power | at most 15% of full load | 13.9% (7.20 of 51.70 mW, TT, extracted) | whole run |
-| quarter-load power | at most 40% of full load | 37.2% | whole run |
-| no SRAM enabled in an idle cycle | none | none in 5,140 idle cycles | whole run |
-| static IR drop | 2.4% at the peak workload | 1.43% VDD (10.0 mV), 1.63% VSS (11.4 mV) at 109.1 mW, of which 68.0 mW in the macros; an estimate on the macros' typical-only Liberty, which gives each macro more power than the specification, so the target holds if this figure holds | whole run |
-| control outputs after reset | never unknown | 12 of 12 known | whole run |
-| scan | 32 chains, placement-ordered, flush | 32 chains of 1,168 or 1,169 flops, 1 lockup latch, flush passes on every chain | whole run |
-| equivalence, routed netlist and RTL | proved | proved (scan_en at 0) | whole run |
-| coverage | 90% of lines and branches | 99.84% and 99.80% | whole run |
-| mutants | 26 of 30, 14 of 20 | 100% of 30 and of 20 (survivor 92 caught) | whole run |
-| MBIST on the final netlist | passes in sign-off's gate simulation | `mbist` and `mbist_fault` pass on the synthesized and the final netlist, from random starts and all ones (24 of 24 runs) | whole run |
-| timing models | agree with the routed timing | 5,630 of 5,630 figures a corner within 0.5 ps or 1% | whole run |
+| size | about 82,000 placed instances (the specification's estimate) | 140,737 synthesized cells; the plan's derivation at T = 11 gives about 172,000 placed instances without fill, and T = 10 misses the throughput goal (0.9367) | release; the plan, section Planned size at T = 11 |
+| outline | height 1.5 x width at 62%, frozen | 190.512 x 285.120 um | release (goal `die_area_um2`) |
+| SLVT share | at most 25% of cells | 7.85% of standard cells | release |
+| clock skew | 60 ps | 38.5 ps at SS, 28.1 TT, 32.4 FF | release |
+| clock insertion delay | 380 ps | 284.0 to 322.5 ps at SS | release |
+| routing | no router marker, signals on M1 to M7 | 0 markers; global-route overflow 504 edges on M6 over the join register files (923 before the thin stack pads) | release |
+| DRC and LVS (sign-off decks) | no class beyond a stock block's | DRC: none judged in 116 of the 580 windows (66,710 markers in 18 rules that stock blocks break too); LVS 7 of 7 items | release |
+| idle power | at most 15% of full load | 13.9% (7.20 of 51.70 mW, TT, extracted) | release |
+| quarter-load power | at most 40% of full load | 37.2% | release |
+| no SRAM enabled in an idle cycle | none | none in 5,140 idle cycles | release |
+| static IR drop | 2.4% at the peak workload | 1.43% VDD (10.0 mV), 1.63% VSS (11.4 mV) at 109.1 mW, of which 68.0 mW in the macros; an estimate on the macros' typical-only Liberty, which gives each macro more power than the specification, so the target holds if this figure holds | release |
+| control outputs after reset | never unknown | 12 of 12 known | release |
+| scan | 32 chains, placement-ordered, flush | 32 chains of 1,168 or 1,169 flops, 1 lockup latch, flush passes on every chain | release |
+| equivalence, routed netlist and RTL | proved | the final netlist proved equal to the synthesized one (sign-off, scan_en at 0); the RTL proved equal to the synthesized and to the routed netlist (the project's proof, scan_en at 0); sign-off's own match with the RTL leaves 144 of 115,189 compare points of the buffer's S3 line register to 20,000 random cycles | release; CI |
+| coverage | 90% of lines and branches | 99.84% and 99.80% | release |
+| mutants | 26 of 30, 14 of 20 | 100% of 30 and of 20 (survivor 92 caught) | release |
+| MBIST on the final netlist | passes in sign-off's gate simulation | `mbist` and `mbist_fault` pass on the synthesized and the final netlist, from random starts and all ones (24 of 24 runs) | release |
+| timing models | agree with the routed timing | 5,630 of 5,630 figures a corner within 0.5 ps or 1% | release |
 
 ## What is closed and what is open
 
@@ -88,10 +90,11 @@ Closed:
   clock tree, the power grid, a repair on the extracted routes and the routed checks, all
   in CI. A rebuild from a clean checkout gives the same layout byte for byte at the
   pinned four threads (`final.def` of the layout of commit `c95e021` rebuilt equal to
-  build `v11` by the release run of `48654c4` and by the whole run of `2181f82`).
-* The whole sign-off of the layout of commit `c95e021`: SIGNOFF PASS from a clean
-  checkout of commit `2181f82`, with every project check passing and the record renewed
-  from that run.
+  build `v11` by the release runs of `48654c4` and `a2cf690` and by the whole run of
+  `2181f82`).
+* Release 1.0 (`v1.0`, commit `a2cf690`): SIGNOFF PASS with the release bars from a
+  clean checkout, every project check passing, the record compared equal. Before it, the
+  whole sign-off of commit `2181f82` renewed the record.
 * The hand-off views (`make views`): GDS, abstract LEF, Liberty at SS, TT and FF, the
   final netlist with and without supply pins, SPEF and the constraints of each mode. The
   LEF and the models are committed in `views/`, and sign-off holds them equal to a
@@ -102,8 +105,6 @@ Closed:
 
 Open:
 
-* Release 1.0: the release run (`make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout, about 4.4 hours) has not run on the renewed record. Nothing is tagged.
 * Hold at FF is met by 5.5 ps on sign-off's extraction of the layout of commit `c95e021`.
   A top that reads hold inside the block a few ps worse than the block alone has little
   room.
@@ -113,6 +114,10 @@ Open:
   after its pull, which only a home that breaks the protocol sends, can lose a poison mark
   or put it on the next chunk of that ID (interface specification, Where requests meet).
   No bench run covers it.
+* Sign-off's match of the final netlist with the RTL is not a full proof: 144 compare
+  points of the buffer's S3 line register rest on 20,000 random cycles. The project's own
+  proof, which `make ci` runs, proves the RTL equal to the routed netlist with `scan_en` at
+  0; neither compares the scan outputs.
 
 ## Building and testing
 
