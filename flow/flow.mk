@@ -56,9 +56,11 @@ $(BUILD_DIR)/5_groute.odb: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/cor
 $(BUILD_DIR)/6_fill.odb: $(BUILD_DIR)/5_groute.odb flow/route.tcl flow/corners.tcl $(FLOW_COMMON)
 	$(call run_stage,route)
 
-# The last repair works on the extracted routes, and its changes are routed again.
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/6_fill.odb flow/eco.tcl \
-    flow/corners.tcl $(FLOW_COMMON) $(SDC_FILES)
+# The last repair works on the extracted routes, and its changes are routed again. An ECO's
+# folder sets FINAL_INPUTS empty, since its own stage wrote the database.
+FINAL_INPUTS ?= $(BUILD_DIR)/6_fill.odb flow/eco.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC_FILES)
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(FINAL_INPUTS)
 	$(call run_stage,eco)
 
 # PICTURE
@@ -92,7 +94,9 @@ GDS_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
            $(ASAP7_DIR)/lef/fakeram7_128x64.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
 GDS_CELLS = $(foreach tag,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def
+# The merge stamps the library and each structure with the time of writing, so the dates are
+# cleared afterwards, and a rebuild of the same layout gives the same stream.
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def scripts/gds_clear_dates.py
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set: the platform's layouts are under it" >&2; exit 1; }
 	@mkdir -p $(BUILD_DIR)/logs
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)|' \
@@ -101,6 +105,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD_DIR)/final.lyt \
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/gds.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	python3 scripts/gds_clear_dates.py $@ || { rm -f $@; exit 1; }
 
 # CHECKS
 # The tree is measured as routed, on the extracted parasitics.
@@ -161,8 +166,10 @@ $(BUILD_DIR)/reports/routed_summary.txt: $(BUILD_DIR)/final.spef $(BUILD_DIR)/re
 
 # The gate fails on what CI must not pass: router markers, unrouted nets, an unconnected supply,
 # unconstrained endpoints, constraints that match nothing, and negative slack without a pending row.
+ROUTE_GATE_OPTIONS ?=
+
 route-gate: $(BUILD_DIR)/reports/routed_summary.txt
-	python3 scripts/route_gate.py --reports $(BUILD_DIR)/reports --logs $(BUILD_DIR)/logs --pending signoff/pending
+	python3 scripts/route_gate.py --reports $(BUILD_DIR)/reports --logs $(BUILD_DIR)/logs --pending signoff/pending $(ROUTE_GATE_OPTIONS)
 
 # IR SOURCES
 # Sign-off feeds the supply at the bumps' points on the M9 straps; the committed list must match
@@ -183,7 +190,7 @@ bump-sources-current: $(BUILD_DIR)/final.def scripts/bump_sources.py
 # begins with a line naming its generator and the last commit that changed the design's inputs; the
 # committed abstract and models are copies of these (signoff/dws.toml compares them).
 VIEWS_DIR = $(BUILD_DIR)/views
-VIEW_INPUTS = rtl design.json models constraints tools flow/*.tcl flow/*.txt
+VIEW_INPUTS = rtl design.json models constraints tools/*.tcl tools/*.mk tools/*.sh tools/*.py flow/*.tcl flow/*.txt
 VIEW_COMMIT = $(shell git log -1 --format=%h -- $(VIEW_INPUTS))$(if $(shell git status --porcelain -- $(VIEW_INPUTS)),-modified)
 VIEW_MODES = func shift mbist
 .PHONY: views
@@ -204,7 +211,7 @@ views: $(VIEWS_DIR)/dws.lef $(BUILD_DIR)/final.gds
 	done
 	cd $(VIEWS_DIR) && { \
 	  echo "Hand-off views of dws, written by make views, from the routed layout of commit $(VIEW_COMMIT)"; \
-	  echo "dws.gds is final.gds, merged from final.def and the cells' layouts by the platform's def2stream.py"; \
+	  echo "dws.gds is final.gds, merged from final.def and the cells' layouts by the platform's def2stream.py, with its dates cleared"; \
 	  echo; sha256sum dws.gds dws.lef dws.v dws_pg.v dws_SS.lib dws_TT.lib dws_FF.lib \
 	    dws_SS.spef dws_TT.spef dws_FF.spef $(foreach mode,$(VIEW_MODES),dws_$(mode).sdc); } > MANIFEST.txt
 	ls -l $(VIEWS_DIR)

@@ -47,10 +47,12 @@ def main():
     parser.add_argument("--reports", type=Path, required=True)
     parser.add_argument("--logs", type=Path, required=True)
     parser.add_argument("--pending", type=Path, required=True)
+    # The router's reports in the order of the routing runs; markers count from the last.
+    parser.add_argument("--drc", nargs="+", default=["route_drc.rpt", "eco_drc.rpt"])
     args = parser.parse_args()
 
     summary_file = args.reports / "routed_summary.txt"
-    drc_files = [args.reports / "route_drc.rpt", args.reports / "eco_drc.rpt"]
+    drc_files = [args.reports / name for name in args.drc]
     setup_file = args.reports / "routed_check_setup.txt"
     log_files = [args.logs / f"{name}.log" for name in ("extract", "routed_timing_SS", "routed_timing_TT", "routed_timing_FF")]
     for path in [summary_file, setup_file, args.pending] + drc_files + log_files:
