@@ -10,17 +10,16 @@ connect, clock, reset, test and power the block. Port behaviour is in the
 Emmonsite-DWS interface specification, and the derivations are in the
 Emmonsite-DWS block plan and specification.
 
-Unless a figure names another run, the layout figures below come from the
-routed layout of commit c95e021, the layout of the record "Stack pads, macro
-clock gates and the whole sign-off of commit 0135e59". The figures of that
-record's whole sign-off run come from the layout of commit 0135e59, before the
-macro clock gates, and say so. The whole sign-off of the layout of commit c95e021, rebuilt from a clean
-checkout of commit 2181f82 (record "Whole sign-off of commit 2181f82 with the record
-renewed"), gave SIGNOFF PASS with the same figures, and so did the release run of
-commit a2cf690, which is release 1.0, tagged v1.0 (record "Release 1.0: release run of
-commit a2cf690"). The views of release 1.0 are the ones that ``make views`` builds from
-a checkout of v1.0. Figures that rest on the macros' typical-only or
-abstract views are marked as estimates.
+Release 1.1 is release 1.0's routed layout (commit c95e021) with a hold ECO on
+it, which inserted 7,957 delay cells and changed nothing else (record "Hold ECO
+on release 1.0's routed layout"). Unless a figure names another run or layout,
+the layout figures below come from the ECO's routed layout, which ``make eco``
+rebuilds from commit 39a2f18. Figures of release 1.0 come from the layout of
+commit c95e021, whose whole sign-off from a clean checkout of commit a2cf690 is
+release 1.0 (record "Release 1.0: release run of commit a2cf690"). The views of
+release 1.1 are the ones that ``make eco-views`` builds, and ``make views``
+still builds those of release 1.0. Figures that rest on the macros'
+typical-only or abstract views are marked as estimates.
 
 Clocks
 ======
@@ -60,7 +59,8 @@ Insertion delay and skew
 
 The chip's clock spine balances the eight splitters against each other with
 the insertion delay below. The figures come from the project's clock tree
-check on the routed and extracted layout of commit c95e021. Each is the late
+check on the ECO's routed and extracted layout. The ECO left the tree as it was,
+and the figures lie within 0.3 ps of release 1.0's. Each is the late
 arrival of the rising edge from the clock pin, with no source latency and with
 the 5% late derate. The sinks are every register clock pin and every macro
 clock pin. ``clk_core`` has 37,354
@@ -77,49 +77,49 @@ sinks, 28 of them macro pins. ``clk_cfg`` has 68 and ``tck`` 75.
      - Skew
    * - ``clk_core``
      - SS
-     - 284.0
-     - 322.5
+     - 284.3
+     - 322.8
      - 38.5
    * - ``clk_core``
      - TT
-     - 218.4
-     - 246.5
-     - 28.1
+     - 218.7
+     - 246.7
+     - 28.0
    * - ``clk_core``
      - FF
-     - 181.4
-     - 213.8
+     - 181.6
+     - 214.0
      - 32.4
    * - ``clk_cfg``
      - SS
-     - 104.5
-     - 105.7
-     - 1.2
+     - 104.8
+     - 105.9
+     - 1.1
    * - ``clk_cfg``
      - TT
-     - 76.2
-     - 77.8
-     - 1.6
+     - 76.4
+     - 77.9
+     - 1.5
    * - ``clk_cfg``
      - FF
-     - 61.1
-     - 63.2
+     - 61.2
+     - 63.3
      - 2.1
    * - ``tck``
      - SS
-     - 147.4
-     - 152.8
+     - 147.6
+     - 152.9
      - 5.4
    * - ``tck``
      - TT
-     - 112.6
-     - 115.8
-     - 3.3
+     - 112.7
+     - 116.1
+     - 3.4
    * - ``tck``
      - FF
-     - 93.4
-     - 96.9
-     - 3.5
+     - 93.5
+     - 97.1
+     - 3.6
 
 The specification's limits are 380 ps of insertion and 60 ps of skew.
 
@@ -182,13 +182,85 @@ SS, against sign-off's bar of 35.7 ps.
      - BUFx2, 5 fF
 
 The figures hold at the slow corner (SS, 0.63 V, 100 C, 5% OCV), with hold also
-checked at the fast corner. On the layout of commit c95e021 the flow's routed
-timing over the three modes has a worst setup slack of +19.0 ps at SS and a
-worst hold slack of +9.4 ps at FF (+25.9 ps at SS and +16.7 ps at TT), and the
-router left no DRC marker. Sign-off's extraction reads hold at FF 4 ps tighter,
-+5.5 ps. Hold inside a block can read a few ps worse in the chip's flat timing
-than in the block alone, so the chip should time the block flat with its SPEF and
-report hold on the block's own paths, not only at its ports. The reset pins have no budget. Each is bounded to one
+checked at the fast corner. On the ECO's layout, sign-off's extraction reads a worst
+setup slack of +28.9 ps at SS over the three modes, and a worst hold slack of
++14.6 ps at FF (+25.7 ps at TT and +35.7 ps at SS), on a path from the buffer's
+S3 line register into a write-data pin of a buffer SRAM. The macros' hold
+requirement comes from their typical-only view, so that figure is an estimate.
+Release 1.0 read +5.5 ps at FF on the same kind of path. Hold inside a block
+reads 4 to 6 ps worse in the chip's flat timing than in the block alone, which
+leaves at least +8 ps at the top, so the chip should still time the block flat
+with its SPEF and report hold on the block's own paths, not only at its ports.
+
+The timing models give each input a hold arc to its clock pin. Because the port
+registers are clocked about one insertion delay after the clock pin, the
+``clk_core`` inputs must hold their data for most of that delay after the edge
+at the pin. The table gives the largest hold requirement of each group at the
+smallest slews of the tables (``make port-hold-arcs``, on the committed models).
+The ECO's delay cells on the ``cfg_`` and ``cpl_`` inputs lowered theirs.
+
+.. list-table:: Largest hold requirement of an input at its clock pin (ps)
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Ports
+     - Clock
+     - 1.1 SS
+     - 1.1 TT
+     - 1.1 FF
+     - 1.0 SS
+     - 1.0 TT
+     - 1.0 FF
+   * - ``in_*``
+     - ``clk_core``
+     - 203.2
+     - 163.2
+     - 146.5
+     - 202.6
+     - 164.9
+     - 150.8
+   * - ``cpl_*``
+     - ``clk_core``
+     - 189.9
+     - 147.5
+     - 126.9
+     - 189.6
+     - 155.7
+     - 137.8
+   * - ``fab_*``
+     - ``clk_core``
+     - 199.3
+     - 158.9
+     - 140.0
+     - 203.1
+     - 161.3
+     - 140.4
+   * - ``cfg_*``
+     - ``clk_cfg``
+     - 5.6
+     - 13.0
+     - 17.8
+     - 27.3
+     - 28.6
+     - 27.9
+   * - ``tdi``
+     - ``tck``
+     - -89.3
+     - -42.6
+     - -12.9
+     - -89.3
+     - -42.6
+     - -12.9
+   * - ``tms``
+     - ``tck``
+     - -82.5
+     - -43.2
+     - -16.4
+     - -82.8
+     - -43.4
+     - -16.5
+
+The reset pins have no budget. Each is bounded to one
 ``clk_core`` period into its synchroniser or, for ``trst_n``, the TAP's
 asynchronous clear.
 

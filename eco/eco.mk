@@ -79,3 +79,19 @@ eco-equiv: $(ECO_DIR)/final.v
 .PHONY: eco-route-gate
 eco-route-gate: eco-routed-timing
 	$(ECO_MAKE) route-gate ROUTE_GATE_OPTIONS="--drc eco_drc.rpt"
+
+# PORT HOLD ARCS
+# The largest hold requirement of each port group in the committed models of both releases.
+.PHONY: port-hold-arcs
+port-hold-arcs:
+	python3 scripts/port_hold_arcs.py $(foreach corner,SS TT FF,views/dws_$(corner).lib) \
+	  $(foreach corner,SS TT FF,views/release_1_0/dws_$(corner).lib)
+
+# MAP OF THE ADDED CELLS
+# Where the ECO's cells went, one pixel a micron, with the macros in grey.
+ECO_CELL_MAP ?= doc/eco_hold_cells.png
+.PHONY: eco-cell-map
+eco-cell-map: $(ECO_DIR)/final.def $(ECO_START) scripts/cell_map.py
+	python3 scripts/cell_map.py --start $(BUILD)/final.def --final $(ECO_DIR)/final.def \
+	  --macro fakeram7_128x64=16.72,21.6 --macro fakeregfile_64x64=8.36,28.0 --out $(ECO_DIR)/eco_hold_cells.ppm
+	magick $(ECO_DIR)/eco_hold_cells.ppm -filter point -resize 200% $(ECO_CELL_MAP)
