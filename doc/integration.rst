@@ -573,7 +573,9 @@ Power
 
 The shares are of standard-cell power, as the specification's targets are. They
 come from the power ratio check (``make power-ratios``) on the routed layout of
-commit c95e021, which also lists the macros' power from the kit's Liberty. A
+commit c95e021. On the ECO's layout the check read 13.8% idle and 37.2% at a
+quarter load, with 52.04 mW of full-load standard-cell power against 51.70 mW.
+The check also lists the macros' power from the kit's Liberty. A
 macro takes a clock edge only when it is enabled, so the macro power follows
 the load. No macro is enabled in the 5,140 idle cycles of the same layout's
 idle macro check. The power breakdown of the idle run
@@ -615,18 +617,20 @@ estimates.
 Hand-off views
 ==============
 
-``make views`` writes every view into the ``views`` folder of the build folder
-(``build/dws/views``). The Liberty models come from the routed database with its
+``make eco-views`` writes every view of release 1.1 into the ``views`` folder of the
+ECO's build folder (``build/dws_eco/views``), and ``make views`` those of release 1.0
+into ``build/dws/views``, in the same way. The Liberty models come from the routed database with its
 SPEF, one corner a session, and the abstract and the netlist with supply pins
 from the SS session. The constraints of each mode are written from the routed
 database with its SPEF, one mode a session. The GDS, netlist and SPEF are copied
 from their stages. Every text view begins with a line that names its generator
 and the last commit that changed the layout's inputs. A GDS has no room for such
 a line, so ``MANIFEST.txt`` names the GDS's generator and gives the checksum of
-every view. The abstract and the three timing models are also committed,
-in the ``views`` folder of the repository. The committed copies come from the
-layout of commit c95e021, and sign-off's rebuilt check holds them equal to a
-rebuild.
+every view, and the GDS is written without dates, so a rebuild gives the same
+stream (release 1.1's ``dws.gds`` has SHA-256 ``77b7cbcbbbed...``). The abstract
+and the three timing models are also committed, release 1.1's in the ``views``
+folder of the repository and release 1.0's in ``views/release_1_0``. Each
+release's sign-off configuration holds its own equal to a rebuild.
 
 .. list-table::
    :header-rows: 1
@@ -679,8 +683,8 @@ the notes "Tools" of the tools folder.
 
 The timing model check (``make timing-model-check``) compares each corner's
 model with the routed design's own setup, hold and clock-to-output at the port
-budgets. On the layout of commit c95e021 all 5,630 figures of each corner agree
-within 0.5 ps or 1%. The chip's timing should allow for three points:
+budgets. On the ECO's layout, as on the layout of commit c95e021, all 5,630
+figures of each corner agree within 0.5 ps or 1%. The chip's timing should allow for three points:
 
 * The clock-to-output arcs of the outputs are nominal. The chip's timer must
   apply the 5% cell derates to them.

@@ -112,9 +112,10 @@ Figures
 What the release holds, and what it does not
 --------------------------------------------
 
-Release 1.0 is commit ``a2cf690``, tagged ``v1.0``. Its views are the ones that
+Release 1.0 is commit ``a2cf690``. Its views are the ones that
 ``make views`` builds from this layout: the GDS, the abstract LEF and the timing models at
-SS, TT and FF (the LEF and the models committed in ``views/``), the final netlist with and
+SS, TT and FF (the LEF and the models committed in ``views/`` at that commit, and in
+``views/release_1_0/`` from release 1.1 on), the final netlist with and
 without supply pins, SPEF at each corner and the constraints of each mode. The integration
 notes and the interface specification describe this layout.
 

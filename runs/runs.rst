@@ -279,5 +279,15 @@ standard-cell area without macros.
      - +0.0055 (FF)
      - 504 edges over
      - 0
-     - 164,259 placed cells; SIGNOFF PASS with the record compared (412 excepted endpoints); tagged v1.0
+     - 164,259 placed cells; SIGNOFF PASS with the record compared (412 excepted endpoints)
      - Release 1.0: release run of commit a2cf690
+   * - hold ECO on release 1.0's routed database (18 ps, every placed cell locked)
+     - 39a2f18 (layout of c95e021 with the ECO)
+     - GDS, views, own checks, sign-off frozen and slack
+     - +0.0289 (routed, extracted, SS)
+     - 0
+     - +0.0146 (FF)
+     - 504 edges over (release 1.0's route, kept)
+     - 0
+     - 7,957 delay cells added, none resized or moved; 16,053 nets rerouted
+     - Hold ECO on release 1.0's routed layout
