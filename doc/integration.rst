@@ -43,7 +43,8 @@ Clocks
      - 2.5 ns
      - x = 5.148 um
      - Chip register clock
-     - Asynchronous to ``clk_core``. Feeds only the register port handshake
+     - Asynchronous to ``clk_core``. Feeds only the register port handshake,
+       and may stop while no access is in flight
    * - ``tck``
      - 10 ns
      - x = 105.180 um
@@ -270,10 +271,11 @@ Register port
 The register port is a four-phase request/acknowledge handshake on ``clk_cfg``
 with 16-bit byte addresses and 32-bit data. The host holds ``cfg_we``,
 ``cfg_addr`` and ``cfg_wdata`` while ``cfg_req`` is high and waits for
-``cfg_ack`` to fall before the next request. An access takes about 18 ns. The
-register map is in the Emmonsite-DWS interface specification, section
-Registers. At reset the block is enabled with 32 request credits and a retry
-limit of 8, so it runs without any register write.
+``cfg_ack`` to fall before the next request. Outside a reset, ``cfg_ack`` rises
+at most 20 ns after ``cfg_req``. The register map is in the Emmonsite-DWS
+interface specification, section Registers. At reset the block is enabled with
+32 request credits and a retry limit of 8, so it runs without any register
+write.
 
 Root port and fabric
 ====================
@@ -318,7 +320,9 @@ the Emmonsite-DWS interface specification, section Resets. In short:
      - Every chunk, transaction, credit in use and counter, and the registers
        to their reset values. Then the quarantine
      - The register port's ``clk_cfg`` side and the TAP. A register access
-       waits and completes after the reset
+       not yet performed waits and is performed after the reset. One
+       performed in the drain is acknowledged with its result from before the
+       reset, during the reset or after it
    * - ``rst_cfg_n``
      - 5 ``clk_cfg`` rising edges, and asserted at power-up
      - The ``clk_cfg`` side of the register port. ``cfg_ack`` is low from the
@@ -469,8 +473,9 @@ of the frozen RTL"). The final netlist of the layout of commit c95e021, whose
 macro wrappers gate the macro and comparator clocks, has not been through
 sign-off's gate simulation yet.
 
-The macros carry functional traffic again once done is set. A core reset
-during a run starts the run again while the start level is 1.
+The macros carry functional traffic again once done is set or the run stops. A
+core reset during a run starts the run again while the start level is 1, and
+the restarted run takes 1,288 cycles from the end of the reset.
 
 Power and bumps
 ===============

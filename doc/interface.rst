@@ -45,7 +45,8 @@ Emmonsite-DWS integration notes, section Supply pins.
    * - ``clk_cfg``
      - in
      - 1
-     - Register port clock, 400 MHz, asynchronous to ``clk_core``
+     - Register port clock, 400 MHz, asynchronous to ``clk_core``. May stop
+       while no access is in flight
    * - ``tck``
      - in
      - 1
@@ -317,6 +318,8 @@ beat k carries the bytes at ``in_addr + 64k`` to ``in_addr + 64k + 63``.
   previous beat had ``in_eop``. The new burst then starts normally.
 * The number of beats is not checked against ``in_len``. The burst ends at
   ``in_eop``.
+* Line addresses wrap at the top of the 52-bit address space, so a burst that
+  runs past it goes on at line 0.
 
 ``in_ready`` is low while any of these holds: the core is in its drain, reset or
 quarantine (see Core reset), CTRL.ENABLE is 0, or the block cannot take more
@@ -511,8 +514,12 @@ Where requests meet
        completes once all have returned
    * - Ready chunks of different lines, retried ones included
      - One request issues per cycle, round robin over the homes and with a
-       rotating priority within a home. The order among them is free. A
-       later chunk to a retried chunk's line still waits until the retried
+       rotating priority within a home. The order among them is free, but
+       from the cycle in which a chunk becomes ready (it holds a tracker
+       entry and waits on no older chunk) at most 16 x T + 1 other requests
+       are on the pins before its own. T is the number of tracker entries per
+       home, 11 (Emmonsite-DWS block plan and specification, section Sizes).
+       A later chunk to a retried chunk's line still waits until the retried
        chunk returns
    * - Bursts of one stream
      - Completions in arrival order. Across streams the order is free
@@ -601,11 +608,11 @@ Where requests meet
        pins after that rise is judged by the new value. Requests already
        outstanding are not affected
    * - Memory BIST started in traffic
-     - The run takes all 24 macros from shortly after the start until done,
-       and the ports and the rest of the block go on. Writes to the macros in
-       the run are lost, and a whole run leaves every macro at 0. A line
-       written before a whole run and pulled after it is sent with data 0,
-       mask 0 and no poison. Data sent for pulls in the run and the completions
+     - The run takes all 24 macros from shortly after the start until done
+       or until it stops, and the ports and the rest of the block go on.
+       Writes to the macros in the run are lost, and a whole run leaves
+       every macro at 0. A line written before a whole run and pulled after
+       it is sent with data 0, mask 0 and no poison. Data sent for pulls in the run and the completions
        of bursts open at its start are undefined, and such bursts may never
        complete. A core reset after the run restores normal operation. The
        register port works as usual. ``test_mode`` at 1 alone changes nothing
@@ -641,9 +648,9 @@ high, which is three or four ``clk_core`` edges after the pin falls.
    * - Drain
      - 1 to 7
      - ``in_ready``, ``fab_pull_ready`` and ``fab_rsp_ready`` fall, in cycle
-       2 at the pins. No request issues. Pulls taken before ready fell get
-       their data 6 cycles after the pull. Returned credits still count.
-       Completions may still leave
+       2 at the pins. No request is on the pins from cycle 2. Pulls taken
+       before ready fell get their data 6 cycles after the pull. Returned
+       credits still count. Completions may still leave
    * - Reset
      - from 8 until 8 cycles after the request ends
      - From cycle 10 on, ``in_ready``, ``cpl_valid``, ``fab_req_valid``,
@@ -657,12 +664,16 @@ high, which is three or four ``clk_core`` edges after the pin falls.
        ``fab_dat_poison`` 1, ``fab_dat_mask`` 0 and ``fab_dat_data`` 0.
        These pulls are not counted as protocol errors. Every done and retry
        is dropped and counted as a protocol error. Returned credits are
-       ignored. STATUS.QUARANTINE is 1
+       ignored. STATUS.QUARANTINE is 1. At the ports the quarantine is the
+       1,024 cycles from the first cycle with ``fab_pull_ready`` high, and
+       ``in_ready`` rises in the cycle after it
    * - Normal
      - after the quarantine
      - ``in_ready`` rises. Beats are discarded until one with ``in_sop``
 
-A new core reset during the quarantine starts the sequence again.
+A new request in the drain or the reset phase extends the reset, and one
+quarantine follows. A new request during the quarantine starts the sequence
+again.
 Transactions open at the reset get no completion. The fabric must deliver every
 answer to a request from before the reset (and return every credit) within the
 quarantine, because after it an old answer can meet a new chunk with the same
@@ -706,9 +717,9 @@ An access is a four-phase handshake on ``clk_cfg``:
 #. The block lowers ``cfg_ack``. The host raises the next ``cfg_req`` only after
    that.
 
-An access takes about 5 ``clk_cfg`` cycles plus 7 ``clk_core`` cycles from
-``cfg_req`` to ``cfg_ack`` (about 18 ns). Each access is performed exactly once,
-except when a register port reset cuts it off.
+Outside a reset, ``cfg_ack`` rises at most 6 ``clk_cfg`` cycles plus 7
+``clk_core`` cycles (20 ns) after ``cfg_req``. Each access is performed exactly
+once, except when a register port reset cuts it off.
 
 .. list-table:: Register access during a reset
    :header-rows: 1
@@ -717,15 +728,15 @@ except when a register port reset cuts it off.
    * - Reset in progress
      - Outcome of an access
    * - Core drain or quarantine
-     - Completes normally. STATUS shows the quarantine. A write performed in
-       the drain is undone by the reset that follows
+     - Completes normally, unless the reset phase begins before the access is
+       performed (see the next row). STATUS shows the quarantine. A write
+       performed in the drain is undone by the reset that follows
    * - Core reset
-     - ``cfg_ack`` is held low until the reset ends. An access not yet
-       performed is then performed on the reset values. An access performed
-       just before the reset, but not yet acknowledged, is acknowledged after
-       the reset with its result from before it. An access already
-       acknowledged completes its handshake during the reset and is not
-       repeated
+     - An access not yet performed waits until the reset ends and is then
+       performed on the reset values. An access performed in the drain is
+       acknowledged with its result from before the reset, during the reset
+       or after it. An access already acknowledged completes its handshake
+       during the reset and is not repeated
    * - Register port reset
      - See Register port reset. An access started in the first cycle after
        the reset completes normally
@@ -778,7 +789,8 @@ write clears them, whatever the data, without an error.
      - STATUS
      - RO
      - 0x00000003
-     - [0] QUARANTINE, [1] IDLE (no line held and no transaction open),
+     - [0] QUARANTINE, [1] IDLE (no line held, no transaction open and no
+       completion waiting),
        [13:8] credits in use
    * - 0x014
      - PROTOCOL_ERRORS
@@ -842,7 +854,8 @@ Data shift out least significant bit first. There is no boundary scan register.
      - 1
      - Captures the start level. Update-DR sets the start level to the
        register's bit, so an Update-DR without a shift leaves it unchanged. A
-       rise from 0 to 1 starts one BIST run, and 0 stops BIST
+       rise from 0 to 1 starts one BIST run, and 0 stops BIST. A rise of
+       ``test_mode`` while the start level is 1 also starts a run
    * - MBIST_STATUS
      - 1001
      - 25
@@ -859,7 +872,8 @@ each run and set when any read of its macro in the run returns a wrong word.
 BIST runs only with ``test_mode`` at 1, and stops when ``test_mode`` falls, when
 MBIST_CTRL is set to 0 or when the TAP is reset. A run writes every macro, so it
 must be started with the block idle (STATUS.IDLE 1, CTRL.ENABLE 0). The macros
-carry functional traffic again once done is set. One run takes 1,288
-``clk_core`` cycles from the synchronised start, and done stays set until the
-start level returns to 0 or ``test_mode`` falls. A core reset during a run
-starts the run again while the start level is 1.
+carry functional traffic again once done is set or the run stops. One run takes
+1,288 ``clk_core`` cycles from the synchronised start, and done stays set until
+the start level returns to 0 or ``test_mode`` falls. A core reset during a run
+starts the run again while the start level is 1. A restarted run takes 1,288
+cycles from the end of the core reset.

@@ -372,6 +372,15 @@ credits allow, and issues nothing while the core drains, is in reset or is in
 quarantine. R2 reads the granted entry's address and line, which do not change
 while the entry is issued, and drops a grant that meets the start of the drain.
 
+A ready entry is granted after at most T - 1 grants of other entries of its
+home, because the rotation within the home passes each of them once. Before
+each grant of the home, and before its own, at most 15 other homes are granted.
+That makes 16 T - 1 other grants from the cycle in which the entry becomes
+ready. The two requests already in R2 and in the request register at that
+cycle bring the bound to 16 T + 1 other requests on the pins before its own
+(177 at T = 11). Credits and the quarantine delay every home alike, so they
+lengthen the wait but do not add requests to it.
+
 Buffer bank choice
 ------------------
 
@@ -442,6 +451,26 @@ start and done levels between ``tck`` and ``clk_core``. The buses that these
 levels qualify (register command and read data, BIST fail bits) are held still
 while the level crosses. Every path between the clocks has a maximum delay of
 one ``clk_core`` period and no hold check.
+
+Register port latency
+---------------------
+
+A register access crosses twice through a two-flop ``dws_sync``. We count each
+synchroniser as resolving one edge late, which costs one more cycle of its
+clock. From ``cfg_req`` to ``cfg_ack``, outside a reset:
+
+* ``clk_cfg``: up to 1 cycle until the port register takes ``cfg_req``, and 1
+  cycle to raise the request level.
+* ``clk_core``: up to 1 cycle until the first edge samples the level, 2 more
+  through the late synchroniser, then 4 in ``dws_regs`` (command capture,
+  perform, done level and its output register).
+* ``clk_cfg``: up to 1 cycle until the first edge samples the done level, 2
+  more through the late synchroniser, and 1 to raise ``cfg_ack``.
+
+That is at most 6 ``clk_cfg`` cycles plus 7 ``clk_core`` cycles, 15 ns plus
+5 ns, the 20-ns bound of the Emmonsite-DWS interface specification, section
+Register port. The previous access adds nothing, because ``cfg_ack`` falls only
+after the done level has fallen in both domains.
 
 Clock tree and insertion budget
 -------------------------------
@@ -600,10 +629,13 @@ Core reset alone
    reset can therefore never reach a line that has been used again.
 
 After the quarantine, ingress discards beats until one with ``in_sop``, since a
-burst cut by the reset cannot be completed. The register port holds
-``cfg_ack`` low during the internal reset, and a waiting access completes once
-the reset ends. The core side's done level has no reset, so an access that was
-performed just before the reset is acknowledged after it and never repeated.
+burst cut by the reset cannot be completed. ``dws_regs`` hides its done level
+from the register port while the internal reset is high, so an access that has
+not been performed waits and is performed on the reset values once the reset
+ends. The done level itself has no reset. An access performed in the drain is
+therefore acknowledged once, with its result from before the reset, and never
+repeated. Its ``cfg_ack`` rises during the reset if the done level reached
+``clk_cfg`` before the reset hid it, and after the reset otherwise.
 
 Register port reset alone
 -------------------------
