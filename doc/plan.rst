@@ -1194,29 +1194,30 @@ Margins
 Hold margin
 -----------
 
-Release 1.0 closed hold with a margin of 2 ps in the flow's last repair, and
-sign-off read +5.5 ps at FF. That is too little for the chip, so release 1.1
-repairs hold again on the routed database with a margin derived as follows.
+The flow repairs hold to 18 ps in every mode at SS and FF, after the clock
+tree, on the global routes and on the extracted routes. The margin is derived
+as follows.
 
 * The chip's flat timing reads hold inside a block 4 to 6 ps worse than the
   block alone. A block that keeps +12 ps in its own sign-off then keeps at least
-  +6 ps at the top. The hold target of release 1.1 is therefore +12 ps in every
-  mode at SS, TT and FF, on sign-off's extraction.
-* Sign-off's extraction reads hold up to 4 ps tighter than the flow. On
-  release 1.0's layout the flow read +9.4 ps at FF, +16.7 ps at TT and +25.9 ps
-  at SS, and sign-off read +5.5 ps, +15.9 ps and +27.0 ps. The FF difference of
-  3.9 ps is the one that binds.
+  +6 ps at the top. Sign-off therefore holds the block to +12 ps of hold in
+  every mode at SS, TT and FF, on its own extraction.
+* Sign-off's extraction reads hold up to 4 ps tighter than the flow. On the
+  layout of commit c95e021 the flow read +9.4 ps at FF, +16.7 ps at TT and
+  +25.9 ps at SS, and sign-off read +5.5 ps, +15.9 ps and +27.0 ps. The FF
+  difference of 3.9 ps is the one that binds.
 * The worst hold paths end on write-data pins of the buffer SRAMs, whose only
   timing view is typical. Every corner reads that view, with the derate of the
   constraints, so the macros' hold requirement at FF is an estimate. We keep
   2 ps for it.
 
-The flow's margin is 12 + 4 + 2 = 18 ps. Hold is repaired to it on the
-extracted routes of every mode at SS and FF together. TT lies between the two
-and is not repaired on its own. A hold buffer may not take a path's setup slack
-in the flow under 15 ps, which sign-off reads about 10 ps better (+19.0 ps in
-the flow and +29.8 ps in sign-off at SS on release 1.0). That keeps the setup
-target of +20 ps at SS.
+The flow's margin is 12 + 4 + 2 = 18 ps. TT lies between SS and FF and is not
+repaired on its own. The hold repair may use the kit's delay cells
+(HB1xp67 to HB4xp67 in RVT), which the rest of the flow leaves out. On the
+extracted routes a hold cell may not take a path's setup slack under 15 ps,
+which sign-off reads about 10 ps better (+19.0 ps in the flow and +29.8 ps in
+sign-off at SS on the layout of commit c95e021). That keeps the setup goal of
++20 ps at SS.
 
 Latency and throughput
 ======================

@@ -64,11 +64,10 @@ read_mode_constraints
 estimate_parasitics -placement
 report_mode_slack
 
-# Six ps of hold are kept in hand: flat timing at the top reads hold inside a block up to 6 ps
-# worse than the block alone (sign-off closing notes, "asap7, at 20,000 cells and more").
-set hold_margin 6
 repair_timing -setup -max_passes 10
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -5,6 +5,7 @@ open_stage_corners $build_dir/6_fill.odb {SS FF}
 set ::clock_tree_built 1
 read_mode_constraints
 set_stage_parasitics
+set_dont_use $dont_use_cells
 
 set reports $build_dir/reports
 file mkdir $reports
@@ -19,8 +20,9 @@ report_mode_slack
 # REPAIR
 # Routing takes a few ps of hold from the port paths at the fast corner, where the capture register
 # sits behind the mean clock arrival. Hold is repaired on the extracted routes, and the changed nets
-# are routed again. Setup is repaired only where it fails.
-set hold_margin 2
+# are routed again. Setup is repaired only where it fails. A hold cell may not take a path's setup
+# slack under 15 ps, which sign-off reads about 10 ps better than the flow (plan, Hold margin).
+set setup_margin 15
 remove_fillers
 global_route -start_incremental
 # Slew and capacitance are repaired on the extracted routes as well. Every mode holds scan_en and
@@ -57,7 +59,9 @@ dict for {mode file} $mode_files {
 }
 set_mode func
 repair_timing -setup -max_passes 5
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1

@@ -6,6 +6,7 @@ require_file $sdc_file
 set ::clock_tree_built 1
 read_mode_constraints
 set_stage_parasitics
+set_dont_use $dont_use_cells
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 # M6 and M7 carry no pin access, so they keep less in reserve. At the placement's 0.25, 130 M6 edges
 # over the join macro column and the buffer channel stayed over their reduced capacity.
@@ -23,10 +24,11 @@ global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 # The routed wires take a few ps of hold from the ports into the ingress registers at the fast
 # corner, so hold and setup are repaired once more, and the routes of the changed nets follow.
 estimate_parasitics -global_routing
-set hold_margin 6                   ;# as after the tree
 global_route -start_incremental
 repair_timing -setup -max_passes 5
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 global_route -end_incremental
 

@@ -53,3 +53,8 @@ set routing_adjustment 0.25
 # TIMING
 set clock_wire_layer M5
 set mode_constraints {shift constraints/dws_shift.sdc mbist constraints/dws_mbist.sdc}   ;# besides func
+
+# Hold is repaired to 18 ps at every stage, the margin derived in the plan (section Hold margin).
+# The platform bars the delay cells, which the hold repair alone may use.
+set hold_margin 18
+set hold_cells {HB*xp67_ASAP7_75t_R}
