@@ -62,8 +62,11 @@ define power_simulation
 
 endef
 
-# The three timer runs go side by side, since each spends minutes on one thread. The VCD files
-# take several GB and are removed afterwards unless POWER_KEEP_VCD is set.
+# The three timer runs of a corner go side by side, since each spends minutes on one thread. The
+# limits are judged at SS, and TT is printed beside it. The VCD files take several GB and are
+# removed afterwards unless POWER_KEEP_VCD is set.
+POWER_CORNERS := SS TT
+
 power-ratios:
 	$(require_simulator)
 	@$(if $(value OPENROAD_RUN),true,echo "OPENROAD_RUN is not set: tools/tools.mk defines the timer command" >&2; exit 1)
@@ -71,27 +74,34 @@ power-ratios:
 	rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
 	$(call bench_files,$(POWER_DIR))
 	$(foreach run,$(POWER_RUNS),$(call power_simulation,$(run)))
-	@status=0; pids=""; \
-	for run in $(POWER_RUNS); do \
-	  POWER_NETLIST=$(NETLIST) POWER_SPEF=$(SPEF) POWER_VCD=$(POWER_DIR)/$$run.vcd POWER_SCOPE=dws_gate_bench/bench/dut \
-	    POWER_RESULT=$(POWER_DIR)/$$run.txt SDC=$(SDC) \
-	    timeout $(CHECK_TIMEOUT) env $(OPENROAD_RUN) scripts/power_run.tcl > $(POWER_DIR)/$$run.power.log 2>&1 & \
-	  pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for run in $(POWER_RUNS); do \
-	  test -s $(POWER_DIR)/$$run.txt || { tail -20 $(POWER_DIR)/$$run.power.log; status=1; }; \
+	@status=0; \
+	for corner in $(POWER_CORNERS); do \
+	  pids=""; \
+	  for run in $(POWER_RUNS); do \
+	    POWER_NETLIST=$(NETLIST) POWER_SPEF=$(SPEF) POWER_VCD=$(POWER_DIR)/$$run.vcd POWER_SCOPE=dws_gate_bench/bench/dut \
+	      POWER_RESULT=$(POWER_DIR)/$$run.$$corner.txt POWER_CORNER=$$corner SDC=$(SDC) \
+	      timeout $(CHECK_TIMEOUT) env $(OPENROAD_RUN) scripts/power_run.tcl > $(POWER_DIR)/$$run.$$corner.power.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for run in $(POWER_RUNS); do \
+	    test -s $(POWER_DIR)/$$run.$$corner.txt || { tail -20 $(POWER_DIR)/$$run.$$corner.power.log; status=1; }; \
+	  done; \
 	done; \
 	test -n "$(POWER_KEEP_VCD)" || rm -f $(POWER_DIR)/*.vcd; \
 	test $$status -eq 0 || { echo "a timer run failed" >&2; exit 1; }
-	python3 scripts/power_ratios.py --full $(POWER_DIR)/workload.txt \
-	  --run idle $(POWER_DIR)/idle.txt $(POWER_LIMIT_idle) --run quarter $(POWER_DIR)/quarter.txt $(POWER_LIMIT_quarter) \
+	python3 scripts/power_ratios.py --inform --full $(POWER_DIR)/workload.TT.txt \
+	  --run idle $(POWER_DIR)/idle.TT.txt $(POWER_LIMIT_idle) --run quarter $(POWER_DIR)/quarter.TT.txt $(POWER_LIMIT_quarter) \
+	  | tee $(POWER_DIR)/ratios_tt.txt
+	python3 scripts/power_ratios.py --full $(POWER_DIR)/workload.SS.txt \
+	  --run idle $(POWER_DIR)/idle.SS.txt $(POWER_LIMIT_idle) --run quarter $(POWER_DIR)/quarter.SS.txt $(POWER_LIMIT_quarter) \
 	  | tee $(POWER_DIR)/ratios.txt
 
 # POWER BREAKDOWN
 # The idle and full-load power by class, flavour and unit, from the VCD files that the power
 # ratios keep with POWER_KEEP_VCD=1.
 BREAKDOWN_RUNS := idle workload
+BREAKDOWN_CORNER ?= SS
 
 power-breakdown:
 	@for run in $(BREAKDOWN_RUNS); do \
@@ -99,7 +109,7 @@ power-breakdown:
 	done
 	@for run in $(BREAKDOWN_RUNS); do \
 	  POWER_NETLIST=$(NETLIST) POWER_SPEF=$(SPEF) POWER_VCD=$(POWER_DIR)/$$run.vcd POWER_SCOPE=dws_gate_bench/bench/dut SDC=$(SDC) \
-	    BREAKDOWN_RESULT=$(POWER_DIR)/$$run.breakdown.txt \
+	    BREAKDOWN_RESULT=$(POWER_DIR)/$$run.breakdown.txt POWER_CORNER=$(BREAKDOWN_CORNER) \
 	    timeout $(CHECK_TIMEOUT) env $(OPENROAD_RUN) scripts/power_breakdown.tcl > $(POWER_DIR)/$$run.breakdown.log 2>&1 \
 	    || { tail -20 $(POWER_DIR)/$$run.breakdown.log; exit 1; }; \
 	  sed -n '1,/^BY CLASS AND FLAVOUR/p' $(POWER_DIR)/$$run.breakdown.txt; \

@@ -12,7 +12,11 @@ foreach name {POWER_NETLIST POWER_SPEF POWER_VCD SDC} {
 }
 
 # LIBRARIES
-# The same typical corner and files as the power ratios, so that the groups add up to their total.
+# The same corner and files as the power ratios, so that the groups add up to their total.
+set corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "SS"}]
+if {$corner ni {SS TT}} {
+  error "power_breakdown: POWER_CORNER is $corner, not SS or TT"
+}
 set lef_dir $platform_dir/lef
 set lib_dir $platform_dir/lib/NLDM
 read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -23,9 +27,9 @@ foreach macro $macro_masters {
   read_lef $lef_dir/$macro.lef
 }
 foreach vt $vt_list {
-  foreach group {AO_%_TT_nldm_211120.lib.gz INVBUF_%_TT_nldm_220122.lib.gz OA_%_TT_nldm_211120.lib.gz
-                 SIMPLE_%_TT_nldm_211120.lib.gz SEQ_%_TT_nldm_220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_[string map [list % $vt] $group]
+  foreach group {AO_%_C_nldm_211120.lib.gz INVBUF_%_C_nldm_220122.lib.gz OA_%_C_nldm_211120.lib.gz
+                 SIMPLE_%_C_nldm_211120.lib.gz SEQ_%_C_nldm_220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_[string map [list % $vt _C_ _${corner}_] $group]
   }
 }
 foreach macro $macro_masters {
@@ -295,7 +299,7 @@ puts $result [format "macro_mw %.6f" [dict get $design Macro]]
 foreach group {Sequential Combinational Clock} {
   puts $result [format "report_%s_mw %.6f" [string tolower $group] [dict get $design $group]]
 }
-puts $result "power in mW at TT, share of the standard-cell total"
+puts $result "power in mW at $corner, share of the standard-cell total"
 puts $result ""
 write_table $result "BY CLASS" $by_class $classes $standard_mw
 

@@ -12,7 +12,12 @@ foreach name {POWER_NETLIST POWER_VCD SDC} {
 }
 
 # LIBRARIES
-# Power is read at the typical corner, the one the specification gives the ratios for.
+# The specification gives its targets at the slow corner, so the ratios are judged at SS.
+# POWER_CORNER=TT reads the typical Liberty instead, for comparison.
+set corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "SS"}]
+if {$corner ni {SS TT}} {
+  error "power_run: POWER_CORNER is $corner, not SS or TT"
+}
 set lef_dir $platform_dir/lef
 set lib_dir $platform_dir/lib/NLDM
 read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -23,9 +28,9 @@ foreach macro $macro_masters {
   read_lef $lef_dir/$macro.lef
 }
 foreach vt $vt_list {
-  foreach group {AO_%_TT_nldm_211120.lib.gz INVBUF_%_TT_nldm_220122.lib.gz OA_%_TT_nldm_211120.lib.gz
-                 SIMPLE_%_TT_nldm_211120.lib.gz SEQ_%_TT_nldm_220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_[string map [list % $vt] $group]
+  foreach group {AO_%_C_nldm_211120.lib.gz INVBUF_%_C_nldm_220122.lib.gz OA_%_C_nldm_211120.lib.gz
+                 SIMPLE_%_C_nldm_211120.lib.gz SEQ_%_C_nldm_220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_[string map [list % $vt _C_ _${corner}_] $group]
   }
 }
 foreach macro $macro_masters {
@@ -106,4 +111,5 @@ puts $result [format "macro_mw %.6f" $macro_mw]
 puts $result [format "total_mw %.6f" $total_mw]
 puts $result [format "annotated_pct %.2f" $annotated_pct]
 puts $result "parasitics [expr {$parasitics eq "none" ? "none" : "spef"}]"
+puts $result "corner $corner"
 close $result
