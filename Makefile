@@ -72,9 +72,6 @@ endif
 # SLVT share, power ratios, idle macro enables and the four-state check, on the final netlist.
 include scripts/checks.mk
 
-# HOLD ECO
-include eco/eco.mk
-
 # SIGN-OFF
 signoff-design:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff-design
@@ -82,27 +79,17 @@ signoff-design:
 signoff-early: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out build/signoff-early
 
-# The whole sign-off rebuilds release 1.0's layout to GDS, applies the hold ECO of release 1.1
-# to it, runs the command on the ECO's layout, and then the project's own checks of the targets
-# that the command does not measure. Each part runs even when one failed. The views come first,
-# since sign-off holds the committed abstract and models equal to them. Three cores: the whole
-# run of the record "The second power grid and the whole sign-off of the frozen RTL" used three,
-# and the machine's memory in use, with layout runs beside it, peaked at 39 of 47 GB.
+# The whole sign-off rebuilds the layout to GDS, runs the command on it, and then the project's own
+# checks of the targets that the command does not measure. Each part runs even when one failed. The
+# views come first, since sign-off holds the committed abstract and models equal to them. Three
+# cores: the whole run of the record "The second power grid and the whole sign-off of the frozen
+# RTL" used three, and the machine's memory in use, with layout runs beside it, peaked at 39 of 47 GB.
 SIGNOFF_OWN := clock-tree-check scan-flush slvt-share power-ratios idle-macro-check x-check timing-model-check
 
 # SIGNOFF_FLAGS=--record writes the run's main figures into runs/signoff.csv instead of comparing.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-release-1.0
-signoff: eco-routed-timing eco-views
-	$(ECO_MAKE) bump-sources-current
-	status=0; \
-	signoff run signoff/$(DESIGN)_eco.toml -j 3 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)-eco || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	exit $$status
-
-# Release 1.0, the layout before the ECO, signs off with its own configuration and views.
-signoff-release-1.0: final routed-timing bump-sources-current views
+signoff: final routed-timing bump-sources-current views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 3 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	for check in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -114,9 +101,9 @@ signoff-release-1.0: final routed-timing bump-sources-current views
 # then run together. Every step runs even when another failed, so that one landing shows every
 # problem; the last line counts the steps.
 CI_LOGS := build/ci
-CI_STEPS := ci-signoff-function ci-synth ci-place ci-signoff-early ci-layout ci-eco \
-            ci-equiv ci-check-floorplan ci-scan-flush ci-clock-tree-check ci-eco-checks
-CI_CHECKS := ci-equiv ci-check-floorplan ci-scan-flush ci-clock-tree-check ci-eco-checks
+CI_STEPS := ci-signoff-function ci-synth ci-place ci-signoff-early ci-layout \
+            ci-equiv ci-check-floorplan ci-scan-flush ci-clock-tree-check
+CI_CHECKS := ci-equiv ci-check-floorplan ci-scan-flush ci-clock-tree-check
 
 .PHONY: ci $(CI_STEPS)
 
@@ -133,7 +120,6 @@ ci:
 	run_step ci-place; \
 	run_step ci-signoff-early & \
 	run_step ci-layout; \
-	run_step ci-eco; \
 	if [ -e $(CI_LOGS)/ci-layout.passed ]; then \
 	    for step in $(CI_CHECKS); do run_step $$step & done; \
 	else \
@@ -163,17 +149,6 @@ ci-signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def -j 4 --out build/signoff-early-placed
 
 ci-equiv: equiv equiv-final
-
-# The hold ECO of release 1.1 on the routed layout, with the same gate, and its netlist proved
-# equal to the RTL and flushed.
-ci-eco: eco-route-gate
-	cat $(ECO_DIR)/reports/routed_summary.txt
-
-ci-eco-checks: ci-eco
-	status=0; \
-	$(MAKE) --no-print-directory eco-equiv || status=1; \
-	$(MAKE) --no-print-directory eco-scan-flush || status=1; \
-	exit $$status
 
 ci-check-floorplan: check-floorplan
 

@@ -9,11 +9,22 @@ def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 # HAND-OFF VIEWS
-# Release 1.0's abstract and timing models are those that make views builds from its layout.
+# The committed abstract and timing models are those that make views builds from the layout.
 [[rebuilt]]
-committed = "views/release_1_0/dws.lef"
+committed = "views/dws.lef"
 built = "$layout/views/dws.lef"
 
 [[rebuilt]]
-committed = "views/release_1_0/dws_*.lib"
+committed = "views/dws_*.lib"
 built = "$layout/views/dws_*.lib"
+
+# MARGINS
+# Hold is met by 12 ps in every mode and corner, so that the chip's flat timing, which reads hold
+# inside the block 4 to 6 ps worse, keeps 6 ps (plan, section Hold margin).
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.012
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
