@@ -12,22 +12,35 @@ module dws_reset_ctrl
   // DRAIN DELAY
   // The delay line has no reset, so it fills from the request within DRAIN_CYCLES
   // cycles of power-up while the reset pin is held.
-  logic [DRAIN_CYCLES-1:0] delay_q;
+  logic [DRAIN_CYCLES-2:0] delay_q;
+  logic                    pending;
 
   always_ff @(posedge clk) begin
-    delay_q <= {delay_q[DRAIN_CYCLES-2:0], core_reset_request};
+    delay_q <= {delay_q[DRAIN_CYCLES-3:0], core_reset_request};
   end
 
-  assign core_rst = delay_q[DRAIN_CYCLES-1];
+  assign pending = core_reset_request | (|delay_q);
 
   // QUIESCE
+  // Held while any stage holds the request, so a short request leaves no gap.
   logic quiesce_q;
 
   always_ff @(posedge clk) begin
-    quiesce_q <= core_reset_request | delay_q[DRAIN_CYCLES-2];
+    quiesce_q <= pending;
   end
 
   assign quiesce = quiesce_q;
+
+  // CORE RESET
+  // Held while a request is still in the delay line, so that a request in the drain
+  // or the reset phase extends one reset instead of starting a second one.
+  logic core_rst_q;
+
+  always_ff @(posedge clk) begin
+    core_rst_q <= delay_q[DRAIN_CYCLES-2] | (core_rst_q & pending);
+  end
+
+  assign core_rst = core_rst_q;
 
   // QUARANTINE
   logic       quarantine_q;
