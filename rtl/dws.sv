@@ -80,6 +80,7 @@ module dws
   logic quiesce;
   logic core_rst;
   logic quarantine;
+  logic port_quarantine;
 
   dws_reset_sync #(
     .STAGES(3)
@@ -102,7 +103,8 @@ module dws
     .core_reset_request (core_reset_request),
     .quiesce            (quiesce),
     .core_rst           (core_rst),
-    .quarantine         (quarantine)
+    .quarantine         (quarantine),
+    .port_quarantine    (port_quarantine)
   );
 
   logic rst_q;
@@ -322,7 +324,7 @@ module dws
     .rst            (core_rst),
     .scan_en        (scan_en),
     .quiesce        (quiesce),
-    .quarantine     (quarantine),
+    .quarantine     (port_quarantine),
     .credits_limit  (credits_limit),
     .credit_return  (credit_return),
     .entry_ready    (entry_ready),
@@ -358,7 +360,7 @@ module dws
     .rst               (core_rst),
     .scan_en           (scan_en),
     .quiesce           (quiesce),
-    .quarantine        (quarantine),
+    .quarantine        (port_quarantine),
     .fab_pull_valid    (fab_pull_valid),
     .fab_pull_id       (fab_pull_id),
     .fab_pull_ready    (fab_pull_ready),
@@ -416,7 +418,7 @@ module dws
     .clk             (clk_core),
     .rst             (core_rst),
     .scan_en         (scan_en),
-    .quarantine      (quarantine),
+    .quarantine      (port_quarantine),
     .retry_limit     (retry_limit),
     .push_valid      (push_valid),
     .push_line       (push_line),
@@ -534,7 +536,7 @@ module dws
     .enable            (enable),
     .credits_limit     (credits_limit),
     .retry_limit       (retry_limit),
-    .quarantine        (quarantine),
+    .quarantine        (port_quarantine),
     .idle              (idle),
     .credits_in_use    (credits_in_use),
     .evt_protocol      (evt_protocol),

@@ -80,6 +80,7 @@ module dws_chunk_table
   // row has after the previous message. A pull that meets the lookup is registered
   // without its row read: the raw state of the same row completes its legality.
   logic               j1_valid;
+  logic               j1_quarantine;
   logic               j1_kind;
   logic [LINE_W-1:0]  j1_line;
   logic [1:0]         j1_raw_state;
@@ -128,10 +129,10 @@ module dws_chunk_table
 
   assign j1_data_err = j1_raw_data_err;
   assign j2_data_err = j1_data_err | (data_err_valid & (data_err_line == j1_line));
-  assign done_ok = j1_valid & !quarantine & j1_kind & (j1_state == PULLED);
-  assign done_early = j1_valid & !quarantine & j1_kind & (j1_state == ISSUED);
-  assign retry_again = j1_valid & !quarantine & !j1_kind & (j1_state == ISSUED) & (j1_retry < retry_limit);
-  assign retry_fail = j1_valid & !quarantine & !j1_kind & (j1_state == ISSUED) & (j1_retry >= retry_limit);
+  assign done_ok = j1_valid & !j1_quarantine & j1_kind & (j1_state == PULLED);
+  assign done_early = j1_valid & !j1_quarantine & j1_kind & (j1_state == ISSUED);
+  assign retry_again = j1_valid & !j1_quarantine & !j1_kind & (j1_state == ISSUED) & (j1_retry < retry_limit);
+  assign retry_fail = j1_valid & !j1_quarantine & !j1_kind & (j1_state == ISSUED) & (j1_retry >= retry_limit);
   assign chunk_end = done_ok | done_early | retry_fail;
   assign dropped = j1_valid & !(chunk_end | retry_again);
   assign j2_write = chunk_end | retry_again;
@@ -299,6 +300,7 @@ module dws_chunk_table
   );
 
   always_ff @(posedge j1_clk) begin
+    j1_quarantine <= quarantine;
     j1_kind <= rsp_kind;
     j1_line <= rsp_id;
     j1_raw_state <= row_state[rsp_id];
