@@ -570,7 +570,9 @@ module dws_join
 
   // SELECT
   // A stream that has just sent sits out two cycles: one to read its next pointer,
-  // one to read the next transaction's record.
+  // one to read the next transaction's record. It is also held back while its own
+  // completion is in the port or skid register and in the cycle after its handshake,
+  // so that two handshakes of one stream are at least 3 cycles apart.
   logic               look_valid;
   logic [5:0]         look_stream;
   logic [TXN_W-1:0]   look_txn;
@@ -590,10 +592,21 @@ module dws_join
   logic [7:0]         src_tag;
   logic [1:0]         src_status;
   logic [TXN_W-1:0]   src_txn;
+  logic [5:0]         out_stream;     // copy of cpl_stream
+  logic [5:0]         skid_stream;
+  logic [5:0]         taken_stream;   // stream of the last handshake
+  logic [STREAMS-1:0] at_port;
+
+  // evt_completion marks a handshake in the previous cycle.
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      at_port[s] = (cpl_valid & (out_stream == 6'(s))) | (skid_valid & (skid_stream == 6'(s))) | (evt_completion & (taken_stream == 6'(s)));
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      eligible[s] = stream_valid[s] & head_done[s] & !(look_valid & (look_stream == 6'(s))) & !(move_valid & (move_stream == 6'(s)));
+      eligible[s] = stream_valid[s] & head_done[s] & !(look_valid & (look_stream == 6'(s))) & !(move_valid & (move_stream == 6'(s))) & !at_port[s];
     end
   end
 
@@ -881,10 +894,9 @@ module dws_join
   end
 
   // COMPLETION PORT
-  // cpl_ready goes straight to the load enables of the port and skid registers, the
-  // only flops it reaches, and the stream select sees only the registered skid state.
+  // cpl_ready goes straight to the load enables of the port registers, their copy and
+  // the skid register, and the stream select sees only registered port state.
   logic       out_free;
-  logic [5:0] skid_stream;
   logic [7:0] skid_tag;
   logic [1:0] skid_status;
 
@@ -913,11 +925,27 @@ module dws_join
       if (skid_valid) begin
         cpl_tag <= skid_tag;
         cpl_stream <= skid_stream;
+        out_stream <= skid_stream;
       end else if (src_fire) begin
         cpl_tag <= src_tag;
         cpl_stream <= src_stream;
+        out_stream <= src_stream;
       end
     end
+  end
+
+  // LAST HANDSHAKE
+  logic taken_clk;
+
+  dws_clock_gate u_taken_gate (
+    .clk     (clk),
+    .en      (cpl_valid),
+    .test_en (scan_en),
+    .gclk    (taken_clk)
+  );
+
+  always_ff @(posedge taken_clk) begin
+    taken_stream <= out_stream;
   end
 
   // The status is reset so that the port is known before the first completion.
