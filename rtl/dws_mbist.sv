@@ -58,8 +58,14 @@ module dws_mbist
   assign last_index = index_q == 7'd127;
   assign step = single | phase_q;
 
+  // A core reset restarts only a run that is under way. A finished run stays
+  // finished until the start level or test_mode falls, so done holds.
+  logic restart;
+
+  assign restart = rst_q & (state_q != FINISHED);
+
   always_ff @(posedge clk) begin
-    if (rst_q | ~run) begin
+    if (restart | ~run) begin
       state_q <= IDLE;
       element_q <= 3'd0;
       index_q <= 7'd0;
