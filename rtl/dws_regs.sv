@@ -83,8 +83,10 @@ module dws_regs (
     end
   end
 
-  // Done is hidden from the port during a core reset, so no acknowledge rises
-  // while the registers are in reset.
+  // Done is hidden from the port during a core reset, so an access waiting for the
+  // reset is acknowledged after it. An access performed in the drain can still be
+  // acknowledged inside the reset, because its done may already be crossing, and
+  // it returns its result from before the reset.
   logic done_out_q;
 
   always_ff @(posedge clk) begin
