@@ -1339,6 +1339,9 @@ Testbench
    A self-checking top-level testbench written from the specifications, not
    from the RTL. Its home model flags a second outstanding request to one line,
    a pull answered later than the limit, and data that differ from the model's.
+   In every run it also checks the readies around each core reset, the
+   quarantine window at the ports and the spacing of the completions of one
+   stream.
 
 Murphi models
    Two models check the protocol:
@@ -1381,16 +1384,20 @@ Mutants and coverage
    * - ``latency``
      - Request and data latency of isolated lines
    * - ``conflict``
-     - Writes to one line and one hot home
+     - Writes to one line and one hot home, stream order, and completions of
+       one stream that wait while ``cpl_ready`` is low
    * - ``retry``
      - Retries up to and past the limit, limit 0 with two failing chunks
    * - ``reset``
      - Each reset alone in mid-traffic, and an access in the first cycle after
-       each reset ends
+       each reset ends. Core reset requests of 2 to 6 cycles, a second request
+       in the drain and in the reset phase, and old pulls, dones and retries in
+       the first and last cycles of the quarantine
    * - ``regs``
      - Register map, error responses, enable toggling with credits owed
    * - ``mbist``
-     - BIST through the TAP, all macros passing
+     - BIST through the TAP, all macros passing. A core reset during a run
+       starts it again, and one after a whole run in traffic starts none
    * - ``mbist_fault``
      - BIST with stuck bits planted in two buffer macros and one join register file
    * - ``random``

@@ -46,8 +46,8 @@ package dws_bench_pkg;
 
   // CORE STATE SEEN FROM THE PINS
   bit core_down = 0;            // core in reset or quarantine: no request may leave
-  bit quarantine_window = 0;    // a pull accepted now must be answered with poison
   bit credits_ignored = 0;      // returned credits do not count
+  bit quarantine_now = 0;       // a pull or response taken in this cycle meets the quarantine
   int credits_limit = 32;       // the CREDITS value the check uses
   int retry_limit = 8;
 

@@ -75,7 +75,10 @@ module dws_home_model (
   int          credits_held = 0;
   bit          pause_responses = 0;
   bit          pause_pulls = 0;
+  bit          stale_hold = 0;          // requests from before a core reset answered only by the test
   longint      reset_fall = -100;
+  logic        pull_ready_q = 0;
+  longint      pull_ready_rise = -1;   // last cycle in which fab_pull_ready rose
 
   // COUNTS
   int          requests = 0;
@@ -191,6 +194,13 @@ module dws_home_model (
     plan(id);
   endfunction
 
+  // the home gives up requests from before a core reset that the test left unanswered
+  function automatic void forget_stale();
+    foreach (busy[i]) begin
+      if (busy[i] && stale[i]) free(i);
+    end
+  endfunction
+
   function automatic void release_credits();
     repeat (credits_held) credit_due.push_back(cycle);
     credits_held = 0;
@@ -216,6 +226,7 @@ module dws_home_model (
     int       roll;
     if (!busy[id] || planned[id] || manual[id]) return;
     if (policy.hold && !stale[id]) return;
+    if (stale_hold && stale[id]) return;
     if (!pull_sent[id] && !data_in[id]) begin
       roll = int'($urandom_range(99));
       if (stale[id]) begin
@@ -337,7 +348,7 @@ module dws_home_model (
     end
     pull_waiting[id] = 1;
     pull_expect_data[id] = message.effect;
-    pull_poison_only[id] = core_down;
+    pull_poison_only[id] = quarantine_now;
     pull_near_reset[id] = cycle >= reset_fall - 1 && cycle <= reset_fall + 20;
     pull_accept_cycle[id] = cycle;
     pull_chunk[id] = -1;
@@ -346,7 +357,7 @@ module dws_home_model (
       pull_chunk[id] = chunk_of[id];
       pull_line[id] = line_of[id];
     end
-    if (core_down) quarantine_pulls++;
+    if (quarantine_now) quarantine_pulls++;
   endfunction
 
   // DATA
@@ -406,7 +417,7 @@ module dws_home_model (
   function automatic void take_response(message_t message);
     int id;
     id = message.id;
-    if (core_down) quarantine_responses++;
+    if (quarantine_now) quarantine_responses++;
     if (!message.effect && ahead_armed[id] > 0) begin
       ahead_armed[id]--;
       if (busy[id]) fail($sformatf("bench error: response ahead of a request for busy id 0x%02h", id));
@@ -474,6 +485,9 @@ module dws_home_model (
       if (fab_dat_valid) take_data(int'(fab_dat_id), fab_dat_data, fab_dat_mask, fab_dat_poison);
       if (fab_req_valid) take_request(int'(fab_req_id), fab_req_addr, fab_req_home, fab_req_full);
     end
+
+    if (fab_pull_ready === 1'b1 && pull_ready_q !== 1'b1) pull_ready_rise = cycle;
+    pull_ready_q = fab_pull_ready;
 
     // late pulls
     foreach (pull_waiting[i]) begin

@@ -18,12 +18,14 @@ module dws_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h44575301;
   localparam logic [31:0] IDCODE_VALUE = 32'h1D550001;
+  localparam int          BIST_CYCLES = 1288;   // one run from the synchronised start
 
   // reset pipeline seen from the pins, in clk_core cycles
-  localparam int QUIESCE_AFTER = 7;     // pin low to in_ready, pull and response ready low
+  localparam int QUIESCE_AFTER = 6;     // pin low to in_ready, pull and response ready low (drain cycle 2)
+  localparam int REQUEST_STOP_AFTER = 7; // pin low to no request on the pins
   localparam int RELEASE_AFTER = 10;    // pin high to the end of the core reset, at the earliest
-  localparam int QUARANTINE_END = 1030; // pin high to the end of the quarantine, at the earliest
-  localparam int READY_LIMIT = 1070;    // pin high to in_ready high, at the latest
+  localparam int QUARANTINE_AFTER = 46; // pin high to the first quarantine cycle, at the latest
+  localparam int QUARANTINE_CYCLES = 1024;
 
   // CLOCKS
   real  core_period = 0.714;
@@ -259,13 +261,24 @@ module dws_tb;
   end
 
   // CORE RESET WINDOWS
+  // The readies stay low from drain cycle 2 of a request until the quarantine, whose 1,024
+  // cycles start with the first fab_pull_ready high. A request in the drain or reset phase
+  // extends the low window, and one in the quarantine starts a new sequence.
   longint core_fall = 0;
   longint core_rise = -1;
   bit     core_low = 1;
   bit     in_core_reset = 0;
   bit     in_quiesce = 0;
-  bit     in_quarantine = 0;
-  longint ready_seen = 0;
+  bit     reset_sequence = 1;           // from a request's fall to the end of its quarantine
+  bit     from_quarantine = 0;          // the sequence began inside a quarantine
+  longint sequence_fall = 0;            // the fall that began the low window
+  longint fall_seen = 0;
+  longint quarantine_start = -1;        // first quarantine cycle at the ports
+  longint quarantine_last = -1;
+  bit     quarantine_late = 0;
+  bit     window_reported = 0;          // one report of each kind per request or quarantine
+  bit     quarantine_reported = 0;
+  bit     ctrl_enable = 1;              // CTRL.ENABLE as the bench last wrote it
 
   always @(posedge clk_core) begin
     longint since_fall;
@@ -274,8 +287,21 @@ module dws_tb;
     since_fall = cycle - core_fall;
     since_rise = cycle - core_rise;
     in_core_reset = since_fall >= RESET_AFTER && (core_low || since_rise <= RELEASE_AFTER);
-    in_quiesce = since_fall >= QUIESCE_AFTER && (core_low || since_rise <= RELEASE_AFTER);
-    in_quarantine = since_fall >= QUIESCE_AFTER && (core_low || since_rise <= QUARANTINE_END);
+
+    // a new request
+    if (core_fall != fall_seen) begin
+      fall_seen = core_fall;
+      if (!reset_sequence || quarantine_start >= 0) begin
+        from_quarantine = reset_sequence;
+        sequence_fall = core_fall;
+      end
+      reset_sequence = 1;
+      quarantine_start = -1;
+      quarantine_last = -1;
+      quarantine_late = 0;
+      window_reported = 0;
+    end
+    in_quiesce = reset_sequence && quarantine_start < 0 && cycle >= sequence_fall + QUIESCE_AFTER;
 
     // The join table model judges reads from the end of the power-up reset on, and
     // forgets its written words while the core is surely in reset: each time judging
@@ -286,15 +312,12 @@ module dws_tb;
     end
     fakeregfile_64x64_check::judge_reads = judge_reads;
 
-    if (core_low && since_fall == RESET_AFTER) begin
+    if (since_fall == RESET_AFTER) begin
       scoreboard.core_reset();
       u_homes.core_reset();
       core_down = 1;
       credits_ignored = 1;
-    end
-    if (!core_low && since_rise == QUARANTINE_END + 1) begin
-      core_down = 0;
-      credits_ignored = 0;
+      ctrl_enable = 1;
     end
 
     if (in_core_reset) begin
@@ -304,24 +327,61 @@ module dws_tb;
                        in_ready, cpl_valid, fab_req_valid, fab_dat_valid, fab_pull_ready, fab_rsp_ready));
       end
     end
-    else if (in_quiesce) begin
-      if (in_ready !== 1'b0 || fab_pull_ready !== 1'b0 || fab_rsp_ready !== 1'b0) begin
-        fail("core reset: in_ready, fab_pull_ready or fab_rsp_ready high while the core drains");
+
+    // drain and reset: readies low until the quarantine starts
+    if (in_quiesce) begin
+      if (!core_low && since_rise > RELEASE_AFTER && fab_pull_ready === 1'b1) begin
+        quarantine_start = cycle;
+        quarantine_last = cycle + QUARANTINE_CYCLES - 1;
+        quarantine_reported = 0;
       end
-      if (fab_req_valid !== 1'b0) fail("fab_req_valid high while the core drains");
+      else if ((in_ready !== 1'b0 || fab_pull_ready !== 1'b0 || fab_rsp_ready !== 1'b0) && !window_reported) begin
+        window_reported = 1;
+        fail($sformatf("core reset: in_ready %b fab_pull_ready %b fab_rsp_ready %b %0d cycles after the pin fell in cycle %0d (%s)",
+                       in_ready, fab_pull_ready, fab_rsp_ready, cycle - sequence_fall, sequence_fall,
+                       core_low ? "pin low" : $sformatf("pin high since cycle %0d", core_rise)));
+      end
+      else if (!core_low && since_rise > QUARANTINE_AFTER && !quarantine_late) begin
+        fail($sformatf("core reset: fab_pull_ready still low %0d cycles after the pin rose", since_rise));
+        quarantine_late = 1;
+      end
     end
-    else if (in_quarantine) begin
-      if (in_ready !== 1'b0) fail("in_ready high during the quarantine");
-      if (fab_req_valid !== 1'b0) fail("fab_req_valid high during the quarantine");
+    else if (reset_sequence && quarantine_start < 0 && from_quarantine && in_ready !== 1'b0 && !window_reported) begin
+      window_reported = 1;
+      fail("core reset: in_ready high in the drain of a request made in the quarantine");
+    end
+    if (reset_sequence && since_fall >= REQUEST_STOP_AFTER && fab_req_valid !== 1'b0) begin
+      fail("fab_req_valid high while the core drains, resets or is in quarantine");
     end
 
-    if (!core_low && since_rise > QUARANTINE_END && ready_seen < core_rise) begin
-      if (in_ready === 1'b1) ready_seen = cycle;
-      else if (since_rise > READY_LIMIT) begin
-        fail($sformatf("in_ready still low %0d cycles after the core reset ended", since_rise));
-        ready_seen = cycle;
+    // quarantine, and in_ready in the cycle after it
+    if (quarantine_start >= 0) begin
+      if (cycle <= quarantine_last) begin
+        if (in_ready !== 1'b0 && !quarantine_reported) begin
+          quarantine_reported = 1;
+          fail($sformatf("in_ready high in cycle %0d of the quarantine that began in cycle %0d",
+                         cycle - quarantine_start, quarantine_start));
+        end
+        if ((fab_pull_ready !== 1'b1 || fab_rsp_ready !== 1'b1) && !quarantine_reported) begin
+          quarantine_reported = 1;
+          fail($sformatf("fab_pull_ready %b fab_rsp_ready %b in cycle %0d of the quarantine that began in cycle %0d",
+                         fab_pull_ready, fab_rsp_ready, cycle - quarantine_start, quarantine_start));
+        end
+      end
+      else begin
+        if (ctrl_enable && in_ready !== 1'b1) begin
+          fail($sformatf("in_ready low in the cycle after the quarantine that began in cycle %0d", quarantine_start));
+        end
+        reset_sequence = 0;
+        quarantine_start = -1;
+        core_down = 0;
+        credits_ignored = 0;
       end
     end
+
+    // The homes read this in the next cycle, so that the order of the blocks at an edge
+    // cannot move the quarantine's last cycle.
+    quarantine_now <= core_down && (quarantine_last < 0 || cycle < quarantine_last);
 
     if (cycle > RESET_AFTER) begin
       if ($isunknown({in_ready, cpl_valid, fab_req_valid, fab_dat_valid, fab_pull_ready, fab_rsp_ready})) begin
@@ -343,13 +403,29 @@ module dws_tb;
     core_low = 0;
   endtask
 
+  // a request, and a second one after the pin has been high for high_cycles
+  task automatic core_reset_pins(int low_cycles, int high_cycles = 0, int second_low = 0);
+    core_reset_pulse(low_cycles);
+    if (second_low > 0) begin
+      repeat (high_cycles - 1) @(posedge clk_core);
+      core_reset_pulse(second_low);
+    end
+  endtask
+
   // SCOREBOARD MONITORS
+  localparam int STREAM_SPACING = 3;    // cycles between two completion handshakes of one stream
+
   logic       cpl_waiting = 0;
   logic [7:0] cpl_tag_q = '0;
   logic [5:0] cpl_stream_q = '0;
   logic [1:0] cpl_status_q = '0;
+  longint     stream_handshake[64];
   longint     window_requests = 0;
   longint     window_stalls = 0;
+
+  initial begin
+    foreach (stream_handshake[s]) stream_handshake[s] = -STREAM_SPACING;
+  end
 
   always @(posedge clk_core) begin
     if (!core_outputs_defined()) begin
@@ -361,6 +437,11 @@ module dws_tb;
       end
       if (cpl_valid && cpl_ready) begin
         scoreboard.observe_completion(cpl_tag, cpl_stream, cpl_status);
+        if (cycle - stream_handshake[cpl_stream] < STREAM_SPACING) begin
+          fail($sformatf("stream %0d: completion tag 0x%02h taken %0d cycles after the previous one of its stream",
+                         cpl_stream, cpl_tag, cycle - stream_handshake[cpl_stream]));
+        end
+        stream_handshake[cpl_stream] = cycle;
         last_progress = cycle;
       end
       if (cpl_waiting && !in_quiesce) begin
@@ -533,6 +614,7 @@ module dws_tb;
     if (error) fail($sformatf("register write 0x%03h: cfg_err", address));
     if (rdata !== '0) fail($sformatf("register write 0x%03h: rdata 0x%08h, expected 0", address, rdata));
     if (address == REG_CREDITS) credits_limit = int'(value[5:0]);
+    if (address == REG_CTRL) ctrl_enable = value[0];
   endtask
 
   task automatic reg_error(bit write, logic [15:0] address, logic [31:0] value = 32'hA5A5_5A5A);
@@ -898,7 +980,7 @@ module dws_tb;
     end
     drain();
 
-    // one stream alone: its completions leave on consecutive cycles
+    // one stream alone: its completions leave in a row behind its head
     foreach (heads[s]) begin
       int stream;
       if (s >= 8) break;
@@ -914,6 +996,14 @@ module dws_tb;
       pull_and_done(ids[s]);
       drain();
     end
+
+    // three bursts of one stream complete while cpl_ready is low, then leave once it rises
+    cpl_ready_percent = 0;
+    for (int i = 0; i < 3; i++) send(line_burst(random_line(), 7));
+    while (u_in.busy() || scoreboard.open_chunks != 0) wait_cycles(4);
+    wait_cycles(200);
+    cpl_ready_percent = 100;
+    drain();
     policy.retry_percent = 5;
   endtask
 
@@ -1387,6 +1477,99 @@ module dws_tb;
     feed_kind = 2;
     wait_cycles(1000);
     feed_kind = 0;
+    drain();
+    short_core_resets();
+  endtask
+
+  // Requests of 2 to 6 cycles and two double requests, the first made with 32 requests held
+  // at their homes and each later one in the quarantine of the one before. Around each
+  // request, pulls are on the pins in three cycles in a row, so that at least one lands
+  // before the readies fall and one waits from the fall on. A one-beat burst waits at
+  // ingress from the first request on. The last quarantine gets old pulls in its first
+  // three and its last eight cycles, and old dones and retries in its last eight.
+  task automatic short_core_resets();
+    int       low[7] = '{2, 3, 4, 5, 6, 2, 3};
+    int       high[7] = '{0, 0, 0, 0, 0, 2, 5};
+    int       second[7] = '{0, 0, 0, 0, 0, 2, 3};
+    int       ids[$];
+    int       base;
+    int       first_pulls;
+    int       responses_before;
+    longint   fall;
+    longint   start;
+    dws_burst waiting;
+    policy = '{pull_min: 5, pull_max: 20, done_min: 2, done_max: 10, round_trip: 0,
+               retry_percent: 0, early_done_percent: 0, retry_delay: 4,
+               credit_min: 2, credit_max: 4, credit_hold: 0, hold: 1};
+    base = u_homes.requests;
+    for (int i = 0; i < 32; i++) send(line_burst(random_line(), i % 4));
+    wait_requests(base + 32);
+    wait_cycles(10);
+    foreach (u_homes.busy[id]) begin
+      if (u_homes.busy[id]) ids.push_back(id);
+    end
+    if (ids.size() != 32) fail($sformatf("bench error: %0d requests held, expected 32", ids.size()));
+    u_homes.stale_hold = 1;
+
+    // the pin pattern falls in the cycle after this one
+    for (int k = 0; k < 7; k++) begin
+      fall = cycle + 1;
+      for (int j = 0; j < 3; j++) u_homes.force_pull(ids[3 * k + j], fall + 3 + j);
+      if (k == 0) begin
+        waiting = line_burst(random_line(), 5);
+        waiting.start_cycle = fall + 6;
+        send(waiting);
+      end
+      if (k == 6) begin
+        u_homes.force_pull(ids[21], fall + 6);
+        u_homes.force_pull(ids[22], fall + 7);
+      end
+      core_reset_pins(low[k], high[k], second[k]);
+      while (quarantine_start < 0) @(posedge clk_core);
+      if (k < 6) wait_cycles(20);
+    end
+
+    // last quarantine, timed in the homes' own cycle count
+    wait_cycles(2);
+    start = u_homes.pull_ready_rise;
+    responses_before = u_homes.quarantine_responses;
+    for (int i = 0; i < 16; i++) u_homes.force_response(ids[8 + i], 1, start + 100 + i);
+    for (int j = 0; j < 8; j++) begin
+      u_homes.force_pull(ids[j], start + QUARANTINE_CYCLES - 9 + j);
+      u_homes.force_response(ids[24 + j], j % 2, start + QUARANTINE_CYCLES - 9 + j);
+    end
+
+    // The homes give up what is left once the last pull is answered or has timed out, and
+    // before the waiting beat's line can be requested with a freed ID.
+    while (cycle < start + QUARANTINE_CYCLES + 8) @(posedge clk_core);
+    u_homes.forget_stale();
+    u_homes.stale_hold = 0;
+    policy.hold = 0;
+    u_homes.release_hold();
+    first_pulls = 0;
+    for (int i = 18; i < 23; i++) begin
+      if (u_homes.pull_accept_cycle[ids[i]] >= start && u_homes.pull_accept_cycle[ids[i]] < start + 3) first_pulls++;
+    end
+    if (first_pulls != 3) fail($sformatf("%0d pulls taken in the first three cycles of the quarantine, expected 3", first_pulls));
+    for (int j = 0; j < 8; j++) begin
+      if (u_homes.pull_accept_cycle[ids[j]] != start + QUARANTINE_CYCLES - 8 + j) begin
+        fail($sformatf("pull of id 0x%02h taken in cycle %0d, planned for cycle %0d",
+                       ids[j], u_homes.pull_accept_cycle[ids[j]], start + QUARANTINE_CYCLES - 8 + j));
+      end
+    end
+    if (u_homes.quarantine_responses - responses_before != 24) begin
+      fail($sformatf("bench error: %0d old answers taken in the last quarantine, expected 24",
+                     u_homes.quarantine_responses - responses_before));
+    end
+
+    // pulls are not counted, answers are
+    reg_expect(REG_PROTOCOL_ERRORS, 32'(u_homes.quarantine_responses - responses_before));
+    while (u_in.busy()) @(posedge clk_core);
+    if (u_in.last_accept < start) begin
+      fail($sformatf("core reset: the beat offered from cycle %0d was taken in cycle %0d, in the drain or reset",
+                     waiting.start_cycle + 1, u_in.last_accept));
+    end
+    drain();
   endtask
 
   // REGS: every register
@@ -1672,6 +1855,7 @@ module dws_tb;
     logic [23:0] faulted;
     int          polls;
     logic [31:0] value;
+    longint      start;
     expect_fail = '0;
     void'($value$plusargs("expect_fail=%h", expect_fail));
     faulted = plant_faults();
@@ -1735,13 +1919,33 @@ module dws_tb;
     u_tap.scan_dr(25, '0, out);
     if (out[24:0] !== '0) fail($sformatf("MBIST: status 0x%07h after a TAP reset stopped the run", out[24:0]));
 
-    // a full run
+    // a full run, started again by a core reset in its middle
     u_tap.load_ir(u_tap.IR_MBIST_CTRL);
     u_tap.scan_dr(1, 64'h1, out);
+    start = cycle;
     if (out[0] !== 1'b0) fail("TAP: the TAP reset did not clear the start level");
     u_tap.load_ir(u_tap.IR_MBIST_STATUS);
     u_tap.scan_dr(25, '0, out);
     if (out[24:0] !== '0) fail($sformatf("MBIST: status 0x%07h right after the start", out[24:0]));
+    while (cycle < start + 700) @(posedge clk_core);
+    core_reset_pulse(10);
+    while (cycle < start + BIST_CYCLES + 150) @(posedge clk_core);
+    u_tap.scan_dr(25, '0, out);
+    if (out[0] !== 1'b0) begin
+      fail($sformatf("MBIST: done %0d cycles after the start, so the core reset in cycle %0d did not start the run again",
+                     cycle - start, core_fall));
+    end
+
+    // Without planted faults, traffic meets the end of the run. The homes hold their
+    // answers, because the data of a pull in the run is undefined.
+    policy = '{pull_min: 10, pull_max: 40, done_min: 2, done_max: 10, round_trip: 0,
+               retry_percent: 0, early_done_percent: 0, retry_delay: 4,
+               credit_min: 2, credit_max: 6, credit_hold: 0, hold: 0};
+    if (faulted == '0) begin
+      wait_in_ready();
+      policy.hold = 1;
+      for (int i = 0; i < 8; i++) send(make_burst({random_line(), 6'b0}, 1024, i % 8, 1));
+    end
     polls = 0;
     do begin
       repeat (40) @(posedge tck);
@@ -1751,6 +1955,10 @@ module dws_tb;
     if (out[0] !== 1'b1) fail("MBIST: done never rose");
     if (out[24:1] !== expect_fail) fail($sformatf("MBIST: fail bits 0x%06h, expected 0x%06h", out[24:1], expect_fail));
     note($sformatf("MBIST: done after %0d polls, fail bits 0x%06h", polls, out[24:1]));
+    if (faulted == '0) begin
+      core_reset_after_bist();
+      return;
+    end
     u_tap.load_ir(u_tap.IR_MBIST_CTRL);
     u_tap.scan_dr(1, 64'h0, out);
     if (out[0] !== 1'b1) fail("TAP: MBIST_CTRL did not hold the start level");
@@ -1759,9 +1967,6 @@ module dws_tb;
     wait_cycles(20);
 
     // the macros carry traffic again
-    policy = '{pull_min: 10, pull_max: 40, done_min: 2, done_max: 10, round_trip: 0,
-               retry_percent: 0, early_done_percent: 0, retry_delay: 4,
-               credit_min: 2, credit_max: 6, credit_hold: 0, hold: 0};
     if (faulted[19:0] != '0) begin
       buffer_fault_traffic();
       return;
@@ -1771,6 +1976,44 @@ module dws_tb;
     reg_expect(REG_UNCORRECTABLE, 0);
     reg_read(REG_CORRECTED, value);
     if (value != 0) fail($sformatf("MBIST: %0d corrected reads without a buffer fault", value));
+  endtask
+
+  // A core reset after a whole run, with test_mode and the start level still at 1, must not
+  // start another run. Such a run would outlast the quarantine and take the lines written
+  // after it, so the first lines after the quarantine are single lines with holes.
+  task automatic core_reset_after_bist();
+    logic [63:0] out;
+    logic [31:0] value;
+    int          base;
+    core_reset_pulse(10);
+    policy.hold = 0;
+    policy.pull_min = 2;
+    policy.pull_max = 20;
+    while (quarantine_start < 0) @(posedge clk_core);
+    wait_cycles(100);
+    u_tap.scan_dr(25, '0, out);
+    if (out[24:0] !== 25'h1) begin
+      fail($sformatf("MBIST: status 0x%07h in the quarantine of a core reset after a whole run, expected 0x0000001",
+                     out[24:0]));
+    end
+    wait_in_ready();
+    base = u_homes.requests;
+    for (int i = 0; i < 24; i++) send(line_burst(random_line(), i % 8, i % 2 == 0 ? 1 : 3));
+    for (int i = 0; i < 16; i++) send(make_burst({random_line(), 6'b0}, 2048, i % 8, 1));
+    wait_requests(base + 24);
+    u_tap.scan_dr(25, '0, out);
+    if (out[24:0] !== 25'h1) begin
+      fail($sformatf("MBIST: status 0x%07h after the quarantine of a core reset after a whole run, expected 0x0000001",
+                     out[24:0]));
+    end
+    drain();
+    reg_expect(REG_UNCORRECTABLE, 0);
+    reg_read(REG_CORRECTED, value);
+    if (value != 0) fail($sformatf("MBIST: %0d corrected reads without a buffer fault", value));
+    u_tap.load_ir(u_tap.IR_MBIST_CTRL);
+    u_tap.scan_dr(1, 64'h0, out);
+    if (out[0] !== 1'b1) fail("TAP: MBIST_CTRL lost the start level in a core reset");
+    test_mode = 0;
   endtask
 
   // Full lines only, so that the stored value of every stuck buffer bit is known and
