@@ -1373,7 +1373,9 @@ Mutants and coverage
    * - Run
      - Purpose
    * - ``workload``
-     - Sustained 4 KB random-address traffic. Throughput, full-load activity
+     - Sustained 4 KB random-address traffic. Throughput, full-load activity.
+       With ``+round_trip=R`` the homes answer at another round trip, which
+       ``make throughput-sweep`` runs at 160, 176, 200, 240 and 320 cycles
    * - ``peak``
      - Unaligned partial bursts at full rate on all homes with retries. Power
        and IR workload

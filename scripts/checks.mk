@@ -137,3 +137,18 @@ x-check:
 	timeout $(CHECK_TIMEOUT) $(call SIM_NETLIST,$(XCHECK_DIR)/files.f,dws_x_check) > $(XCHECK_DIR)/x_check.sim.log 2>&1 \
 	  || { tail -20 $(XCHECK_DIR)/x_check.sim.log; python3 scripts/gate_sim.py unknowns --log $(XCHECK_DIR)/x_check.sim.log; exit 1; }
 	python3 scripts/gate_sim.py unknowns --log $(XCHECK_DIR)/x_check.sim.log
+
+# THROUGHPUT SWEEP
+# The workload run in the simulator at several home round trips, each held to 0.99 of
+# min(1, 16 T / R). A run that fails or prints no figure fails the check.
+THROUGHPUT_DIR = $(CHECKS_DIR)/throughput
+THROUGHPUT_ROUND_TRIPS := 160 176 200 240 320
+
+.PHONY: throughput-sweep
+throughput-sweep: $(BUILD)/bench.f $(BUILD)/bench_cells.v
+	rm -rf $(THROUGHPUT_DIR) && mkdir -p $(THROUGHPUT_DIR)
+	for trip in $(THROUGHPUT_ROUND_TRIPS); do \
+	  $(MAKE) --no-print-directory sim-workload PLUSARGS=+round_trip=$$trip > $(THROUGHPUT_DIR)/workload_$$trip.log 2>&1 || true; \
+	done
+	python3 scripts/throughput_sweep.py --out $(THROUGHPUT_DIR)/table.txt \
+	  $(foreach trip,$(THROUGHPUT_ROUND_TRIPS),--run $(trip) $(THROUGHPUT_DIR)/workload_$(trip).log)

@@ -680,17 +680,33 @@ module dws_tb;
 
   // RUNS
   // WORKLOAD: full load, figures
+  // With +round_trip=R the homes pull R / 2 cycles after the request on the pins, send done
+  // R cycles after it and return its credit after 4, and the window opens after 2,000 cycles.
+  // The default keeps the settings of the recorded figures: done after 160 cycles, pull after
+  // 141, credit after 3, and a window opening 600 cycles after the first request.
   task automatic test_workload();
     longint first;
     real    lines_per_cycle;
     real    round_trip;
+    int     home_round_trip;
+    int     warm_up;
     policy = '{pull_min: 140, pull_max: 140, done_min: 1, done_max: 1, round_trip: 160,
                retry_percent: 0, early_done_percent: 0, retry_delay: 10,
                credit_min: 2, credit_max: 2, credit_hold: 0, hold: 0};
+    warm_up = 600;
+    if ($value$plusargs("round_trip=%d", home_round_trip)) begin
+      policy.round_trip = home_round_trip;
+      policy.pull_min = home_round_trip / 2 - 1;
+      policy.pull_max = home_round_trip / 2 - 1;
+      policy.credit_min = 3;
+      policy.credit_max = 3;
+      warm_up = 2000;
+      note($sformatf("workload: home round trip %0d cycles", home_round_trip));
+    end
     feed_kind = 1;
     wait_requests(1);
     first = cycle;
-    window_start = first + 600;
+    window_start = first + warm_up;
     window_end = window_start + 8000;
     while (cycle < window_end) wait_cycles(64);
     feed_kind = 0;
