@@ -84,7 +84,8 @@ signoff-early: $(SYNTH_NETLIST)
 # views come first, since sign-off holds the committed abstract and models equal to them. Three
 # cores: the whole run of the record "The second power grid and the whole sign-off of the frozen
 # RTL" used three, and the machine's memory in use, with layout runs beside it, peaked at 39 of 47 GB.
-SIGNOFF_OWN := clock-tree-check scan-flush slvt-share power-ratios idle-macro-check x-check timing-model-check
+SIGNOFF_OWN := clock-tree-check scan-flush slvt-share power-ratios idle-macro-check x-check timing-model-check \
+               throughput-sweep
 
 # SIGNOFF_FLAGS=--record writes the run's main figures into runs/signoff.csv instead of comparing.
 SIGNOFF_FLAGS ?=
