@@ -1020,7 +1020,48 @@ module dws_tb;
     wait_cycles(200);
     cpl_ready_percent = 100;
     drain();
+    stalled_streams();
     policy.retry_percent = 5;
+  endtask
+
+  // The same for every stream in turn. Each stream's head is held at its home until the
+  // stream before it has left, so that no other stream competes for the skid register.
+  task automatic stalled_streams();
+    logic [45:0] heads[64];
+    int          ids[64];
+    int          completions;
+    longint      start;
+    for (int s = 0; s < 64; s++) begin
+      heads[s] = random_line();
+      u_homes.manual_lines[longint'(heads[s])] = 1;
+      send(line_burst(heads[s], s));
+      send(line_burst(random_line(), s));
+      send(line_burst(random_line(), s, 1));
+    end
+    for (int s = 0; s < 64; s++) wait_line_requested(heads[s], ids[s]);
+    while (u_in.busy() || scoreboard.open_chunks != 64) wait_cycles(8);
+    for (int s = 0; s < 64; s++) begin
+      u_homes.force_pull(ids[s], cycle);
+      @(posedge clk_core);
+    end
+    for (int s = 0; s < 64; s++) wait_data(ids[s]);
+
+    for (int s = 0; s < 64; s++) begin
+      completions = scoreboard.completions;
+      cpl_ready_percent = 0;
+      u_homes.force_response(ids[s], 1, cycle);
+      u_homes.manual_lines.delete(longint'(heads[s]));
+      start = cycle;
+      while (!(cpl_valid === 1'b1 && cpl_stream == 6'(s)) && cycle - start < 200) @(posedge clk_core);
+      if (cpl_valid !== 1'b1) fail($sformatf("stalled streams: no completion of stream %0d", s));
+      wait_cycles(12);
+      cpl_ready_percent = 100;
+      start = cycle;
+      while (scoreboard.completions < completions + 3 && cycle - start < 200) @(posedge clk_core);
+      if (scoreboard.completions < completions + 3) fail($sformatf("stalled streams: stream %0d returned %0d of 3 completions",
+                                                                   s, scoreboard.completions - completions));
+    end
+    drain();
   endtask
 
   // all 256 transactions open while completions wait
