@@ -1026,17 +1026,19 @@ module dws_tb;
 
   // The same for every stream in turn. Each stream's head is held at its home until the
   // stream before it has left, so that no other stream competes for the skid register.
+  // Streams take 2 to 4 bursts, so that up to three completions wait behind the one at
+  // the port.
   task automatic stalled_streams();
     logic [45:0] heads[64];
     int          ids[64];
     int          completions;
+    int          bursts;
     longint      start;
     for (int s = 0; s < 64; s++) begin
       heads[s] = random_line();
       u_homes.manual_lines[longint'(heads[s])] = 1;
       send(line_burst(heads[s], s));
-      send(line_burst(random_line(), s));
-      send(line_burst(random_line(), s, 1));
+      for (int i = 0; i <= s % 3; i++) send(line_burst(random_line(), s, i % 2));
     end
     for (int s = 0; s < 64; s++) wait_line_requested(heads[s], ids[s]);
     while (u_in.busy() || scoreboard.open_chunks != 64) wait_cycles(8);
@@ -1056,10 +1058,11 @@ module dws_tb;
       if (cpl_valid !== 1'b1) fail($sformatf("stalled streams: no completion of stream %0d", s));
       wait_cycles(12);
       cpl_ready_percent = 100;
+      bursts = 2 + s % 3;
       start = cycle;
-      while (scoreboard.completions < completions + 3 && cycle - start < 200) @(posedge clk_core);
-      if (scoreboard.completions < completions + 3) fail($sformatf("stalled streams: stream %0d returned %0d of 3 completions",
-                                                                   s, scoreboard.completions - completions));
+      while (scoreboard.completions < completions + bursts && cycle - start < 200) @(posedge clk_core);
+      if (scoreboard.completions < completions + bursts) fail($sformatf("stalled streams: stream %0d returned %0d of %0d completions",
+                                                                        s, scoreboard.completions - completions, bursts));
     end
     drain();
   endtask
