@@ -216,3 +216,66 @@ Still open:
   a retry in an idle block. The specification gives 7 cycles as the earliest, so
   the case fails with a message, rather than passing untested, if that timing
   ever moves.
+
+Completion spacing behind a stalled port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function sign-off on commit a670586 left one survivor:
+
+.. code-block:: text
+
+   all      96.667 % (at least 85), 29 of 30 caught
+   survivor 29 (all): rtl/dws_join.sv:603: u_join.out_stream[2] stuck at 0 in 'out_stream == 6'(s)',
+            in the logic of u_join.at_port (Yosys's $eq, pin A, bit 2 of 6)
+
+In the mutated netlist the stuck bit feeds the compare against 20 (binary
+010100), so that compare never matches. Stream 20 is then not held back while its
+own completion waits in the port register, and with cpl_ready low its next
+completion is loaded into the skid register. When cpl_ready rises, the two are
+taken in adjacent cycles, where the interface specification asks for 3. While
+cpl_ready stays high, a completion is taken in the cycle it appears and the other
+terms of ``at_port`` keep the spacing, so only a stall shows the mutant. The one
+directed case with cpl_ready low used stream 7, and in random traffic another
+stream always took the skid register first.
+
+The conflict run now repeats that case for every stream. Each stream gets a head
+line that its home holds and one to three one-beat bursts behind it, which
+complete first. With cpl_ready low, the heads are answered one stream at a time,
+so no other stream competes for the skid register. cpl_ready rises 12 cycles
+after the stream's first completion is at the port and falls once all of the
+stream's completions are taken. The spacing checker and the scoreboard's order
+check watch every handshake. Under mutant 29 the run now stops with:
+
+.. code-block:: text
+
+   [15042] ERROR stream 20: completion tag 0x8c taken 1 cycles after the previous one of its stream
+   BENCH FAIL
+
+A first version with two bursts behind every head caught mutant 29 but left
+control mutant 97 (``u_join.gen_txn[60].finished[0]`` stuck at 0 in the logic
+of ``tag_q``) surviving. The earlier bench had caught it only in the random
+traffic of the later cases, which the new case moved. With 2 to 4 bursts per
+stream it is caught again in the transaction pool case (stream 44 returns a
+stale tag), but that catch still depends on the random traffic.
+
+==================  =======================  =======================
+figure              before (a670586)         after
+==================  =======================  =======================
+mutants, all        29 of 30                 30 of 30
+mutants, control    20 of 20                 20 of 20
+lines               99.84 % (1235 of 1237)   99.84 % (1235 of 1237)
+branches            99.80 % (505 of 506)     99.80 % (505 of 506)
+bench, 12 runs      30.2 s of simulation     31.1 s of simulation
+conflict run        16,836 cycles            19,077 cycles
+==================  =======================  =======================
+
+Both columns come from ``signoff run signoff/dws.toml --only
+lock,design,bench,mutants,coverage -j 4 --out build/signoff-function``, which
+passed every check it ran. The bench time is sign-off's ``rtl_simulation_s``
+with four runs in parallel.
+
+Still open:
+
+* No test aims at a given transaction number, so a mutant in one transaction
+  record is caught only when the traffic happens to complete that transaction
+  behind an incomplete head.
