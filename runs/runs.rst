@@ -291,3 +291,13 @@ standard-cell area without macros.
      - 0
      - 7,957 delay cells added, none resized or moved; 16,053 nets rerouted
      - Hold ECO on release 1.0's routed layout
+   * - repaired RTL, hold margin 18 ps in the flow
+     - b596aa9
+     - GDS, views, sign-off slack and corners, own checks
+     - +0.0227 (routed, extracted, SS)
+     - 0
+     - +0.0160 (FF)
+     - 294 edges over
+     - 0
+     - 140,743 synthesized cells, 21,012 hold cells inserted; power ratios at SS 17.6% and 40.1% (missed)
+     - RTL repairs at the ports and the hold margin in the flow
