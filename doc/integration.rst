@@ -10,16 +10,16 @@ connect, clock, reset, test and power the block. Port behaviour is in the
 Emmonsite-DWS interface specification, and the derivations are in the
 Emmonsite-DWS block plan and specification.
 
-Release 1.1 is release 1.0's routed layout (commit c95e021) with a hold ECO on
-it, which inserted 7,957 delay cells and changed nothing else (record "Hold ECO
-on release 1.0's routed layout"). Unless a figure names another run or layout,
-the layout figures below come from the ECO's routed layout, which ``make eco``
-rebuilds from commit 39a2f18. Figures of release 1.0 come from the layout of
-commit c95e021, whose whole sign-off from a clean checkout of commit a2cf690 is
-release 1.0 (record "Release 1.0: release run of commit a2cf690"). The views of
-release 1.1 are the ones that ``make eco-views`` builds, and ``make views``
-still builds those of release 1.0. Figures that rest on the macros'
-typical-only or abstract views are marked as estimates.
+Unless a figure names another run or layout, the layout figures below come from
+the layout of commit b596aa9, which the flow builds with its own hold repair
+(record "RTL repairs at the ports and the hold margin in the flow"). The
+figures that sign-off measured on it come from its slack and corner checks
+alone (``signoff run signoff/dws.toml --only slack,corners``). The whole
+sign-off has not run on this layout yet. Release 1.0 is the whole sign-off of
+a clean checkout of commit a2cf690, on the layout of commit c95e021 (record
+"Release 1.0: release run of commit a2cf690"), and its figures are named as
+such. Figures that rest on the macros' typical-only or abstract views are
+marked as estimates.
 
 Clocks
 ======
@@ -60,12 +60,11 @@ Insertion delay and skew
 
 The chip's clock spine balances the eight splitters against each other with
 the insertion delay below. The figures come from the project's clock tree
-check on the ECO's routed and extracted layout. The ECO left the tree as it was,
-and the figures lie within 0.3 ps of release 1.0's. Each is the late
-arrival of the rising edge from the clock pin, with no source latency and with
-the 5% late derate. The sinks are every register clock pin and every macro
-clock pin. ``clk_core`` has 37,354
-sinks, 28 of them macro pins. ``clk_cfg`` has 68 and ``tck`` 75.
+check (``make clock-tree-check``) on the routed and extracted layout. Each is
+the late arrival of the rising edge from the clock pin, with no source latency
+and with the 5% late derate. The sinks are every register clock pin and every
+macro clock pin. ``clk_core`` has 37,370 sinks, 28 of them macro pins.
+``clk_cfg`` has 68 and ``tck`` 75.
 
 .. list-table:: Insertion delay over the sinks (ps)
    :header-rows: 1
@@ -78,49 +77,49 @@ sinks, 28 of them macro pins. ``clk_cfg`` has 68 and ``tck`` 75.
      - Skew
    * - ``clk_core``
      - SS
-     - 284.3
-     - 322.8
-     - 38.5
+     - 278.2
+     - 314.1
+     - 35.8
    * - ``clk_core``
      - TT
-     - 218.7
-     - 246.7
-     - 28.0
+     - 215.9
+     - 248.1
+     - 32.2
    * - ``clk_core``
      - FF
-     - 181.6
-     - 214.0
-     - 32.4
+     - 183.4
+     - 214.4
+     - 31.0
    * - ``clk_cfg``
      - SS
-     - 104.8
-     - 105.9
-     - 1.1
+     - 126.9
+     - 131.2
+     - 4.2
    * - ``clk_cfg``
      - TT
-     - 76.4
-     - 77.9
-     - 1.5
-   * - ``clk_cfg``
-     - FF
-     - 61.2
-     - 63.3
-     - 2.1
-   * - ``tck``
-     - SS
-     - 147.6
-     - 152.9
-     - 5.4
-   * - ``tck``
-     - TT
-     - 112.7
-     - 116.1
-     - 3.4
-   * - ``tck``
-     - FF
-     - 93.5
+     - 94.3
      - 97.1
-     - 3.6
+     - 2.9
+   * - ``clk_cfg``
+     - FF
+     - 76.4
+     - 79.2
+     - 2.7
+   * - ``tck``
+     - SS
+     - 127.7
+     - 136.2
+     - 8.5
+   * - ``tck``
+     - TT
+     - 100.5
+     - 106.7
+     - 6.3
+   * - ``tck``
+     - FF
+     - 85.9
+     - 91.0
+     - 5.1
 
 The specification's limits are 380 ps of insertion and 60 ps of skew.
 
@@ -183,22 +182,25 @@ SS, against sign-off's bar of 35.7 ps.
      - BUFx2, 5 fF
 
 The figures hold at the slow corner (SS, 0.63 V, 100 C, 5% OCV), with hold also
-checked at the fast corner. On the ECO's layout, sign-off's extraction reads a worst
-setup slack of +28.9 ps at SS over the three modes, and a worst hold slack of
-+14.6 ps at FF (+25.7 ps at TT and +35.7 ps at SS), on a path from the buffer's
-S3 line register into a write-data pin of a buffer SRAM. The macros' hold
-requirement comes from their typical-only view, so that figure is an estimate.
-Release 1.0 read +5.5 ps at FF on the same kind of path. Hold inside a block
-reads 4 to 6 ps worse in the chip's flat timing than in the block alone, which
-leaves at least +8 ps at the top, so the chip should still time the block flat
-with its SPEF and report hold on the block's own paths, not only at its ports.
+checked at the fast corner. On the current layout, sign-off's slack and corner
+checks pass and read a worst setup slack of +22.7 ps at SS over the three modes, and a
+worst hold slack of +16.0 ps at FF (+27.1 ps at TT and +42.3 ps at SS), the
+same in every mode. The worst hold path at FF runs from the buffer's S3 line
+register into a write-data pin of a buffer SRAM. The macros' hold requirement
+comes from their typical-only view, so that figure is an estimate. Release 1.0
+read +5.5 ps at FF on the same kind of path. Hold inside a block reads 4 to 6 ps
+worse in the chip's flat timing than in the block alone, which leaves at least
++10 ps at the top, so the chip should still time the block flat with its SPEF
+and report hold on the block's own paths, not only at its ports.
 
 The timing models give each input a hold arc to its clock pin. Because the port
 registers are clocked about one insertion delay after the clock pin, the
 ``clk_core`` inputs must hold their data for most of that delay after the edge
 at the pin. The table gives the largest hold requirement of each group at the
-smallest slews of the tables (``make port-hold-arcs``, on the committed models).
-The ECO's delay cells on the ``cfg_`` and ``cpl_`` inputs lowered theirs.
+smallest slews of the tables, as ``scripts/port_hold_arcs.py`` reads it from
+the models that ``make views`` builds, for the current layout and for release
+1.0. On the current layout ``tdi`` and ``tms`` need a positive hold time at
+``tck``, where release 1.0's needed none.
 
 .. list-table:: Largest hold requirement of an input at its clock pin (ps)
    :header-rows: 1
@@ -206,57 +208,57 @@ The ECO's delay cells on the ``cfg_`` and ``cpl_`` inputs lowered theirs.
 
    * - Ports
      - Clock
-     - 1.1 SS
-     - 1.1 TT
-     - 1.1 FF
+     - SS
+     - TT
+     - FF
      - 1.0 SS
      - 1.0 TT
      - 1.0 FF
    * - ``in_*``
      - ``clk_core``
-     - 203.2
-     - 163.2
-     - 146.5
+     - 207.8
+     - 160.6
+     - 142.3
      - 202.6
      - 164.9
      - 150.8
    * - ``cpl_*``
      - ``clk_core``
-     - 189.9
-     - 147.5
-     - 126.9
+     - 169.4
+     - 145.3
+     - 132.1
      - 189.6
      - 155.7
      - 137.8
    * - ``fab_*``
      - ``clk_core``
-     - 199.3
-     - 158.9
-     - 140.0
+     - 165.3
+     - 139.8
+     - 131.4
      - 203.1
      - 161.3
      - 140.4
    * - ``cfg_*``
      - ``clk_cfg``
-     - 5.6
-     - 13.0
-     - 17.8
+     - 23.6
+     - 29.1
+     - 30.0
      - 27.3
      - 28.6
      - 27.9
    * - ``tdi``
      - ``tck``
-     - -89.3
-     - -42.6
-     - -12.9
+     - 31.0
+     - 34.5
+     - 39.8
      - -89.3
      - -42.6
      - -12.9
    * - ``tms``
      - ``tck``
-     - -82.5
-     - -43.2
-     - -16.4
+     - 2.3
+     - 15.8
+     - 27.3
      - -82.8
      - -43.4
      - -16.5
@@ -282,7 +284,8 @@ Root port and fabric
 
 The root port may see ``in_ready`` fall in the middle of a burst and must hold
 the beat until it is taken. Completions come back per stream in burst order and
-may interleave across streams.
+may interleave across streams. Two completion handshakes of one stream are at
+least 3 cycles apart.
 
 The mesh stop must meet these rules, which the block relies on:
 
@@ -335,19 +338,24 @@ the Emmonsite-DWS interface specification, section Resets. In short:
      - The TAP, to Test-Logic-Reset with IDCODE selected. A running BIST stops
      - The core and the register port
 
-A core reset in traffic is allowed. The block lowers ``in_ready``,
-``fab_pull_ready`` and ``fab_rsp_ready``, sends the data of the pulls it has
-taken, and drops the rest. Open transactions get no completion, and the root
+A core reset in traffic is allowed. From the second cycle of the drain to the
+end of the reset, whatever the length of the request, the block holds
+``in_ready``, ``fab_pull_ready`` and ``fab_rsp_ready`` low. It sends the data of
+the pulls it has taken and drops the rest. A new request in the drain or the
+reset extends the one reset. Open transactions get no completion, and the root
 port must not wait for them.
 
-After ``rst_core_n`` rises, the synchronised request falls three or four
-edges later, the reset ends 8 cycles after that, and the quarantine of 1,024
-cycles follows, about 0.74 us in all. In the quarantine ``in_ready`` stays low
-and no request is sent. Every pull is answered with poison and zero data and
-mask, every done and retry is dropped and counted in PROTOCOL_ERRORS, returned
-credits are ignored, and STATUS.QUARANTINE is 1. The fabric must deliver every
-answer and credit for a request made before the reset within the quarantine,
-because after it an old answer can meet a new chunk with the same ID.
+After ``rst_core_n`` rises, the synchronised request falls three or four edges
+later, and the reset ends 8 cycles after that. ``fab_pull_ready`` and
+``fab_rsp_ready`` rise two cycles later, and the quarantine is the 1,024 cycles
+from that first cycle with ``fab_pull_ready`` high, about 0.74 us in all from
+the pin. ``in_ready`` rises in the cycle after the quarantine. In the quarantine
+no request is sent. Every pull is answered with poison and zero data and mask,
+every done and retry is dropped and counted in PROTOCOL_ERRORS, returned
+credits are ignored, and STATUS.QUARANTINE is 1, two cycles behind the ports
+like the other status fields. The fabric must deliver every answer and credit
+for a request made before the reset within the quarantine, because after it an
+old answer can meet a new chunk with the same ID.
 
 After ``rst_cfg_n`` rises, the port waits 12 ``clk_cfg`` cycles before it takes
 a request. A request raised earlier, even in the first cycle after the reset, is
@@ -400,25 +408,47 @@ Scan
      - Chain outputs, each from an AND with ``scan_en``, so low whenever
        ``scan_en`` is 0
 
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The routed layout of
-commit c95e021 has 32 chains over 37,389 scan flops. Chains 0 to 12 hold 1,169
-flops and chains 13 to 31 hold 1,168. The chains are ordered by placement, in
-four columns of eight bands of equal flop count, with a chain's ``clk_cfg``
-flops ahead of its ``clk_core`` flops, so that a chain changes domain at most
-once. Only chain 0 has such a change, after its 66 ``clk_cfg`` flops. A DLLx1
-lockup latch (``scan_lockup_0``) sits there, at position 66, so chain 0 has
-1,170 elements. The latch takes the clock of the last ``clk_cfg`` flop before
-it, a leaf of the register port's response clock gate, which ``scan_en`` holds
-open in shift. The latch is open while ``clk_cfg`` is low. The TAP flops and the
-first flop of each synchroniser are not on the chains. The stitching step writes
-the chain order file, with the chain, position, instance, clock and cell of
-every element, as ``scan_chains.txt`` in the build folder. ``make views`` does
-not copy it.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are ordered by
+placement, in four columns of eight bands of equal flop count, with a chain's
+``clk_cfg`` flops ahead of its ``clk_core`` flops, so that a chain changes domain
+at most once. The current layout has 37,405 scan flops on the 32 chains. Chains
+0 to 28 hold 1,169 flops and chains 29 to 31 hold 1,168. Three chains change
+domain:
+
+.. list-table:: Lockup latches of the current layout
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Chain
+     - ``clk_cfg`` flops
+     - Latch
+     - Elements
+   * - 0
+     - 39
+     - ``scan_lockup_0`` at position 39
+     - 1,170
+   * - 8
+     - 17
+     - ``scan_lockup_8`` at position 17
+     - 1,170
+   * - 16
+     - 10
+     - ``scan_lockup_16`` at position 10
+     - 1,170
+
+Each lockup latch is a DLLx1 clocked by the net of the last ``clk_cfg`` flop
+before it, and is open while ``clk_cfg`` is low. The TAP flops and the first
+flop of each synchroniser are not on the chains. The stitching step writes the
+chain order file, with the chain, position, instance, clock and cell of every
+element, as ``scan_chains.txt`` in the build folder. ``make views`` does not
+copy it. Release 1.0 (layout of commit c95e021) had 37,389 scan flops and one
+lockup latch, in chain 0 after 66 ``clk_cfg`` flops.
 
 Shift runs at 100 MHz. The tester drives ``clk_core``, ``clk_cfg`` and ``tck``
 from one edge, so the three are timed as one clock in shift and chains that pass
-between them keep their checks. The scan flush simulation passes on all 32
-chains of the layout of commit c95e021.
+between them keep their checks. The scan flush simulation (``make scan-flush``)
+passes on all 32 chains of the current layout, 37,408 elements with the
+latches.
 
 TAP and memory BIST
 -------------------
@@ -469,13 +499,13 @@ fail bits 0x402800, which MBIST_STATUS shows as 0x0805001. ``tdo`` is 0 outside
 the shift states. The ``mbist`` and ``mbist_fault`` runs pass in sign-off's gate
 simulation on the synthesized and the final netlist of the first grid's layout
 (whole sign-off run of the record "The second power grid and the whole sign-off
-of the frozen RTL"). The final netlist of the layout of commit c95e021, whose
-macro wrappers gate the macro and comparator clocks, has not been through
-sign-off's gate simulation yet.
+of the frozen RTL"). Sign-off's gate simulation has not run on the final
+netlist of the layout of commit b596aa9.
 
 The macros carry functional traffic again once done is set or the run stops. A
 core reset during a run starts the run again while the start level is 1, and
-the restarted run takes 1,288 cycles from the end of the reset.
+the restarted run takes 1,288 cycles from the end of the reset. A core reset
+after a finished run leaves done set and starts no new run.
 
 Power and bumps
 ===============
@@ -547,47 +577,63 @@ figure below does not hold.
 Power
 -----
 
-.. list-table:: Power at each load, routed and extracted layout at TT (estimates)
+The power targets are judged at SS, the corner at which the specification
+gives its targets, and the TT figures are printed beside them. On the current
+layout both ratios miss their limits at SS, and both misses are open.
+
+.. list-table:: Power at each load, routed and extracted layout (estimates)
    :header-rows: 1
-   :widths: 16 16 18 18 16 16
+   :widths: 14 14 13 11 13 11 13 11
 
    * - Load
      - Bench run
-     - Standard cells (mW)
-     - Macros (mW, estimate)
-     - Share of full load
-     - Limit
+     - Standard cells at SS (mW)
+     - Share at SS
+     - Standard cells at TT (mW)
+     - Share at TT
+     - Macros (mW)
+     - Limit at SS
    * - Full load
      - ``workload``
-     - 51.70
-     - 86.65
+     - 44.06
      - 100%
+     - 52.22
+     - 100%
+     - 86.65
      - reference
    * - Quarter load
      - ``quarter``
-     - 19.25
+     - 17.65
+     - 40.1%
+     - 19.26
+     - 36.9%
      - 25.97
-     - 37.2%
      - at most 40%
    * - Idle
      - ``idle``
-     - 7.20
+     - 7.73
+     - 17.6%
+     - 6.92
+     - 13.2%
      - 3.09
-     - 13.9%
      - at most 15%
 
 The shares are of standard-cell power, as the specification's targets are. They
-come from the power ratio check (``make power-ratios``) on the routed layout of
-commit c95e021. On the ECO's layout the check read 13.8% idle and 37.2% at a
-quarter load, with 52.04 mW of full-load standard-cell power against 51.70 mW.
-The check also lists the macros' power from the kit's Liberty. A
-macro takes a clock edge only when it is enabled, so the macro power follows
-the load. No macro is enabled in the 5,140 idle cycles of the same layout's
-idle macro check. The power breakdown of the idle run
-(``make power-breakdown``) puts 79% of the idle standard-cell power in the
-free-running clock tree (5.67 mW), 10% in the clock gates and 7% in the
-registers on ungated clocks. The standard-cell figures take the macros' read
-data from their simulation models and the macros' pin loads from their
+come from the power ratio check (``make power-ratios``), which runs the timer at
+SS and judges the limits there, then at TT without judging them. Release 1.0's
+layout read 18.0% idle (7.80 mW) and 40.2% at a quarter load (17.48 mW) against
+43.44 mW at SS, and 13.9% and 37.2% at TT. The check also lists the macros'
+power from the kit's Liberty, which has a typical view only, so the macro
+column is the same at both corners. A macro takes a clock edge only when it is
+enabled, so the macro power follows the load. No macro is enabled in the 5,140
+idle cycles of the idle macro check (``make idle-macro-check``).
+
+Most of the idle power is in the clock tree that runs in every cycle. The power
+breakdown of the idle run (``make power-breakdown``) on release 1.0's layout at
+SS puts 4.82 mW of the 7.80 mW (62%) in the 409 SLVT buffers of the
+free-running tree between the root and the 1,250 clock gates, 0.78 mW in the
+clock gates and 1.85 mW in leakage. The standard-cell figures take the macros'
+read data from their simulation models and the macros' pin loads from their
 typical-only views, so they are estimates too.
 
 The peak workload is the ``peak`` bench run (unaligned partial bursts at full
@@ -622,20 +668,19 @@ estimates.
 Hand-off views
 ==============
 
-``make eco-views`` writes every view of release 1.1 into the ``views`` folder of the
-ECO's build folder (``build/dws_eco/views``), and ``make views`` those of release 1.0
-into ``build/dws/views``, in the same way. The Liberty models come from the routed database with its
-SPEF, one corner a session, and the abstract and the netlist with supply pins
-from the SS session. The constraints of each mode are written from the routed
-database with its SPEF, one mode a session. The GDS, netlist and SPEF are copied
-from their stages. Every text view begins with a line that names its generator
-and the last commit that changed the layout's inputs. A GDS has no room for such
-a line, so ``MANIFEST.txt`` names the GDS's generator and gives the checksum of
-every view, and the GDS is written without dates, so a rebuild gives the same
-stream (release 1.1's ``dws.gds`` has SHA-256 ``77b7cbcbbbed...``). The abstract
-and the three timing models are also committed, release 1.1's in the ``views``
-folder of the repository and release 1.0's in ``views/release_1_0``. Each
-release's sign-off configuration holds its own equal to a rebuild.
+``make views`` writes every view into ``build/dws/views``. The Liberty models
+come from the routed database with its SPEF, one corner a session, and the
+abstract and the netlist with supply pins from the SS session. The constraints
+of each mode are written from the routed database with its SPEF, one mode a
+session. The GDS, netlist and SPEF are copied from their stages. Every text view
+begins with a line that names its generator and the last commit that changed the
+layout's inputs. A GDS has no room for such a line, so ``MANIFEST.txt`` names
+the GDS's generator and gives the checksum of every view, and the GDS is written
+without dates, so a rebuild gives the same stream (``dws.gds`` of the layout of
+commit b596aa9 has SHA-256 ``88dac3d82319...``). The abstract and the three
+timing models are also committed in the ``views`` folder, and the sign-off
+configuration holds them equal to a rebuild. Release 1.0's views are those of
+commit a2cf690.
 
 .. list-table::
    :header-rows: 1
@@ -688,8 +733,8 @@ the notes "Tools" of the tools folder.
 
 The timing model check (``make timing-model-check``) compares each corner's
 model with the routed design's own setup, hold and clock-to-output at the port
-budgets. On the ECO's layout, as on the layout of commit c95e021, all 5,630
-figures of each corner agree within 0.5 ps or 1%. The chip's timing should allow for three points:
+budgets. On the current layout all 5,630 figures of each corner agree within
+0.5 ps or 1%, as on release 1.0's. The chip's timing should allow for three points:
 
 * The clock-to-output arcs of the outputs are nominal. The chip's timer must
   apply the 5% cell derates to them.

@@ -511,24 +511,24 @@ specification's 380 ps.
 
 The macros' clock pins hang on clock gates of their own, which the tree builder
 balances like the other gates. After the tree is built it is evened out once more by
-skew alone. On the routed and extracted layout of commit c95e021 the project's clock
+skew alone. On the routed and extracted layout of commit b596aa9 the project's clock
 script reads, with the 5% late derate:
 
-.. list-table:: clk_core insertion and skew, routed (commit c95e021)
+.. list-table:: clk_core insertion and skew, routed (commit b596aa9)
    :header-rows: 1
 
    * - Corner
      - Insertion
      - Skew
    * - SS
-     - 284.0 to 322.5 ps
-     - 38.5 ps
+     - 278.2 to 314.1 ps
+     - 35.8 ps
    * - TT
-     - 218.4 to 246.5 ps
-     - 28.1 ps
+     - 215.9 to 248.1 ps
+     - 32.2 ps
    * - FF
-     - 181.4 to 213.8 ps
-     - 32.4 ps
+     - 183.4 to 214.4 ps
+     - 31.0 ps
 
 Earlier trees placed a buffer at each macro clock pin once the tree stood, on the net
 that fed the nearest leaf. The macro columns have few registers, so two nets along
@@ -612,21 +612,42 @@ Core reset alone
 
 ``dws_reset_ctrl`` turns the synchronised request into three phases:
 
-#. Drain. Two cycles after the request is seen, ``in_ready``,
-   ``fab_pull_ready`` and ``fab_rsp_ready`` are low, and no new beat, pull or
-   response is accepted. No request issues. Pulls already accepted finish
-   their six-cycle path and leave with their data.
+#. Drain. From two cycles after the request is seen until the end of the reset
+   phase, ``in_ready``, ``fab_pull_ready`` and ``fab_rsp_ready`` are low, and no
+   new beat, pull or response is accepted. The quiesce register is loaded from
+   the request and every stage of the eight-cycle delay line, so a request
+   shorter than the line leaves no gap. No request issues. Pulls already
+   accepted finish their six-cycle path and leave with their data.
 #. Reset. Eight cycles after the request is first seen, the internal reset
    rises. It drops every piece of in-flight state (trackers, queues, chunk rows,
    free lists, join entries, stream order, credits in use, counters) and
    returns the registers to their reset values. ``cpl_valid``,
-   ``fab_req_valid`` and ``fab_dat_valid`` are low while it is high. It falls
-   when the request has been released, through the same eight-cycle pipeline.
-#. Quarantine. For 1,024 cycles after the internal reset falls, ingress stays
-   closed and no request issues. Every pull is answered with poison and an
-   empty mask, dones and retries are counted as protocol errors and dropped,
-   and returned credits are ignored. An answer to a request from before the
-   reset can therefore never reach a line that has been used again.
+   ``fab_req_valid`` and ``fab_dat_valid`` are low while it is high. It is a
+   register set from the last stage of the delay line and held while any stage
+   still holds the request, so it falls eight cycles after the request is
+   released, and a new request in the drain or the reset phase extends the one
+   reset.
+#. Quarantine. At the ports the quarantine is the 1,024 cycles from the first
+   cycle with ``fab_pull_ready`` high, and ``in_ready`` rises in the cycle after
+   it. In the quarantine ingress stays closed and no request issues. Every pull
+   is answered with poison and an empty mask, dones and retries are counted as
+   protocol errors and dropped, and returned credits are ignored. An answer to
+   a request from before the reset can therefore never reach a line that has
+   been used again.
+
+The ready registers load their first 1 two cycles after the internal reset
+falls, one for the units' local reset register and one for the ready register
+itself. ``dws_reset_ctrl`` starts its count in that cycle, from its own copy of
+the local reset, so its quarantine register leads the port window by one cycle,
+which the registered ``in_ready`` needs. The register is also set during the
+reset phase, so an access performed right after the reset reads STATUS with
+QUARANTINE 1. A second copy, two cycles behind, gives the quarantine of the
+messages that sit in the port registers, and egress, the chunk table's pull
+check, the credit count, the request issue and STATUS take it. The chunk table
+registers it with each response into J1, so every done and retry taken at the
+pins in the 1,024 cycles is dropped and one taken in the next cycle is judged
+normally. STATUS.QUARANTINE follows the port window by two cycles, as the other
+status fields do.
 
 After the quarantine, ingress discards beats until one with ``in_sop``, since a
 burst cut by the reset cannot be completed. ``dws_regs`` hides its done level
@@ -912,6 +933,12 @@ ran to its end, in 269 minutes, with the machine's memory in use at up to 39.4 o
 47 GB while layout runs ran beside it (run record "The second power grid and the whole
 sign-off of the frozen RTL").
 
+The RTL of commit b596aa9 synthesizes to 140,743 standard cells and the 24 macros.
+Its layout, in which the flow repairs hold to the margin of section Hold margin, holds
+175,391 standard cells without fill, taps and end caps at 67.7% utilization, 20,932 of
+them delay cells of the hold repair (record "RTL repairs at the ports and the hold
+margin in the flow").
+
 T leaves little room. From T = 12 to 11 the first synthesis lost only 2.3% of its cells
 (143,184 against 146,583), and T = 10 misses the throughput goal (section Entry
 lifetime and T). A leaner structure of the tracker compare, the join's records and the
@@ -1063,6 +1090,9 @@ Power grid and bumps
   V5 via (70 x 32 nm with the V6 pad). The grid builder's pads were 54 nm tall, wider than
   an M6 wire, so each took three horizontal tracks with the wide spacing, and global routing
   overflowed on 923 edges, 910 of them on M6. With the thin pads it overflowed on 179.
+  On the layout of commit b596aa9 global routing leaves 294 edges over their reduced
+  capacity, 290 of them on M6 (504 on M6 in release 1.0), and the router ends with no
+  marker.
 * No supply straps on M2 to M7, which are left to signals.
 * Bumps on a 50-um array above the block, VDD and VSS alternating. They are not
   drawn in the block (a 25-um pad cannot be drawn on M9). Each bump is given to
@@ -1239,21 +1269,67 @@ Latency and throughput
      - 8
      - 6 cycles
 
-The throughput in lines per cycle is
+The requirement for throughput is min(1, 16 x T / R) lines per cycle, with R
+the home round trip in cycles, measured from the request on the pins to the
+done on the pins. The goal is at least 0.99 of it. Because an entry lives about
+R + 7 cycles (section Entry lifetime and T), the block sustains at most about
+min(1, 16 T / (R + 7)) lines per cycle. At T = 11 and R = 160 both are 1. At the
+longer round trips of the sweep below the bound lies 2 to 4% under the
+requirement, so the goal cannot be met there.
 
-   min(1, 16 x T / R)
+The ``workload`` run sends 4 KB bursts to random line-aligned addresses on all
+streams. With ``+round_trip=R`` its homes pull R / 2 cycles after each request
+and send done R cycles after it, and lines are counted at ``fab_req`` over
+8,000 cycles after 2,000 cycles of warm-up. ``make throughput-sweep`` runs it in
+the simulator at five round trips:
 
-with R the home round trip in cycles, measured from the request on the pins to
-the done on the pins. The ``workload`` run sends 4 KB bursts to random
-line-aligned addresses on all streams, its homes answer at R = 160, and lines
-are counted at ``fab_req`` over a steady window of at least 8,000 cycles. The
-goal is at least 0.99 of the formula, which is 1.0 at T = 11 and R = 160.
+.. list-table:: Throughput sweep, T = 11
+   :header-rows: 1
+   :widths: 14 18 20 16 18 14
 
-The measured figures come from the ``latency`` and ``workload`` runs on the RTL
-of commit 4ed887d at T = 11 (run record "Bench runs on the RTL"). The
-``workload`` run counted 0.9925 lines per cycle at a mean round trip of 160
-cycles, which meets the goal. The bench ran on the RTL, and neither run has
-been repeated on a netlist.
+   * - R (cycles)
+     - Lines per cycle
+     - min(1, 16 T / R)
+     - Ratio
+     - min(1, 16 T / (R + 7))
+     - Goal 0.99
+   * - 160
+     - 0.9946
+     - 1.0000
+     - 0.995
+     - 1.000
+     - met
+   * - 176
+     - 0.9393
+     - 1.0000
+     - 0.939
+     - 0.962
+     - missed
+   * - 200
+     - 0.8337
+     - 0.8800
+     - 0.947
+     - 0.850
+     - missed
+   * - 240
+     - 0.7013
+     - 0.7333
+     - 0.956
+     - 0.713
+     - missed
+   * - 320
+     - 0.5317
+     - 0.5500
+     - 0.967
+     - 0.538
+     - missed
+
+The requirement is therefore missed from R = 176 on, and the miss is open. The
+runs reach 97.7 to 98.8% of 16 T / (R + 7). Where the rest is lost has not been
+traced. The same figures were measured on the RTL of commit 022cf5a and on the
+RTL of commit b596aa9. The latency figures come from the ``latency`` run on the
+RTL of commit 4ed887d at T = 11 (run record "Bench runs on the RTL"). Neither
+run has been repeated on a netlist.
 
 Test
 ====
@@ -1297,30 +1373,41 @@ Power targets
 
 .. list-table:: Power ratio targets (standard cells)
    :header-rows: 1
-   :widths: 30 20 25 25
+   :widths: 18 20 14 24 24
 
    * - Load
-     - Target
+     - Target at SS
      - Bench run
-     - Measured
+     - Measured at SS
+     - Measured at TT
    * - Full load
      - reference
      - ``workload``
-     - 51.70 mW
+     - 44.06 mW
+     - 52.22 mW
    * - Quarter load
      - at most 40% of full
      - ``quarter``
-     - 19.25 mW, 37.2%
+     - 17.65 mW, 40.1%
+     - 19.26 mW, 36.9%
    * - Idle
      - at most 15% of full
      - ``idle``
-     - 7.20 mW, 13.9%
+     - 7.73 mW, 17.6%
+     - 6.92 mW, 13.2%
 
-The measured column comes from ``make power-ratios`` on the routed and extracted layout of
-commit c95e021, at TT (record "Stack pads, macro clock gates and the whole sign-off of commit
-0135e59"). Without the macro clock gates the same RTL gave 14.8% and 15.5% on two layouts:
-the free-running clock tree is about three quarters of the idle power, and its share moves
-with the tree.
+The targets are judged at SS, the corner at which the specification gives its
+targets. The measured columns come from ``make power-ratios`` on the routed and
+extracted layout of commit b596aa9 (record "RTL repairs at the ports and the
+hold margin in the flow"). Both ratios miss their targets at SS, and both
+misses are open. At TT they would pass. Release 1.0's layout read 18.0% and
+40.2% at SS.
+
+The idle power is mostly the clock tree that runs in every cycle. On release
+1.0's layout at SS, 4.82 mW of the 7.80 mW idle (62%) is in the 409 SLVT buffers
+of the free-running tree between the root and the 1,250 clock gates, 0.78 mW in
+the clock gates and 1.85 mW in leakage, so the idle ratio moves mostly with the
+tree.
 
 No macro may be enabled on an idle cycle. Power is computed from the bench's
 switching activity on the routed design. SLVT cells are held to at most 25% of
