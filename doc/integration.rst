@@ -629,10 +629,10 @@ enabled, so the macro power follows the load. No macro is enabled in the 5,140
 idle cycles of the idle macro check (``make idle-macro-check``).
 
 Most of the idle power is in the clock tree that runs in every cycle. The power
-breakdown of the idle run (``make power-breakdown``) on release 1.0's layout at
-SS puts 4.82 mW of the 7.80 mW (62%) in the 409 SLVT buffers of the
-free-running tree between the root and the 1,250 clock gates, 0.78 mW in the
-clock gates and 1.85 mW in leakage. The standard-cell figures take the macros'
+breakdown of the idle run (``make power-breakdown``) on the layout of commit
+b596aa9 at SS puts 4.50 mW of the 7.73 mW (58%) in the 393 SLVT buffers of the
+free-running tree between the root and the 1,251 clock gates, 0.78 mW in the
+clock gates and 2.08 mW in leakage. The standard-cell figures take the macros'
 read data from their simulation models and the macros' pin loads from their
 typical-only views, so they are estimates too.
 

@@ -1403,11 +1403,11 @@ hold margin in the flow"). Both ratios miss their targets at SS, and both
 misses are open. At TT they would pass. Release 1.0's layout read 18.0% and
 40.2% at SS.
 
-The idle power is mostly the clock tree that runs in every cycle. On release
-1.0's layout at SS, 4.82 mW of the 7.80 mW idle (62%) is in the 409 SLVT buffers
-of the free-running tree between the root and the 1,250 clock gates, 0.78 mW in
-the clock gates and 1.85 mW in leakage, so the idle ratio moves mostly with the
-tree.
+The idle power is mostly the clock tree that runs in every cycle. On the layout
+of commit b596aa9 at SS, 4.50 mW of the 7.73 mW idle (58%) is in the 393 SLVT
+buffers of the free-running tree between the root and the 1,251 clock gates,
+0.78 mW in the clock gates and 2.08 mW in leakage, so the idle ratio moves
+mostly with the tree.
 
 No macro may be enabled on an idle cycle. Power is computed from the bench's
 switching activity on the routed design. SLVT cells are held to at most 25% of

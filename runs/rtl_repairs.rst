@@ -329,7 +329,7 @@ cycles, and lines counted over 8,000 cycles after 2,000 cycles of warm-up:
 The goal of 0.99 is met at 160 cycles only. A tracker entry is held from the request on
 the pins to the done on the pins and then for about 7 cycles more before its home can
 issue the next request from it (plan, section Entry lifetime and T), so 16 T / (R + 7)
-bounds the block. The runs reach 97.6 to 98.8% of that bound, and the rest has not been
+bounds the block. The runs reach 97.7 to 98.8% of that bound, and the rest has not been
 traced. The figures are the same on the RTL of commit 022cf5a. The miss stands in
 ``signoff/pending``.
 
