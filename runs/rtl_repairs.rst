@@ -77,7 +77,8 @@ restrictions, so their repairs could use any cell; they now set them.
 We first tried the change on the RTL of commit 022cf5a, from release 1.0's placement,
 and then built the repaired RTL from synthesis at four threads (``final.def`` SHA-256
 ``0d94ad0e757d6593...``, ``final.v`` ``736e7a49d999...``, ``dws.gds``
-``88dac3d82319...``).
+``88dac3d82319...``). ``make ci`` on a clean checkout of commit 9ba00c5 rebuilt the same
+``final.def`` and passed 9 of 9 steps in 25 minutes.
 
 .. list-table:: The flow's routed timing (ps; hold at FF, TT and SS, the same in every mode)
    :header-rows: 1
