@@ -164,6 +164,14 @@ The slack check passed 63 of 63 items and the corner check 14 of 14::
     PASS  corners      14 of 14 items passed, 4646 s
     figures: period_ns=0.714 setup_slack_ns=0.022749 hold_slack_ns=0.015959
 
+``--only electrical,parasitics,rebuilt`` passed too, with the committed views equal to a
+rebuild::
+
+    PASS  rebuilt      4 of 4 items passed, 9 s
+    PASS  electrical   19 of 19 items passed, 3924 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  parasitics   3 of 3 items passed, 3938 s
+
 Both goals of ``signoff/dws.toml`` hold: setup +22.7 ps against +20 and hold +16.0 ps
 against +12 (release 1.0: +29.8 and +5.5). The worst hold path at FF runs from
 ``u_buffer.s3_line[639]`` through a delay cell into ``wd_in[63]`` of a buffer SRAM, whose
@@ -337,6 +345,6 @@ traced. The figures are the same on the RTL of commit 022cf5a. The miss stands i
 Not run
 -------
 
-The whole sign-off has not run on this layout: DRC, LVS, IR drop, the constraint audit,
-crossings, gate simulation and the rebuilt views are still to be judged, and
+The whole sign-off has not run on this layout: DRC, LVS, IR drop, the constraint audit of
+the routed design, crossings, gate simulation and sign-off's RTL match are still to be judged, and
 ``runs/signoff.csv`` has no row of it.

@@ -43,7 +43,8 @@ RTL freeze is declared at commit `19569ad` (2026-12-21), with the outline of
 repairs above changed the RTL after freeze.
 
 Figures come from the layout of commit `b596aa9` ("new" in the run column), measured by
-the flow, by `signoff run signoff/dws.toml --only slack,corners` and by the project's
+the flow, by `signoff run signoff/dws.toml --only slack,corners` and
+`--only electrical,parasitics,rebuilt`, and by the project's
 checks, except where the run column names release 1.0's release run of commit `a2cf690`
 ("release 1.0"), which judged a layout that this one replaces. Bench runs are named by
 `+test`; "CI" is `make ci` on a clean checkout of commit `9ba00c5`.
@@ -52,8 +53,8 @@ checks, except where the run column names release 1.0's release run of commit `a
 |---|---|---|---|
 | clk_core setup, routed, every mode | 0 at SS; goal +20 ps | +22.7 ps at SS on sign-off's extraction in func and mbist, +642 in shift (+15.3 by the flow); release 1.0 +29.8 | new |
 | hold, routed, every mode | 0 at SS and FF; goal +12 ps at SS, TT and FF | +16.0 ps at FF on sign-off's extraction (+16.6 by the flow), +27.1 TT, +42.3 SS, the same in func, shift and mbist; the FF figure ends on a buffer SRAM pin and is an estimate on its typical-only view; release 1.0 +5.5 at FF | new |
-| sign-off timing (slack, corners) | pass | 63 of 63 and 14 of 14 items pass | new |
-| sign-off timing (electrical, parasitics), constraint audit | pass | passed on release 1.0's layout (19 of 19, 3 of 3; audit in every mode); not run on the new layout | release 1.0 |
+| sign-off timing (slack, corners, electrical, parasitics) and rebuilt views | pass | 63 of 63, 14 of 14, 19 of 19, 3 of 3 and 4 of 4 items pass | new |
+| constraint audit (clocks, sdc, constrained, exceptions) | pass | passed on release 1.0's routed layout in every mode; on the new layout only sign-off's early run on the placed design (sdc, constrained, exceptions pass in CI) | release 1.0; CI |
 | throughput ratio | at least 0.99 of min(1, 16 x 11 / R) | 0.9901 at R = 160 (sign-off's bench run). In the simulator: 0.995 at 160, **0.939 at 176, 0.947 at 200, 0.956 at 240, 0.967 at 320 (missed)** | bench `workload`; `make throughput-sweep` |
 | request latency | at most 10 cycles | 9 | bench `latency` |
 | data latency | at most 8 cycles | 6 | bench `latency` |
@@ -110,8 +111,8 @@ Closed:
 Open (each miss stands in `signoff/pending`):
 
 * The layout of commit `b596aa9` has not had the whole sign-off: DRC, LVS, IR drop, the
-  constraint audit, crossings, gate simulation, sign-off's RTL match and the rebuilt views
-  are still to be judged, and `runs/signoff.csv` has no row of it.
+  constraint audit of the routed design, crossings, gate simulation and sign-off's RTL
+  match are still to be judged, and `runs/signoff.csv` has no row of it.
 * Power ratios at SS are missed: idle 17.6% against 15%, quarter load 40.1% against 40%.
   The free-running clock tree between the root and the 1,251 clock gates takes 58% of the
   idle power at SS. A smaller tree or gating nearer the root is needed, which changes the
