@@ -17,6 +17,61 @@ read_spef $build_dir/eco_before.spef
 puts "before the repair:"
 report_mode_slack
 
+# LEAKAGE
+# At SS most of the leakage is in SLVT cells that setup repair chose while a path still missed.
+# Each SLVT data cell and register is taken to RVT, or else to LVT, if every path through it keeps
+# 25 ps of setup slack, largest slack first, with the timer updated after each change. The
+# flavours share one layout, so nothing moves and no wire changes. The clock tree keeps its cells.
+set leakage_margin 25
+proc setup_slack_through {inst} {
+  set worst 1e9
+  set sequential [[$inst getMaster] isSequential]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL"} continue
+    if {![$iterm isOutputSignal] && !($sequential && [$iterm isInputSignal])} continue
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+set candidates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_SL $master] || [string match ICG* $master]} continue
+  if {[get_lib_cells -quiet [regsub {_SL$} $master _R]] eq ""} continue
+  set clock_cell 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_cell 1
+    }
+  }
+  if {!$clock_cell} { lappend candidates [list $inst [setup_slack_through $inst]] }
+}
+
+# The scan flops are barred from repair, not from a change of flavour.
+unset_dont_use [get_lib_cells SDF*]
+set recovered {R 0 L 0}
+foreach entry [lsort -real -decreasing -index 1 $candidates] {
+  lassign $entry inst slack
+  if {$slack < $leakage_margin} break
+  set master [[$inst getMaster] getName]
+  set cell [get_cells [$inst getName]]
+  foreach tag {R L} {
+    replace_cell $cell [get_lib_cells [regsub {_SL$} $master _$tag]]
+    if {[setup_slack_through $inst] >= $leakage_margin} {
+      dict incr recovered $tag
+      break
+    }
+    replace_cell $cell [get_lib_cells $master]
+  }
+}
+set_dont_use $dont_use_cells
+puts "SLVT data cells and registers: [llength $candidates], to RVT [dict get $recovered R], to LVT [dict get $recovered L]"
+report_mode_slack
+
 # REPAIR
 # Routing takes a few ps of hold from the port paths at the fast corner, where the capture register
 # sits behind the mean clock arrival. Hold is repaired on the extracted routes, and the changed nets
