@@ -10,12 +10,16 @@ connect, clock, reset, test and power the block. Port behaviour is in the
 Emmonsite-DWS interface specification, and the derivations are in the
 Emmonsite-DWS block plan and specification.
 
-Unless a figure names another run or layout, the layout figures below come from
-the layout of commit b596aa9, which the flow builds with its own hold repair
-(record "RTL repairs at the ports and the hold margin in the flow"). The
-figures that sign-off measured on it come from its slack and corner checks
-alone (``signoff run signoff/dws.toml --only slack,corners``). The whole
-sign-off has not run on this layout yet. Release 1.0 is the whole sign-off of
+The current layout is that of commit d91862f. It is the layout of commit
+b596aa9 (record "RTL repairs at the ports and the hold margin in the flow") with
+9,129 SLVT cells taken to RVT or LVT in the last stage and two more hold cells
+of its last repair (record "Leakage recovery on the extracted routes"), and it
+keeps that layout's placement, clock tree and routes otherwise. Its power
+figures and views below are its own. Unless a figure names another run or
+layout, the other layout figures come from the layout of commit b596aa9, whose
+whole sign-off passed every check up to the constraint audit of the routed
+design, which gave no verdict in the run's time. The whole sign-off has not run
+on the layout of commit d91862f. Release 1.0 is the whole sign-off of
 a clean checkout of commit a2cf690, on the layout of commit c95e021 (record
 "Release 1.0: release run of commit a2cf690"), and its figures are named as
 such. Figures that rest on the macros' typical-only or abstract views are
@@ -499,8 +503,9 @@ fail bits 0x402800, which MBIST_STATUS shows as 0x0805001. ``tdo`` is 0 outside
 the shift states. The ``mbist`` and ``mbist_fault`` runs pass in sign-off's gate
 simulation on the synthesized and the final netlist of the first grid's layout
 (whole sign-off run of the record "The second power grid and the whole sign-off
-of the frozen RTL"). Sign-off's gate simulation has not run on the final
-netlist of the layout of commit b596aa9.
+of the frozen RTL") and on those of the layout of commit b596aa9 (its whole
+sign-off). Sign-off's gate simulation has not run on the final netlist of the
+layout of commit d91862f.
 
 The macros carry functional traffic again once done is set or the run stops. A
 core reset during a run starts the run again while the start level is 1, and
@@ -595,32 +600,36 @@ layout both ratios miss their limits at SS, and both misses are open.
      - Limit at SS
    * - Full load
      - ``workload``
-     - 44.06
+     - 43.19
      - 100%
-     - 52.22
+     - 51.95
      - 100%
-     - 86.65
+     - 87.32
      - reference
    * - Quarter load
      - ``quarter``
-     - 17.65
-     - 40.1%
-     - 19.26
-     - 36.9%
+     - 16.94
+     - 39.2%
+     - 19.09
+     - 36.7%
      - 25.97
      - at most 40%
    * - Idle
      - ``idle``
-     - 7.73
-     - 17.6%
-     - 6.92
-     - 13.2%
+     - 7.12
+     - 16.5%
+     - 6.82
+     - 13.1%
      - 3.09
      - at most 15%
 
 The shares are of standard-cell power, as the specification's targets are. They
 come from the power ratio check (``make power-ratios``), which runs the timer at
-SS and judges the limits there, then at TT without judging them. Release 1.0's
+SS and judges the limits there, then at TT without judging them. The figures
+are those of the layout of commit d91862f, where the quarter load meets its
+limit and the idle run misses it. The layout of commit b596aa9, before its SLVT
+cells were recovered, read 17.6% idle (7.73 mW) and 40.1% at a quarter load
+(17.65 mW) against 44.05 mW at SS. Release 1.0's
 layout read 18.0% idle (7.80 mW) and 40.2% at a quarter load (17.48 mW) against
 43.44 mW at SS, and 13.9% and 37.2% at TT. The check also lists the macros'
 power from the kit's Liberty, which has a typical view only, so the macro
@@ -630,9 +639,9 @@ idle cycles of the idle macro check (``make idle-macro-check``).
 
 Most of the idle power is in the clock tree that runs in every cycle. The power
 breakdown of the idle run (``make power-breakdown``) on the layout of commit
-b596aa9 at SS puts 4.50 mW of the 7.73 mW (58%) in the 393 SLVT buffers of the
-free-running tree between the root and the 1,251 clock gates, 0.78 mW in the
-clock gates and 2.08 mW in leakage. The standard-cell figures take the macros'
+d91862f at SS puts 4.50 mW of the 7.12 mW (63%) in the 393 SLVT buffers of the
+free-running tree between the root and the 1,251 clock gates, with its wires
+and the gates' clock pins, 0.78 mW in the clock gates and 1.47 mW in leakage. The standard-cell figures take the macros'
 read data from their simulation models and the macros' pin loads from their
 typical-only views, so they are estimates too.
 

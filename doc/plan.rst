@@ -1383,31 +1383,37 @@ Power targets
    * - Full load
      - reference
      - ``workload``
-     - 44.06 mW
-     - 52.22 mW
+     - 43.19 mW
+     - 51.95 mW
    * - Quarter load
      - at most 40% of full
      - ``quarter``
-     - 17.65 mW, 40.1%
-     - 19.26 mW, 36.9%
+     - 16.94 mW, 39.2%
+     - 19.09 mW, 36.7%
    * - Idle
      - at most 15% of full
      - ``idle``
-     - 7.73 mW, 17.6%
-     - 6.92 mW, 13.2%
+     - 7.12 mW, 16.5%
+     - 6.82 mW, 13.1%
 
 The targets are judged at SS, the corner at which the specification gives its
 targets. The measured columns come from ``make power-ratios`` on the routed and
-extracted layout of commit b596aa9 (record "RTL repairs at the ports and the
-hold margin in the flow"). Both ratios miss their targets at SS, and both
-misses are open. At TT they would pass. Release 1.0's layout read 18.0% and
-40.2% at SS.
+extracted layout of commit d91862f (record "Leakage recovery on the extracted
+routes"). The quarter-load ratio meets its target, and the idle ratio misses it
+at SS, which is open. At TT it would pass. The layout of commit b596aa9, before
+the leakage recovery, read 17.6% and 40.1% at SS, and release 1.0's layout
+18.0% and 40.2%.
 
 The idle power is mostly the clock tree that runs in every cycle. On the layout
-of commit b596aa9 at SS, 4.50 mW of the 7.73 mW idle (58%) is in the 393 SLVT
+of commit d91862f at SS, 4.50 mW of the 7.12 mW idle (63%) is in the 393 SLVT
 buffers of the free-running tree between the root and the 1,251 clock gates,
-0.78 mW in the clock gates and 2.08 mW in leakage, so the idle ratio moves
-mostly with the tree.
+with its wires and the gates' clock pins, 0.78 mW in the clock gates and 1.47
+mW in leakage, so the idle ratio moves mostly with the tree. The last stage of the flow takes SLVT data cells and
+registers with 25 ps of setup slack to RVT or LVT, which removed about 0.6 mW
+of leakage. The remaining miss needs the free-running tree to end closer to the
+root: a clock gate ahead of each group of row gates, enabled whenever any of its
+rows may load, would stop most of the tree's buffers and the row gates' clock
+pins in an idle cycle.
 
 No macro may be enabled on an idle cycle. Power is computed from the bench's
 switching activity on the routed design. SLVT cells are held to at most 25% of

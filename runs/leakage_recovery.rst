@@ -86,5 +86,10 @@ Not done
 
 The idle ratio is still missed. Meeting it needs the clock to stop ahead of the leaf gates
 when the block is idle, which is an RTL change, and the layout and the whole sign-off again.
-This layout has not had the whole sign-off; the stage's runs above are the flow's own
-timing and the project's power, SLVT and clock tree checks.
+Sign-off's slack and corner checks (``signoff run signoff/dws.toml --only slack,corners``)
+pass on this layout, 63 of 63 and 14 of 14::
+
+    figures: period_ns=0.714 setup_slack_ns=0.023925 hold_slack_ns=0.015967
+
+That is +23.9 ps setup at SS (+22.7 on layout ``b596aa9``) and +16.0 ps hold at FF (the
+same), +26.9 at TT and +42.1 at SS. The whole sign-off has not run on this layout.

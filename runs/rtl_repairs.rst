@@ -342,9 +342,39 @@ bounds the block. The runs reach 97.7 to 98.8% of that bound, and the rest has n
 traced. The figures are the same on the RTL of commit 022cf5a. The miss stands in
 ``signoff/pending``.
 
-Not run
--------
+Whole sign-off
+--------------
 
-The whole sign-off has not run on this layout: DRC, LVS, IR drop, the constraint audit of
-the routed design, crossings, gate simulation and sign-off's RTL match are still to be judged, and
-``runs/signoff.csv`` has no row of it.
+``make signoff SIGNOFF_FLAGS=--record`` ran on this layout as built (``final.def``
+``0d94ad0e...``, checkout of commit ``5fead89``) from 01:13 on 2026-12-24, at ``-j 3``, with
+layout trials and a CI run beside it. Every check up to the constraint audit passed::
+
+    PASS  lock 2/2, rebuilt 4/4, size 2/2, design 14/14, structure 7/7, grid 7/7
+    PASS  placement 4/4, equiv 6/6, bench 17/17, lvs 7/7, coverage 3/3
+    PASS  rtl 7/7
+            note: not a full proof: 149 of 115238 compare points rest on 20000 random
+                  cycles (u_buffer.s3_line[154], u_buffer.s3_line[155], ... and 146 more)
+    PASS  power 5/5, crossings 14/14, macros 11/11, ir 2/2, gatesim 24/24
+    PASS  parasitics 3/3, electrical 19/19, slack 63/63, corners 14/14, routing 6/6
+    PASS  drc 3/3
+            note: the deck ran on 116 of the die's 580 windows; --seed draws others
+            note: 66622 markers lie in 17 rules that stock blocks break too, and are not judged
+    PASS  mutants 2/2
+
+Static IR drop was 1.56% on VDD and 1.67% on VSS at 109.5 mW in all, and the worst slack
++22.7 ps setup at SS and +16.0 ps hold at FF, as in the separate runs above. The
+constraint audit behind the clocks, sdc, constrained and exceptions checks runs one mode
+after another. The func mode took from 03:07 to 05:09 (72 minutes in the whole run of the
+record "The second power grid and the whole sign-off of the frozen RTL"), and the shift
+mode, begun at 05:09, had not ended when the run was stopped at 06:32. So the run gave
+no verdict, its goals were not compared and ``runs/signoff.csv`` got no row of it. The
+audit passed in every mode on release 1.0's layout, with the same constraints, and
+sign-off's early run on the placed design passes sdc, constrained and exceptions in CI.
+
+The project's checks of ``make signoff`` ran on the same build beside it (04:13 to 04:55):
+the clock tree, scan flush, SLVT share (8.62%), idle macro enables, four-state and timing
+model checks pass; the power ratios (17.6% and 40.1% at SS) and the throughput sweep fail
+as listed in ``signoff/pending``. This time the full-load run gave 44.05 mW of standard
+cells and 87.32 mW of macros at SS, against 44.06 and 86.65 mW in the section Power at SS
+above; the difference in the macros has not been traced. The layout that followed this
+one is in the record "Leakage recovery on the extracted routes".

@@ -301,3 +301,23 @@ standard-cell area without macros.
      - 0
      - 140,743 synthesized cells, 21,012 hold cells inserted; power ratios at SS 17.6% and 40.1% (missed)
      - RTL repairs at the ports and the hold margin in the flow
+   * - whole sign-off with --record (make signoff), layout of b596aa9 as built
+     - 5fead89 (layout of b596aa9)
+     - GDS, views, whole sign-off, own checks
+     - +0.0227 (routed, extracted, SS)
+     - 0
+     - +0.0160 (FF)
+     - 294 edges over
+     - 0
+     - every check up to the constraint audit passes; the audit gave no verdict in the run's time
+     - RTL repairs at the ports and the hold margin in the flow
+   * - leakage recovery in the last stage
+     - d91862f
+     - GDS, views, own checks, sign-off slack and corners
+     - +0.0239 (routed, extracted, SS)
+     - 0
+     - +0.0160 (FF)
+     - 294 edges over
+     - 0
+     - 9,129 of 13,168 SLVT cells to RVT or LVT; power ratios at SS 16.5% (missed) and 39.2%
+     - Leakage recovery on the extracted routes

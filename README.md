@@ -12,7 +12,7 @@ all 24 macros and an IEEE 1149.1 TAP.
 
 <img src="doc/layout_routed.png" width="240" alt="routed layout">
 
-The picture shows the routed layout of commit `b596aa9` (M5 to M7, fill hidden): the
+The picture shows the routed layout of commit `d91862f` (M5 to M7, fill hidden): the
 buffer's two macro columns on the east side, the join's register files in the south-west,
 standard cells elsewhere.
 
@@ -20,9 +20,14 @@ standard cells elsewhere.
 
 The design is routed at full size with scan, clock tree, power grid, a repair on the
 extracted routes and a merged GDS, and CI runs the flow through detailed routing. The
-current layout is not signed off: the whole sign-off has not run on it, and two of the
-specification's targets are missed (power ratios at SS, throughput above a round trip of
-160 cycles).
+current layout, that of commit `d91862f`, is not signed off: the whole sign-off has not run
+on it, and two of the specification's targets are missed (idle power at SS, throughput
+above a round trip of 160 cycles). It is the layout of commit `b596aa9` with 9,129 SLVT
+cells taken to RVT or LVT in the last stage (record "Leakage recovery on the extracted
+routes"), which brought the quarter-load power under its limit. The whole sign-off of
+the layout of commit `b596aa9` passed every check up to the constraint audit, which did
+not end within the run's time and gave no verdict (record "RTL repairs at the ports and
+the hold margin in the flow", section Whole sign-off).
 
 **Release 1.0 is commit `a2cf690`.** `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of that commit rebuilt the layout of commit `c95e021` byte for byte and gave
@@ -42,40 +47,41 @@ RTL freeze is declared at commit `19569ad` (2026-12-21), with the outline of
 190.512 x 285.120 um (see the plan, section Floorplan). The macro clock gates and the four
 repairs above changed the RTL after freeze.
 
-Figures come from the layout of commit `b596aa9` ("new" in the run column), measured by
-the flow, by `signoff run signoff/dws.toml --only slack,corners` and
-`--only electrical,parasitics,rebuilt`, and by the project's
-checks, except where the run column names release 1.0's release run of commit `a2cf690`
-("release 1.0"), which judged a layout that this one replaces. Bench runs are named by
-`+test`; "CI" is `make ci` on a clean checkout of commit `9ba00c5`.
+Figures come from the layout of commit `d91862f` ("current" in the run column), measured by
+the flow, by `signoff run signoff/dws.toml --only slack,corners` and by the project's checks,
+and from the layout of commit `b596aa9` ("b596aa9"),
+measured by its whole sign-off (`make signoff`, started on 2026-12-24 at commit `5fead89`),
+except where the run column names release 1.0's release run of commit `a2cf690`
+("release 1.0"). Bench runs are named by `+test`; "CI" is `make ci` on a clean checkout of
+commit `85236a3`.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| clk_core setup, routed, every mode | 0 at SS; goal +20 ps | +22.7 ps at SS on sign-off's extraction in func and mbist, +642 in shift (+15.3 by the flow); release 1.0 +29.8 | new |
-| hold, routed, every mode | 0 at SS and FF; goal +12 ps at SS, TT and FF | +16.0 ps at FF on sign-off's extraction (+16.6 by the flow), +27.1 TT, +42.3 SS, the same in func, shift and mbist; the FF figure ends on a buffer SRAM pin and is an estimate on its typical-only view; release 1.0 +5.5 at FF | new |
-| sign-off timing (slack, corners, electrical, parasitics) and rebuilt views | pass | 63 of 63, 14 of 14, 19 of 19, 3 of 3 and 4 of 4 items pass | new |
-| constraint audit (clocks, sdc, constrained, exceptions) | pass | passed on release 1.0's routed layout in every mode; on the new layout only sign-off's early run on the placed design (sdc, constrained, exceptions pass in CI) | release 1.0; CI |
+| clk_core setup, routed, every mode | 0 at SS; goal +20 ps | +22.7 ps at SS on sign-off's extraction in func and mbist, +642 in shift (+15.3 by the flow); the current layout +23.9 ps at SS on sign-off's extraction (+16.4 by the flow); release 1.0 +29.8 | b596aa9; current |
+| hold, routed, every mode | 0 at SS and FF; goal +12 ps at SS, TT and FF | +16.0 ps at FF on sign-off's extraction (+16.6 by the flow), +27.1 TT, +42.3 SS, the same in func, shift and mbist; the FF figure ends on a buffer SRAM pin and is an estimate on its typical-only view; the current layout +16.0 FF, +26.9 TT, +42.1 SS on sign-off's extraction (+17.8 FF by the flow); release 1.0 +5.5 at FF | b596aa9; current |
+| sign-off checks of the layout | pass | every check up to the constraint audit passes (lock, rebuilt, size, design, structure, grid, placement, equiv, bench, lvs, coverage, rtl, power, crossings, macros, ir, gatesim, parasitics, electrical, slack 63 of 63, corners 14 of 14, routing, drc, mutants) | b596aa9 |
+| constraint audit (clocks, sdc, constrained, exceptions) | pass | **no verdict**: the audit runs one mode after another, and on the layout of commit `b596aa9` the func mode took from 03:07 to 05:09 and the shift mode had not ended when the run was stopped at 06:32; passed on release 1.0's routed layout in every mode with the same constraints; sdc, constrained and exceptions pass on the placed design in CI | b596aa9; release 1.0; CI |
 | throughput ratio | at least 0.99 of min(1, 16 x 11 / R) | 0.9901 at R = 160 (sign-off's bench run). In the simulator: 0.995 at 160, **0.939 at 176, 0.947 at 200, 0.956 at 240, 0.967 at 320 (missed)** | bench `workload`; `make throughput-sweep` |
 | request latency | at most 10 cycles | 9 | bench `latency` |
 | data latency | at most 8 cycles | 6 | bench `latency` |
-| size | about 82,000 placed instances (the specification's estimate) | 140,743 synthesized cells and 175,391 placed standard cells without fill, 20,932 of them hold delay cells; T = 10 misses the throughput goal (0.9367) | new; the plan, section Planned size at T = 11 |
-| outline | height 1.5 x width at 62%, frozen | 190.512 x 285.120 um | new |
-| SLVT share | at most 25% of cells | 8.62% of standard cells | new |
-| clock skew | 60 ps | 35.8 ps at SS, 32.2 TT, 31.0 FF | new |
-| clock insertion delay | 380 ps | 278.2 to 314.1 ps at SS | new |
-| routing | no router marker, signals on M1 to M7 | 0 markers; global route leaves 294 edges over their reduced capacity, 290 on M6 (504 on release 1.0's layout) | new |
-| DRC and LVS (sign-off decks) | no class beyond a stock block's | release 1.0: DRC none judged in 116 of the 580 windows (66,710 markers in 18 rules that stock blocks break too), LVS 7 of 7; not run on the new layout | release 1.0 |
-| idle power | at most 15% of full load, at SS | **17.6% (7.73 of 44.06 mW) at SS, missed**; 13.2% at TT | new |
-| quarter-load power | at most 40% of full load, at SS | **40.1% (17.65 mW) at SS, missed**; 36.9% at TT | new |
-| no SRAM enabled in an idle cycle | none | none in 5,140 idle cycles | new |
-| static IR drop | 2.4% at the peak workload | release 1.0: 1.43% VDD, 1.63% VSS at 109.1 mW (an estimate on the macros' typical-only Liberty); not run on the new layout | release 1.0 |
-| control outputs after reset | never unknown | 12 of 12 known | new |
-| scan | 32 chains, placement-ordered, flush | 32 chains, flush passes on every chain | new |
-| equivalence, routed netlist and RTL | proved | the RTL proved equal to the synthesized and to the routed netlist with `scan_en` at 0 (the project's proof); sign-off's own match not run on the new layout (release 1.0 left 144 compare points to random cycles) | new; release 1.0 |
+| size | about 82,000 placed instances (the specification's estimate) | 140,743 synthesized cells and 175,393 placed standard cells without fill, 20,933 of them hold delay cells; T = 10 misses the throughput goal (0.9367) | current; the plan, section Planned size at T = 11 |
+| outline | height 1.5 x width at 62%, frozen | 190.512 x 285.120 um | current |
+| SLVT share | at most 25% of cells | 3.42% of standard cells (8.62% before the leakage recovery) | current |
+| clock skew | 60 ps | 35.8 ps at SS, 32.2 TT, 31.0 FF | current |
+| clock insertion delay | 380 ps | 278.2 to 314.1 ps at SS | current |
+| routing | no router marker, signals on M1 to M7 | 0 markers; global route leaves 294 edges over their reduced capacity, 290 on M6 (504 on release 1.0's layout) | current |
+| DRC and LVS (sign-off decks) | no class beyond a stock block's | DRC none judged in 116 of the 580 windows (66,622 markers in 17 rules that stock blocks break too), LVS 7 of 7 | b596aa9 |
+| idle power | at most 15% of full load, at SS | **16.5% (7.12 of 43.19 mW) at SS, missed**; 13.1% at TT; 17.6% on the layout of commit `b596aa9` | current |
+| quarter-load power | at most 40% of full load, at SS | 39.2% (16.94 mW) at SS; 36.7% at TT; 40.1% on the layout of commit `b596aa9` | current |
+| no SRAM enabled in an idle cycle | none | none in 5,140 idle cycles | current |
+| static IR drop | 2.4% at the peak workload | 1.56% VDD, 1.67% VSS at 109.5 mW in all (an estimate on the macros' typical-only Liberty); release 1.0 1.43% and 1.63% at 109.1 mW | b596aa9 |
+| control outputs after reset | never unknown | 12 of 12 known | current |
+| scan | 32 chains, placement-ordered, flush | 32 chains, flush passes on every chain | current |
+| equivalence, routed netlist and RTL | proved | the RTL proved equal to the synthesized and to the routed netlist with `scan_en` at 0 (the project's proof); sign-off's own match passed with 149 of 115,238 compare points resting on 20,000 random cycles | current; b596aa9 |
 | coverage | 90% of lines and branches | 99.84% and 99.80% | CI |
 | mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 | CI |
-| MBIST on the final netlist | passes in sign-off's gate simulation | release 1.0: 24 of 24 runs; not run on the new layout | release 1.0 |
-| timing models | agree with the routed timing | 5,630 of 5,630 figures a corner within 0.5 ps or 1% | new |
+| MBIST on the final netlist | passes in sign-off's gate simulation | 24 of 24 runs, `mbist` and `mbist_fault` among them | b596aa9 |
+| timing models | agree with the routed timing | 5,630 of 5,630 figures a corner within 0.5 ps or 1% | current |
 
 ## What is closed and what is open
 
@@ -91,8 +97,9 @@ Closed:
   window and of completion spacing in every run.
 * Constraints for the func, shift and mbist modes, timed and repaired together.
 * The flow from synthesis to a routed, filled and merged GDS, with scan stitching, the
-  clock tree, the power grid, hold repaired to 18 ps at every stage, a repair on the
-  extracted routes and the routed checks, all in CI. At the pinned four threads a rebuild
+  clock tree, the power grid, hold repaired to 18 ps at every stage, the SLVT cells with
+  setup slack taken to RVT or LVT and a repair on the extracted routes, and the routed
+  checks, all in CI. At the pinned four threads a rebuild
   from a clean checkout gives the same layout byte for byte (release 1.0's layout, `final.def`
   `ee347c03...`, was rebuilt equal by the release runs of `48654c4` and `a2cf690`, the
   whole run of `2181f82` and the build of commit `022cf5a`).
@@ -100,9 +107,9 @@ Closed:
   checkout, every project check passing.
 * The hand-off views (`make views`): GDS, abstract LEF, Liberty at SS, TT and FF (one
   corner a session), the final netlist with and without supply pins, SPEF and the
-  constraints of each mode. The LEF and the models of the layout of commit `b596aa9` are
+  constraints of each mode. The LEF and the models of the layout of commit `d91862f` are
   committed in `views/`, and `signoff/dws.toml` holds them equal to a rebuild. The merged
-  GDS carries no dates (`dws.gds` SHA-256 `88dac3d82319...`).
+  GDS carries no dates (`dws.gds` SHA-256 `d6804e515626...`).
 * The project's own checks: clock tree, scan flush, SLVT share, power ratios (judged at
   SS), idle macro enables, the four-state check, the timing model check and the
   throughput sweep, which `make signoff` runs after the sign-off command, and the power
@@ -110,13 +117,18 @@ Closed:
 
 Open (each miss stands in `signoff/pending`):
 
-* The layout of commit `b596aa9` has not had the whole sign-off: DRC, LVS, IR drop, the
-  constraint audit of the routed design, crossings, gate simulation and sign-off's RTL
-  match are still to be judged, and `runs/signoff.csv` has no row of it.
-* Power ratios at SS are missed: idle 17.6% against 15%, quarter load 40.1% against 40%.
-  The free-running clock tree between the root and the 1,251 clock gates takes 58% of the
-  idle power at SS. A smaller tree or gating nearer the root is needed, which changes the
-  RTL and the layout.
+* The layout of commit `d91862f` has not had the whole sign-off, only sign-off's slack and
+  corner checks (`--only slack,corners`: 63 of 63 and 14 of 14). It differs from the
+  layout of commit `b596aa9`, whose sign-off checks are given above, in the flavour of
+  9,129 cells and two hold cells.
+* The constraint audit of the routed layout (sign-off's clocks, sdc, constrained and
+  exceptions checks) gave no verdict on the layout of commit `b596aa9`, so neither layout
+  since release 1.0 is signed off, and `runs/signoff.csv` has no row of them.
+* Idle power at SS is missed: 16.5% of full load against 15%. The free-running clock tree
+  between the root and the 1,251 clock gates, with the gates' clock pins, takes about
+  4.5 mW of the 7.1 mW. An LVT tree reached 15.6% with 7.6 ps left under the insertion cap
+  and 5 ps less setup slack, and was not taken. Meeting the limit needs the clock stopped
+  ahead of the row gates when their unit is idle, which changes the RTL and the layout.
 * Throughput is 0.99 of the requirement's formula at a home round trip of 160 cycles only:
   an entry lives about 7 cycles longer than the round trip, so from 176 cycles on the block
   falls 3 to 6% short.
@@ -126,8 +138,9 @@ Open (each miss stands in `signoff/pending`):
   after its pull, which only a home that breaks the protocol sends, can lose a poison mark
   or put it on the next chunk of that ID (interface specification, Where requests meet).
   No bench run covers it.
-* Sign-off's match of the final netlist with the RTL was not a full proof on release 1.0:
-  144 compare points of the buffer's S3 line register rested on 20,000 random cycles. The
+* Sign-off's match of the final netlist with the RTL is not a full proof: on the layout of
+  commit `b596aa9` 149 compare points of the buffer's S3 line register rested on 20,000
+  random cycles (144 on release 1.0). The
   project's own proof, which `make ci` runs, proves the RTL equal to the routed netlist
   with `scan_en` at 0; neither compares the scan outputs.
 
@@ -143,7 +156,7 @@ the extracted routes), the early sign-off of the placed design beside the routin
 then the routed gate (router markers, unrouted nets, supplies, unconstrained endpoints,
 constraints that match nothing, slack in every mode and corner against
 `signoff/pending`), equivalence, the floorplan check, the scan flush and the clock tree
-check. It ends with a count of passed and failed steps, in about 20 to 35 minutes.
+check. It ends with a count of passed and failed steps, in about 45 to 55 minutes.
 `make signoff` rebuilds the layout to GDS and the views, runs the whole sign-off and then
 the project's own checks on it. Other targets: `make synth`, `make place`, `make route`,
 `make final`, `make views`, `make timing-model-check`, `make picture`,
