@@ -198,6 +198,27 @@ module dws_chunk_table
     pushed_txn <= push_txn;
   end
 
+  // ROW CLOCKS
+  // The row gates sit behind two gates of their own, so that the clock tree to the
+  // 512 row gates stops while no event is under way. The first enable covers every
+  // row enable, and takes j1_valid for j2_write to keep its path short.
+  logic rows_clk;
+  logic owners_clk;
+
+  dws_clock_gate u_rows_gate (
+    .clk     (clk),
+    .en      (pushed_valid | issue_valid | pull_ok | data_err_valid | j1_valid | rst_q),
+    .test_en (scan_en),
+    .gclk    (rows_clk)
+  );
+
+  dws_clock_gate u_owners_gate (
+    .clk     (clk),
+    .en      (pushed_valid),
+    .test_en (scan_en),
+    .gclk    (owners_clk)
+  );
+
   // ROW UPDATE
   for (genvar r = 0; r < LINES; r++) begin : gen_row
     logic push_hit;
@@ -215,7 +236,7 @@ module dws_chunk_table
     assign decide_hit = j2_write & (j1_line == LINE_W'(r));
 
     dws_clock_gate u_row_gate (
-      .clk     (clk),
+      .clk     (rows_clk),
       .en      (push_hit | issue_hit | pull_hit | error_hit | decide_hit | rst_q),
       .test_en (scan_en),
       .gclk    (row_clk)
@@ -245,7 +266,7 @@ module dws_chunk_table
     // Home and transaction are written only by the push, so they get a gate of
     // their own and need no hold multiplexer.
     dws_clock_gate u_owner_gate (
-      .clk     (clk),
+      .clk     (owners_clk),
       .en      (push_hit),
       .test_en (scan_en),
       .gclk    (owner_clk)

@@ -765,6 +765,27 @@ module dws_join
   assign append_tail = tail[jb_stream];
   assign append_link = append & stream_valid[jb_stream] & !(move_valid & move_last & (move_stream == jb_stream));
 
+  // STREAM AND TRANSACTION CLOCKS
+  // The stream and transaction gates sit behind two gates of their own, so that the
+  // clock tree to those 320 gates stops while no completion or append is under way.
+  // Each enable covers every enable behind it and is taken from registers.
+  logic streams_clk;
+  logic txns_clk;
+
+  dws_clock_gate u_streams_gate (
+    .clk     (clk),
+    .en      (rst_q | jb_valid | move_valid | head_hit[0] | head_hit[1]),
+    .test_en (scan_en),
+    .gclk    (streams_clk)
+  );
+
+  dws_clock_gate u_txns_gate (
+    .clk     (clk),
+    .en      (jb_valid | c_valid[0] | c_valid[1]),
+    .test_en (scan_en),
+    .gclk    (txns_clk)
+  );
+
   // STREAM UPDATE
   for (genvar s = 0; s < STREAMS; s++) begin : gen_stream
     logic appended;
@@ -785,7 +806,7 @@ module dws_join
     logic done_q;
 
     dws_clock_gate u_stream_gate (
-      .clk     (clk),
+      .clk     (streams_clk),
       .en      (rst_q | appended | advanced | completed[0] | completed[1]),
       .test_en (scan_en),
       .gclk    (stream_clk)
@@ -859,7 +880,7 @@ module dws_join
     assign finished[1] = c_valid[1] & (c_txn[1] == TXN_W'(t));
 
     dws_clock_gate u_txn_gate (
-      .clk     (clk),
+      .clk     (txns_clk),
       .en      (linked | opened | finished[0] | finished[1]),
       .test_en (scan_en),
       .gclk    (txn_clk)

@@ -67,6 +67,7 @@ module dws_tracker
     logic [T-1:0] freed;
     logic [T-1:0] retried;
     logic [T-1:0] granted;
+    logic         home_clk;
 
     assign push_here = push_valid & (push_home == HOME_W'(h));
 
@@ -105,7 +106,7 @@ module dws_tracker
       assign take_shift = pop & (COUNT_W'(s + 1) < count);
 
       dws_clock_gate u_slot_gate (
-        .clk     (clk),
+        .clk     (home_clk),
         .en      (take_push | take_shift),
         .test_en (scan_en),
         .gclk    (slot_clk)
@@ -212,11 +213,12 @@ module dws_tracker
     // HOME CLOCK
     // Entry states and the count change only with a head in the queue, a push, or a
     // free, retry or grant of this home. The compare stays out of the enable, because
-    // a gate enable needs more setup than the D pins at the end of S5.
+    // a gate enable needs more setup than the D pins at the end of S5. The slot and
+    // entry gates take this clock, since a push or a pick needs a push or a head, so
+    // their part of the tree stops with the home.
     logic free_here;
     logic retry_here;
     logic grant_here;
-    logic home_clk;
     logic queue_full_q;
 
     assign free_here = rsp_free_valid & (rsp_free_home == HOME_W'(h));
@@ -249,7 +251,7 @@ module dws_tracker
       logic entry_clk;
 
       dws_clock_gate u_entry_gate (
-        .clk     (clk),
+        .clk     (home_clk),
         .en      (pick[e]),
         .test_en (scan_en),
         .gclk    (entry_clk)
