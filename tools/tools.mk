@@ -36,11 +36,13 @@ OPENROAD_RUN := QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit
 KLAYOUT_RUN := $(KLAYOUT) -zz
 
 # SIMULATION
-# One testbench run: make sim-workload, or make sim-random PLUSARGS=+seed=3.
+# One testbench run: make sim-workload, or make sim-random PLUSARGS=+seed=3. BENCH_EXTRA adds
+# source files to the run, such as a probe bound into the RTL.
 PLUSARGS ?=
+BENCH_EXTRA ?=
 
 sim-%: $(BUILD)/bench.f $(BUILD)/bench_cells.v
-	$(SIM) sim --timescale $(BENCH_TIMESCALE) -v $(BUILD)/bench_cells.v -f $< --top $(BENCH_TOP) +test=$* $(PLUSARGS)
+	$(SIM) sim --timescale $(BENCH_TIMESCALE) -v $(BUILD)/bench_cells.v -f $< $(BENCH_EXTRA) --top $(BENCH_TOP) +test=$* $(PLUSARGS)
 
 # A gate-level netlist runs with the cells' specify blocks off: $(call SIM_NETLIST,FILE_LIST,TOP).
 SIM_NETLIST = $(SIM) sim -nospecify --threads $(THREADS) -f $(1) --top $(2)
