@@ -85,7 +85,7 @@ signoff-early: $(SYNTH_NETLIST)
 # cores: the whole run of the record "The second power grid and the whole sign-off of the frozen
 # RTL" used three, and the machine's memory in use, with layout runs beside it, peaked at 39 of 47 GB.
 SIGNOFF_OWN := clock-tree-check scan-flush slvt-share power-ratios idle-macro-check x-check timing-model-check \
-               throughput-sweep
+               throughput-sweep gate-cascade-check
 
 # SIGNOFF_FLAGS=--record writes the run's main figures into runs/signoff.csv instead of comparing.
 SIGNOFF_FLAGS ?=
@@ -102,7 +102,7 @@ signoff: final routed-timing bump-sources-current views
 # then run together. Every step runs even when another failed, so that one landing shows every
 # problem; the last line counts the steps.
 CI_LOGS := build/ci
-CI_STEPS := ci-signoff-function ci-synth ci-place ci-signoff-early ci-layout \
+CI_STEPS := ci-signoff-function ci-gate-cascade ci-synth ci-place ci-signoff-early ci-layout \
             ci-equiv ci-check-floorplan ci-scan-flush ci-clock-tree-check
 CI_CHECKS := ci-equiv ci-check-floorplan ci-scan-flush ci-clock-tree-check
 
@@ -117,6 +117,7 @@ ci:
 	    echo "=== $$1 finished after $$(( $$(date +%s) - start )) s"; \
 	}; \
 	run_step ci-signoff-function & \
+	run_step ci-gate-cascade & \
 	run_step ci-synth; \
 	run_step ci-place; \
 	run_step ci-signoff-early & \
@@ -138,6 +139,8 @@ ci:
 
 ci-signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff-function
+
+ci-gate-cascade: gate-cascade-check
 
 ci-synth: synth
 

@@ -152,3 +152,20 @@ throughput-sweep: $(BUILD)/bench.f $(BUILD)/bench_cells.v
 	done
 	python3 scripts/throughput_sweep.py --out $(THROUGHPUT_DIR)/table.txt \
 	  $(foreach trip,$(THROUGHPUT_ROUND_TRIPS),--run $(trip) $(THROUGHPUT_DIR)/workload_$(trip).log)
+
+# CASCADED CLOCK GATES
+# Bench runs on the RTL with a probe bound to every clock gate. A gate whose enable is high at an
+# edge of clk_core must see that edge at its clock input, which a gate behind another gate misses
+# when the enable ahead does not cover its own. The count is that of the RTL's gates.
+CASCADE_DIR = $(CHECKS_DIR)/cascade
+CASCADE_RUNS := workload quarter idle reset random
+CASCADE_GATES := 1255
+
+.PHONY: gate-cascade-check
+gate-cascade-check: $(BUILD)/bench.f $(BUILD)/bench_cells.v
+	rm -rf $(CASCADE_DIR) && mkdir -p $(CASCADE_DIR)
+	for run in $(CASCADE_RUNS); do \
+	  $(MAKE) --no-print-directory sim-$$run BENCH_EXTRA=tests/cases/dws_gate_cascade_watch.sv PLUSARGS=+seed=1 \
+	    > $(CASCADE_DIR)/$$run.log 2>&1 || true; \
+	done
+	python3 scripts/gate_cascade.py --gates $(CASCADE_GATES) $(foreach run,$(CASCADE_RUNS),$(CASCADE_DIR)/$(run).log)
