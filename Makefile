@@ -85,7 +85,7 @@ signoff-early: $(SYNTH_NETLIST)
 # cores: the whole run of the record "The second power grid and the whole sign-off of the frozen
 # RTL" used three, and the machine's memory in use, with layout runs beside it, peaked at 39 of 47 GB.
 SIGNOFF_OWN := clock-tree-check scan-flush slvt-share power-ratios idle-macro-check x-check timing-model-check \
-               throughput-sweep gate-cascade-check
+               throughput-sweep gate-cascade-check gate-cascade-proof
 
 # SIGNOFF_FLAGS=--record writes the run's main figures into runs/signoff.csv instead of comparing.
 SIGNOFF_FLAGS ?=
@@ -140,7 +140,7 @@ ci:
 ci-signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff-function
 
-ci-gate-cascade: gate-cascade-check
+ci-gate-cascade: gate-cascade-check gate-cascade-proof
 
 ci-synth: synth
 

@@ -154,18 +154,36 @@ throughput-sweep: $(BUILD)/bench.f $(BUILD)/bench_cells.v
 	  $(foreach trip,$(THROUGHPUT_ROUND_TRIPS),--run $(trip) $(THROUGHPUT_DIR)/workload_$(trip).log)
 
 # CASCADED CLOCK GATES
-# Bench runs on the RTL with a probe bound to every clock gate. A gate whose enable is high at an
-# edge of clk_core must see that edge at its clock input, which a gate behind another gate misses
-# when the enable ahead does not cover its own. The count is that of the RTL's gates.
+# Every bench run of design.json on the RTL, with a probe bound to every clock gate. A gate whose
+# enable is high at an edge of clk_core must see that edge at its clock input, which a gate behind
+# another gate misses when the enable ahead does not cover its own. The count is that of the RTL's
+# gates, and the two gates of the register port's own clock are the only ones left out.
 CASCADE_DIR = $(CHECKS_DIR)/cascade
-CASCADE_RUNS := workload quarter idle reset random
 CASCADE_GATES := 1255
+CASCADE_OTHER_CLOCK := u_cfg_port.u_command_gate u_cfg_port.u_response_gate
 
 .PHONY: gate-cascade-check
 gate-cascade-check: $(BUILD)/bench.f $(BUILD)/bench_cells.v
 	rm -rf $(CASCADE_DIR) && mkdir -p $(CASCADE_DIR)
-	for run in $(CASCADE_RUNS); do \
-	  $(MAKE) --no-print-directory sim-$$run BENCH_EXTRA=tests/cases/dws_gate_cascade_watch.sv PLUSARGS=+seed=1 \
-	    > $(CASCADE_DIR)/$$run.log 2>&1 || true; \
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	while read -r test rest; do \
+	  $(MAKE) --no-print-directory sim-$${test#+test=} BENCH_EXTRA=tests/cases/dws_gate_cascade_watch.sv \
+	    PLUSARGS="$$rest" > $(CASCADE_DIR)/$${test#+test=}.log 2>&1 || true; \
 	done
-	python3 scripts/gate_cascade.py --gates $(CASCADE_GATES) $(foreach run,$(CASCADE_RUNS),$(CASCADE_DIR)/$(run).log)
+	python3 scripts/gate_cascade.py --gates $(CASCADE_GATES) --other-clock $(CASCADE_OTHER_CLOCK) \
+	  --runs $$(python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))') \
+	  $(CASCADE_DIR)/*.log
+
+# The same rule proved for any state and input: each enable behind another gate implies that
+# gate's enable or test enable. The registers become inputs, and gates and macros black boxes.
+CASCADE_PROOF_DIR = $(CHECKS_DIR)/cascade_proof
+CASCADE_MODULES := dws_chunk_table dws_join dws_tracker
+CASCADE_CHILDREN := 1088
+
+.PHONY: gate-cascade-proof
+gate-cascade-proof:
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set: the macro views are under it" >&2; exit 1; }
+	rm -rf $(CASCADE_PROOF_DIR)
+	python3 scripts/gate_cascade_proof.py --blackbox tests/cases/dws_clock_gate_blackbox.sv \
+	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
+	  --modules $(CASCADE_MODULES) --children $(CASCADE_CHILDREN) --out $(CASCADE_PROOF_DIR)

@@ -1,0 +1,8 @@
+(* blackbox *)
+module dws_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+endmodule
