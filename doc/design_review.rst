@@ -286,6 +286,66 @@ Findings from later runs
        reached 0.9925 lines per cycle (Bench runs on the RTL). Before the
        fix it reached 0.917 to 0.979
 
+Findings on the cascaded clock gates
+====================================
+
+The gates ahead of the row-level gates (Emmonsite-DWS block plan and specification,
+section Clock gating) changed the clock structure after RTL freeze, so the change was
+reviewed against the requirements and the plan in the same way: every child enable was
+traced back to the enable ahead of it, and the enable paths and the insertion budget
+were recomputed. No functional fault was found. Each child enable is an AND with a term
+that the enable ahead contains, so it holds in any state that scan or a fault loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 22 16 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The insertion budget counted one gate level. With a second level on 1,088
+       gates it sums to 370 ps against 380 ps, and the clock gating table did not
+       list the new gates.
+     - minor
+     - A second gate row in the budget, the new gates in the table, and the
+       insertion taken from the routed tree.
+     - ``make clock-tree-check``
+     - fixed. 289.3 to 322.0 ps and 32.7 ps of skew at SS on the layout of
+       commit 5601224 (Clock gates ahead of the row gates)
+   * - G2
+     - A row enable without ``data_err_valid`` in the chunk table's rows' gate
+       passes the first check, because none of its five bench runs raises
+       ``data_err_valid`` alone. A lone poison mark would then be lost and a
+       later done report status 0 instead of 2.
+     - moderate
+     - The probe runs in all twelve bench runs, and a proof covers every state
+       and input.
+     - ``make gate-cascade-proof`` and ``make gate-cascade-check``
+     - fixed. The proof fails with that term taken out, and passes on commit
+       5601224 for all 1,088 gates behind 20 (Clock gates ahead of the row gates)
+   * - G3
+     - The probe judges only gates that are enabled in some run, sees no X
+       enable, no scan and no memory test, and drops any gate that rises while
+       ``clk_core`` is low without saying which.
+     - minor
+     - The proof covers X, scan and the memory test. The probe counts the gates
+       never enabled and fails on any gate of another clock but the register
+       port's two.
+     - ``make gate-cascade-check``
+     - fixed. 0 gates never enabled over the twelve runs on commit 5601224
+   * - G4
+     - The home gate of the tracker now also clocks 16 gates. Its enable is the
+       deepest of the gates ahead (retry decode, OR5 and OR2), about +98 ps at
+       SS on the layout of commit b596aa9 before the change.
+     - minor
+     - None needed. It is timed in every mode.
+     - sign-off slack
+     - open until the whole sign-off of the layout of commit 5601224
+
 Protocol models
 ===============
 

@@ -498,11 +498,15 @@ never ICGx1. SLVT gates would save under 10 ps and count against the SLVT limit.
    * - Clock gate
      - 50 ps
      - ICGx4 in LVT, about 50 ps into 20 fF at SS (ICGx2 about 75 ps)
+   * - Second clock gate
+     - 50 ps
+     - Only for the 1,088 gates behind a gate of their own (section Clock gating); the tree
+       above the first gate is shorter there
    * - Leaf buffer
      - 50 ps
      -
    * - Total
-     - 320 ps
+     - 370 ps
      - Against the specification's 380 ps. Skew aim 50 ps against 60 ps
 
 The first plan used RVT clock cells and ICGx1 and came to about 440 ps, which is
@@ -511,24 +515,29 @@ specification's 380 ps.
 
 The macros' clock pins hang on clock gates of their own, which the tree builder
 balances like the other gates. After the tree is built it is evened out once more by
-skew alone. On the routed and extracted layout of commit b596aa9 the project's clock
-script reads, with the 5% late derate:
+skew alone. The tree builder balances the gates behind a second gate against the
+others, so the budget's total above is a bound that the routed tree stays under. On the
+routed and extracted layout of commit 5601224 the project's clock script reads, with the
+5% late derate:
 
-.. list-table:: clk_core insertion and skew, routed (commit b596aa9)
+.. list-table:: clk_core insertion and skew, routed (commit 5601224)
    :header-rows: 1
 
    * - Corner
      - Insertion
      - Skew
    * - SS
-     - 278.2 to 314.1 ps
-     - 35.8 ps
+     - 289.3 to 322.0 ps
+     - 32.7 ps
    * - TT
-     - 215.9 to 248.1 ps
-     - 32.2 ps
+     - 220.6 to 248.5 ps
+     - 27.9 ps
    * - FF
-     - 183.4 to 214.4 ps
-     - 31.0 ps
+     - 182.1 to 208.8 ps
+     - 26.7 ps
+
+The layout of commit b596aa9, with one gate level everywhere, read 278.2 to 314.1 ps and
+35.8 ps at SS.
 
 Earlier trees placed a buffer at each macro clock pin once the tree stood, on the net
 that fed the nearest leaf. The macro columns have few registers, so two nets along
@@ -560,6 +569,22 @@ change its group, and also while the local reset is high:
      - Gate enable
    * - Tracker entry states, queue count, head valid and queue full (one gate per home)
      - head valid, a push, or a free, retry or grant of the home
+   * - Tracker queue slots and entry fields (one gate each, behind the home's gate)
+     - a push into the slot or a shift, or a pick of the entry
+   * - Chunk table rows (one gate each, behind the rows' gate)
+     - a push, issue, pull, poison or decision of the row
+   * - Chunk table row owners (one gate each, behind the owners' gate)
+     - a push of the row
+   * - Rows' gate of the chunk table
+     - a push, issue, pull, poison or J1 valid of any row
+   * - Owners' gate of the chunk table
+     - a push
+   * - Streams' gate of the join
+     - an append, move or head completion of any stream
+   * - Join transaction records (one gate each, behind the transactions' gate)
+     - a link, open or completion of the record
+   * - Transactions' gate of the join
+     - an append or a completion of any record
    * - Arbiter candidate, its select and rotation (one gate per home)
      - candidate valid or any ready entry of the home
    * - Arbiter home rotation
@@ -568,7 +593,7 @@ change its group, and also while the local reset is high:
      - an ID to fetch, or a release
    * - Free vector of the pool (16 groups of 16)
      - an ID to fetch, or a release in the group
-   * - Stream valid and done flags (one gate per stream)
+   * - Stream valid and done flags (one gate per stream, behind the streams' gate)
      - the stream gate's append, advance or head completion
    * - Stream rotation, look and skid registers
      - a stream selected for output
@@ -594,6 +619,13 @@ which it was enabled before, so its function does not change.
 The tracker gate is never driven from the S5 compare, and the pool gate never
 from the ID search, because a gate enable needs about 50 ps more setup than a
 D pin and both paths are the tightest of the design.
+
+The 1,088 row-level gates of the tracker, chunk table and join sit behind 20 gates of
+their own (the 16 home gates and four more), so that the tree below those 20 stops
+in an idle cycle. A gate behind another gate loads only if the enable ahead is high in
+the same cycle, so every enable ahead is an OR of registers that covers each enable
+behind it. ``make gate-cascade-proof`` proves that for every state and input, and
+``make gate-cascade-check`` watches every gate in every bench run.
 
 Resets
 ======
@@ -1383,37 +1415,33 @@ Power targets
    * - Full load
      - reference
      - ``workload``
-     - 43.19 mW
-     - 51.95 mW
+     - 41.67 mW
+     - 50.05 mW
    * - Quarter load
      - at most 40% of full
      - ``quarter``
-     - 16.94 mW, 39.2%
-     - 19.09 mW, 36.7%
+     - 14.38 mW, 34.5%
+     - 16.02 mW, 32.0%
    * - Idle
      - at most 15% of full
      - ``idle``
-     - 7.12 mW, 16.5%
-     - 6.82 mW, 13.1%
+     - 3.92 mW, 9.4%
+     - 2.99 mW, 6.0%
 
 The targets are judged at SS, the corner at which the specification gives its
 targets. The measured columns come from ``make power-ratios`` on the routed and
-extracted layout of commit d91862f (record "Leakage recovery on the extracted
-routes"). The quarter-load ratio meets its target, and the idle ratio misses it
-at SS, which is open. At TT it would pass. The layout of commit b596aa9, before
-the leakage recovery, read 17.6% and 40.1% at SS, and release 1.0's layout
-18.0% and 40.2%.
+extracted layout of commit 5601224 (record "Clock gates ahead of the row gates"),
+and both targets are met. The layout of commit d91862f read 16.5% and 39.2% at SS,
+and release 1.0's layout 18.0% and 40.2%.
 
-The idle power is mostly the clock tree that runs in every cycle. On the layout
-of commit d91862f at SS, 4.50 mW of the 7.12 mW idle (63%) is in the 393 SLVT
-buffers of the free-running tree between the root and the 1,251 clock gates,
-with its wires and the gates' clock pins, 0.78 mW in the clock gates and 1.47
-mW in leakage, so the idle ratio moves mostly with the tree. The last stage of the flow takes SLVT data cells and
-registers with 25 ps of setup slack to RVT or LVT, which removed about 0.6 mW
-of leakage. The remaining miss needs the free-running tree to end closer to the
-root: a clock gate ahead of each group of row gates, enabled whenever any of its
-rows may load, would stop most of the tree's buffers and the row gates' clock
-pins in an idle cycle.
+The idle power is mostly the clock tree that runs in every cycle. On the layout of
+commit d91862f at SS, 4.50 mW of the 7.12 mW idle was in the 393 SLVT buffers of
+the free-running tree between the root and the 1,251 clock gates, with its wires
+and the gates' clock pins. The 20 gates ahead of the row-level gates (section Clock
+gating) stop the tree below them in an idle cycle, which took the idle power at SS
+from 7.12 to 3.92 mW. The last stage of the flow also takes SLVT data cells and
+registers with 25 ps of setup slack to RVT or LVT, which removes about 0.6 mW of
+leakage.
 
 No macro may be enabled on an idle cycle. Power is computed from the bench's
 switching activity on the routed design. SLVT cells are held to at most 25% of
