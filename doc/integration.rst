@@ -10,16 +10,15 @@ connect, clock, reset, test and power the block. Port behaviour is in the
 Emmonsite-DWS interface specification, and the derivations are in the
 Emmonsite-DWS block plan and specification.
 
-The current layout is that of commit d91862f. It is the layout of commit
-b596aa9 (record "RTL repairs at the ports and the hold margin in the flow") with
-9,129 SLVT cells taken to RVT or LVT in the last stage and two more hold cells
-of its last repair (record "Leakage recovery on the extracted routes"), and it
-keeps that layout's placement, clock tree and routes otherwise. Its power
-figures and views below are its own. Unless a figure names another run or
-layout, the other layout figures come from the layout of commit b596aa9, whose
-whole sign-off passed every check up to the constraint audit of the routed
-design, which gave no verdict in the run's time. The whole sign-off has not run
-on the layout of commit d91862f. Release 1.0 is the whole sign-off of
+The current layout is that of commit 5601224. It puts the 1,088 row-level
+clock gates of the tracker, chunk table and join behind 20 gates of their own,
+so that the clock tree below them stops when the block is idle (record "Clock
+gates ahead of the row gates"). Its power, clock, timing and slack figures and
+its views below are its own. Unless a figure names another run or layout, the
+other layout figures come from the layout of commit b596aa9, whose whole
+sign-off passed every check up to the constraint audit of the routed design,
+which gave no verdict in the run's time. The whole sign-off has not run on the
+layout of commit 5601224. Release 1.0 is the whole sign-off of
 a clean checkout of commit a2cf690, on the layout of commit c95e021 (record
 "Release 1.0: release run of commit a2cf690"), and its figures are named as
 such. Figures that rest on the macros' typical-only or abstract views are
@@ -70,7 +69,7 @@ and with the 5% late derate. The sinks are every register clock pin and every
 macro clock pin. ``clk_core`` has 37,370 sinks, 28 of them macro pins.
 ``clk_cfg`` has 68 and ``tck`` 75.
 
-.. list-table:: Insertion delay over the sinks (ps)
+.. list-table:: Insertion delay over the sinks (ps), layout of commit 5601224
    :header-rows: 1
    :widths: 16 12 18 18 18
 
@@ -81,49 +80,49 @@ macro clock pin. ``clk_core`` has 37,370 sinks, 28 of them macro pins.
      - Skew
    * - ``clk_core``
      - SS
-     - 278.2
-     - 314.1
-     - 35.8
+     - 289.3
+     - 322.0
+     - 32.7
    * - ``clk_core``
      - TT
-     - 215.9
-     - 248.1
-     - 32.2
+     - 220.6
+     - 248.5
+     - 27.9
    * - ``clk_core``
      - FF
-     - 183.4
-     - 214.4
-     - 31.0
+     - 182.1
+     - 208.8
+     - 26.7
    * - ``clk_cfg``
      - SS
-     - 126.9
-     - 131.2
-     - 4.2
+     - 100.6
+     - 102.6
+     - 2.0
    * - ``clk_cfg``
      - TT
-     - 94.3
-     - 97.1
+     - 73.5
+     - 75.9
+     - 2.4
+   * - ``clk_cfg``
+     - FF
+     - 58.7
+     - 61.6
      - 2.9
-   * - ``clk_cfg``
-     - FF
-     - 76.4
-     - 79.2
-     - 2.7
    * - ``tck``
      - SS
-     - 127.7
-     - 136.2
-     - 8.5
+     - 166.9
+     - 178.1
+     - 11.2
    * - ``tck``
      - TT
-     - 100.5
-     - 106.7
+     - 128.4
+     - 134.8
      - 6.3
    * - ``tck``
      - FF
-     - 85.9
-     - 91.0
-     - 5.1
+     - 105.6
+     - 113.0
+     - 7.5
 
 The specification's limits are 380 ps of insertion and 60 ps of skew.
 
@@ -505,7 +504,7 @@ simulation on the synthesized and the final netlist of the first grid's layout
 (whole sign-off run of the record "The second power grid and the whole sign-off
 of the frozen RTL") and on those of the layout of commit b596aa9 (its whole
 sign-off). Sign-off's gate simulation has not run on the final netlist of the
-layout of commit d91862f.
+layout of commit 5601224.
 
 The macros carry functional traffic again once done is set or the run stops. A
 core reset during a run starts the run again while the start level is 1, and
@@ -600,36 +599,35 @@ layout both ratios miss their limits at SS, and both misses are open.
      - Limit at SS
    * - Full load
      - ``workload``
-     - 43.19
+     - 41.67
      - 100%
-     - 51.95
+     - 50.05
      - 100%
      - 87.32
      - reference
    * - Quarter load
      - ``quarter``
-     - 16.94
-     - 39.2%
-     - 19.09
-     - 36.7%
+     - 14.38
+     - 34.5%
+     - 16.02
+     - 32.0%
      - 25.97
      - at most 40%
    * - Idle
      - ``idle``
-     - 7.12
-     - 16.5%
-     - 6.82
-     - 13.1%
+     - 3.92
+     - 9.4%
+     - 2.99
+     - 6.0%
      - 3.09
      - at most 15%
 
 The shares are of standard-cell power, as the specification's targets are. They
 come from the power ratio check (``make power-ratios``), which runs the timer at
 SS and judges the limits there, then at TT without judging them. The figures
-are those of the layout of commit d91862f, where the quarter load meets its
-limit and the idle run misses it. The layout of commit b596aa9, before its SLVT
-cells were recovered, read 17.6% idle (7.73 mW) and 40.1% at a quarter load
-(17.65 mW) against 44.05 mW at SS. Release 1.0's
+are those of the layout of commit 5601224, where both meet their limits. The
+layout of commit d91862f, with one level of clock gates, read 16.5% idle
+(7.12 mW) and 39.2% at a quarter load (16.94 mW) against 43.19 mW at SS. Release 1.0's
 layout read 18.0% idle (7.80 mW) and 40.2% at a quarter load (17.48 mW) against
 43.44 mW at SS, and 13.9% and 37.2% at TT. The check also lists the macros'
 power from the kit's Liberty, which has a typical view only, so the macro
@@ -637,11 +635,11 @@ column is the same at both corners. A macro takes a clock edge only when it is
 enabled, so the macro power follows the load. No macro is enabled in the 5,140
 idle cycles of the idle macro check (``make idle-macro-check``).
 
-Most of the idle power is in the clock tree that runs in every cycle. The power
-breakdown of the idle run (``make power-breakdown``) on the layout of commit
-d91862f at SS puts 4.50 mW of the 7.12 mW (63%) in the 393 SLVT buffers of the
-free-running tree between the root and the 1,251 clock gates, with its wires
-and the gates' clock pins, 0.78 mW in the clock gates and 1.47 mW in leakage. The standard-cell figures take the macros'
+On the layout of commit d91862f the power breakdown of the idle run (``make
+power-breakdown``) at SS put 4.50 mW of the 7.12 mW (63%) in the free-running
+tree between the root and the 1,251 clock gates. The gates ahead of the
+row-level gates stop most of that tree in an idle cycle. The breakdown has not
+been run on the layout of commit 5601224. The standard-cell figures take the macros'
 read data from their simulation models and the macros' pin loads from their
 typical-only views, so they are estimates too.
 

@@ -321,3 +321,13 @@ standard-cell area without macros.
      - 0
      - 9,129 of 13,168 SLVT cells to RVT or LVT; power ratios at SS 16.5% (missed) and 39.2%
      - Leakage recovery on the extracted routes
+   * - clock gates ahead of the row gates
+     - 5601224 (RTL of 5dcd585)
+     - GDS, views, own checks, sign-off slack and corners
+     - +0.0043 (routed, extracted, SS)
+     - 0
+     - +0.0163 (FF)
+     - 677 edges over
+     - 0
+     - 1,088 row-level gates behind 20; power ratios at SS 9.4% and 34.5%
+     - Clock gates ahead of the row gates

@@ -12,7 +12,7 @@ all 24 macros and an IEEE 1149.1 TAP.
 
 <img src="doc/layout_routed.png" width="240" alt="routed layout">
 
-The picture shows the routed layout of commit `d91862f` (M5 to M7, fill hidden): the
+The picture shows the routed layout of commit `5601224` (M5 to M7, fill hidden): the
 buffer's two macro columns on the east side, the join's register files in the south-west,
 standard cells elsewhere.
 
@@ -20,14 +20,12 @@ standard cells elsewhere.
 
 The design is routed at full size with scan, clock tree, power grid, a repair on the
 extracted routes and a merged GDS, and CI runs the flow through detailed routing. The
-current layout, that of commit `d91862f`, is not signed off: the whole sign-off has not run
-on it, and two of the specification's targets are missed (idle power at SS, throughput
-above a round trip of 160 cycles). It is the layout of commit `b596aa9` with 9,129 SLVT
-cells taken to RVT or LVT in the last stage (record "Leakage recovery on the extracted
-routes"), which brought the quarter-load power under its limit. The whole sign-off of
-the layout of commit `b596aa9` passed every check up to the constraint audit, which did
-not end within the run's time and gave no verdict (record "RTL repairs at the ports and
-the hold margin in the flow", section Whole sign-off).
+current layout, that of commit `5601224`, is not signed off: the whole sign-off has not run
+on it. It puts the 1,088 row-level clock gates of the tracker, chunk table and join behind
+20 gates of their own, so that the clock tree below them stops when the block is idle
+(record "Clock gates ahead of the row gates"). That met the idle power target at SS, 9.4%
+of full load against 15%. One of the specification's targets is still missed (throughput
+above a round trip of 160 cycles).
 
 **Release 1.0 is commit `a2cf690`.** `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of that commit rebuilt the layout of commit `c95e021` byte for byte and gave
@@ -38,45 +36,47 @@ throughput at one round trip only.
 Since release 1.0 four faults seen at the ports were mended in the RTL (a short core
 reset request, the end of the quarantine, completion spacing after a stall, BIST after a
 core reset), each with a testbench check that failed before, and the flow repairs hold
-to the 18 ps derived in the plan (section Hold margin) itself. The block was laid out
-again from that RTL (record "RTL repairs at the ports and the hold margin in the flow").
-The hold ECO of release 1.1 (`eco/`) was never released and is outside the build; it runs
-at commit `022cf5a`, where it starts from release 1.0's layout.
+to the 18 ps derived in the plan (section Hold margin) itself (record "RTL repairs at the
+ports and the hold margin in the flow"). The last stage then took SLVT cells with setup
+slack to RVT or LVT (record "Leakage recovery on the extracted routes"), and the clock
+gates ahead of the row gates followed. The hold ECO of release 1.1 (`eco/`) was never
+released and is outside the build; it runs at commit `022cf5a`, where it starts from
+release 1.0's layout.
 
 RTL freeze is declared at commit `19569ad` (2026-12-21), with the outline of
-190.512 x 285.120 um (see the plan, section Floorplan). The macro clock gates and the four
-repairs above changed the RTL after freeze.
+190.512 x 285.120 um (see the plan, section Floorplan). The macro clock gates, the four
+repairs above and the gates ahead of the row gates changed the RTL after freeze.
 
-Figures come from the layout of commit `d91862f` ("current" in the run column), measured by
+Figures come from the layout of commit `5601224` ("current" in the run column), measured by
 the flow, by `signoff run signoff/dws.toml --only slack,corners` and by the project's checks,
-and from the layout of commit `b596aa9` ("b596aa9"),
-measured by its whole sign-off (`make signoff`, started on 2026-12-24 at commit `5fead89`),
-except where the run column names release 1.0's release run of commit `a2cf690`
-("release 1.0"). Bench runs are named by `+test`; "CI" is `make ci` on a clean checkout of
-commit `85236a3`.
+and from the layout of commit `b596aa9` ("b596aa9"), measured by its whole sign-off
+(`make signoff`, started on 2026-12-24 at commit `5fead89`), except where the run column
+names release 1.0's release run of commit `a2cf690` ("release 1.0"). Bench runs are named by
+`+test`; "CI" is `make ci` on a clean checkout of commit `9574228`.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| clk_core setup, routed, every mode | 0 at SS; goal +20 ps | +22.7 ps at SS on sign-off's extraction in func and mbist, +642 in shift (+15.3 by the flow); the current layout +23.9 ps at SS on sign-off's extraction (+16.4 by the flow); release 1.0 +29.8 | b596aa9; current |
-| hold, routed, every mode | 0 at SS and FF; goal +12 ps at SS, TT and FF | +16.0 ps at FF on sign-off's extraction (+16.6 by the flow), +27.1 TT, +42.3 SS, the same in func, shift and mbist; the FF figure ends on a buffer SRAM pin and is an estimate on its typical-only view; the current layout +16.0 FF, +26.9 TT, +42.1 SS on sign-off's extraction (+17.8 FF by the flow); release 1.0 +5.5 at FF | b596aa9; current |
-| sign-off checks of the layout | pass | every check up to the constraint audit passes (lock, rebuilt, size, design, structure, grid, placement, equiv, bench, lvs, coverage, rtl, power, crossings, macros, ir, gatesim, parasitics, electrical, slack 63 of 63, corners 14 of 14, routing, drc, mutants) | b596aa9 |
-| constraint audit (clocks, sdc, constrained, exceptions) | pass | **no verdict**: the audit runs one mode after another, and on the layout of commit `b596aa9` the func mode took from 03:07 to 05:09 and the shift mode had not ended when the run was stopped at 06:32; passed on release 1.0's routed layout in every mode with the same constraints; sdc, constrained and exceptions pass on the placed design in CI | b596aa9; release 1.0; CI |
+| clk_core setup, routed, every mode | 0 at SS; goal +20 ps | +4.3 ps at SS on sign-off's extraction (+6.1 by the flow), below the goal; b596aa9 +22.7 ps; release 1.0 +29.8 | current; b596aa9 |
+| hold, routed, every mode | 0 at SS and FF; goal +12 ps at SS, TT and FF | +16.3 ps at FF on sign-off's extraction (+18.0 by the flow), +27.7 TT, +39.2 SS; b596aa9 +16.0 FF; release 1.0 +5.5 at FF | current; b596aa9 |
+| sign-off checks of the layout | pass | every check up to the constraint audit passes (lock, rebuilt, size, design, structure, grid, placement, equiv, bench, lvs, coverage, rtl, power, crossings, macros, ir, gatesim, parasitics, electrical, slack 63 of 63, corners 14 of 14, routing, drc, mutants); the current layout has had slack and corners only | b596aa9; current |
+| constraint audit (clocks, sdc, constrained, exceptions) | pass | **no verdict** on the layout of commit `b596aa9`: the audit runs one mode after another and had not ended when the run was stopped; passed on release 1.0's routed layout in every mode with the same constraints; sdc, constrained and exceptions pass on the placed design in CI | b596aa9; release 1.0; CI |
 | throughput ratio | at least 0.99 of min(1, 16 x 11 / R) | 0.9901 at R = 160 (sign-off's bench run). In the simulator: 0.995 at 160, **0.939 at 176, 0.947 at 200, 0.956 at 240, 0.967 at 320 (missed)** | bench `workload`; `make throughput-sweep` |
 | request latency | at most 10 cycles | 9 | bench `latency` |
 | data latency | at most 8 cycles | 6 | bench `latency` |
-| size | about 82,000 placed instances (the specification's estimate) | 140,743 synthesized cells and 175,393 placed standard cells without fill, 20,933 of them hold delay cells; T = 10 misses the throughput goal (0.9367) | current; the plan, section Planned size at T = 11 |
+| size | about 82,000 placed instances (the specification's estimate) | 140,662 synthesized cells and 173,575 placed standard cells without fill, 19,138 of them hold delay cells; T = 10 misses the throughput goal (0.9367) | current; the plan, section Planned size at T = 11 |
 | outline | height 1.5 x width at 62%, frozen | 190.512 x 285.120 um | current |
-| SLVT share | at most 25% of cells | 3.42% of standard cells (8.62% before the leakage recovery) | current |
-| clock skew | 60 ps | 35.8 ps at SS, 32.2 TT, 31.0 FF | current |
-| clock insertion delay | 380 ps | 278.2 to 314.1 ps at SS | current |
-| routing | no router marker, signals on M1 to M7 | 0 markers; global route leaves 294 edges over their reduced capacity, 290 on M6 (504 on release 1.0's layout) | current |
+| SLVT share | at most 25% of cells | 3.15% of standard cells | current |
+| clock skew | 60 ps | 32.7 ps at SS, 27.9 TT, 26.7 FF | current |
+| clock insertion delay | 380 ps | 289.3 to 322.0 ps at SS | current |
+| routing | no router marker, signals on M1 to M7 | 0 markers; global route leaves 677 edges over their reduced capacity, all with free tracks (294 on the layout of commit `d91862f`) | current |
 | DRC and LVS (sign-off decks) | no class beyond a stock block's | DRC none judged in 116 of the 580 windows (66,622 markers in 17 rules that stock blocks break too), LVS 7 of 7 | b596aa9 |
-| idle power | at most 15% of full load, at SS | **16.5% (7.12 of 43.19 mW) at SS, missed**; 13.1% at TT; 17.6% on the layout of commit `b596aa9` | current |
-| quarter-load power | at most 40% of full load, at SS | 39.2% (16.94 mW) at SS; 36.7% at TT; 40.1% on the layout of commit `b596aa9` | current |
+| idle power | at most 15% of full load, at SS | 9.4% (3.92 of 41.67 mW) at SS; 6.0% at TT; 16.5% on the layout of commit `d91862f` | current |
+| quarter-load power | at most 40% of full load, at SS | 34.5% (14.38 mW) at SS; 32.0% at TT; 39.2% on the layout of commit `d91862f` | current |
 | no SRAM enabled in an idle cycle | none | none in 5,140 idle cycles | current |
 | static IR drop | 2.4% at the peak workload | 1.56% VDD, 1.67% VSS at 109.5 mW in all (an estimate on the macros' typical-only Liberty); release 1.0 1.43% and 1.63% at 109.1 mW | b596aa9 |
 | control outputs after reset | never unknown | 12 of 12 known | current |
 | scan | 32 chains, placement-ordered, flush | 32 chains, flush passes on every chain | current |
+| clock gating | a gate behind another gate loads only when the gate ahead does | 1,088 gates behind 20, each enable proved to imply the one ahead (`make gate-cascade-proof`); the probe on all 1,255 gates passes in the twelve bench runs (`make gate-cascade-check`) | current |
 | equivalence, routed netlist and RTL | proved | the RTL proved equal to the synthesized and to the routed netlist with `scan_en` at 0 (the project's proof); sign-off's own match passed with 149 of 115,238 compare points resting on 20,000 random cycles | current; b596aa9 |
 | coverage | 90% of lines and branches | 99.84% and 99.80% | CI |
 | mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 | CI |
@@ -91,7 +91,7 @@ Closed:
   record and the integration notes with the pin order per edge, all in `doc/`.
 * The two Murphi models (`make model`, outside CI).
 * Full RTL at full size with `TRACKERS_PER_HOME` = 11, with the four port repairs and
-  their testbench checks.
+  their testbench checks, and the 1,088 row-level clock gates behind 20 gates of their own.
 * The self-checking testbench with its reference model, twelve runs, the join register
   file model's check on reads of unwritten words, and checks of the quarantine's port
   window and of completion spacing in every run.
@@ -107,33 +107,29 @@ Closed:
   checkout, every project check passing.
 * The hand-off views (`make views`): GDS, abstract LEF, Liberty at SS, TT and FF (one
   corner a session), the final netlist with and without supply pins, SPEF and the
-  constraints of each mode. The LEF and the models of the layout of commit `d91862f` are
+  constraints of each mode. The LEF and the models of the layout of commit `5601224` are
   committed in `views/`, and `signoff/dws.toml` holds them equal to a rebuild. The merged
-  GDS carries no dates (`dws.gds` SHA-256 `d6804e515626...`).
+  GDS carries no dates.
 * The project's own checks: clock tree, scan flush, SLVT share, power ratios (judged at
-  SS), idle macro enables, the four-state check, the timing model check and the
-  throughput sweep, which `make signoff` runs after the sign-off command, and the power
-  breakdown (`make power-breakdown`).
+  SS), idle macro enables, the four-state check, the timing model check, the throughput
+  sweep and the two checks of the cascaded clock gates, which `make signoff` runs after
+  the sign-off command, and the power breakdown (`make power-breakdown`).
+* Both power ratios at SS on the current layout: idle 9.4% and quarter load 34.5%.
 
 Open (each miss stands in `signoff/pending`):
 
-* The layout of commit `d91862f` has not had the whole sign-off, only sign-off's slack and
-  corner checks (`--only slack,corners`: 63 of 63 and 14 of 14). It differs from the
-  layout of commit `b596aa9`, whose sign-off checks are given above, in the flavour of
-  9,129 cells and two hold cells.
-* The constraint audit of the routed layout (sign-off's clocks, sdc, constrained and
-  exceptions checks) gave no verdict on the layout of commit `b596aa9`, so neither layout
-  since release 1.0 is signed off, and `runs/signoff.csv` has no row of them.
-* Idle power at SS is missed: 16.5% of full load against 15%. The free-running clock tree
-  between the root and the 1,251 clock gates, with the gates' clock pins, takes about
-  4.5 mW of the 7.1 mW. An LVT tree reached 15.6% with 7.6 ps left under the insertion cap
-  and 5 ps less setup slack, and was not taken. Meeting the limit needs the clock stopped
-  ahead of the row gates when their unit is idle, which changes the RTL and the layout.
+* The layout of commit `5601224` has not had the whole sign-off, only sign-off's slack and
+  corner checks (`--only slack,corners`). No layout since release 1.0 is signed off, and
+  `runs/signoff.csv` has no row of them. The whole sign-off takes about five hours here,
+  most of it the constraint audit, which runs one mode after another.
+* Setup at SS keeps +4.3 ps on sign-off's extraction, inside egress, where 30 ps of tree
+  skew go against one path. It meets the limit but not the plan's goal of +20 ps. The flow
+  repairs setup on the extracted routes only where a path fails.
 * Throughput is 0.99 of the requirement's formula at a home round trip of 160 cycles only:
   an entry lives about 7 cycles longer than the round trip, so from 176 cycles on the block
   falls 3 to 6% short.
-* Global routing leaves 294 edges over their reduced capacity, 290 on M6 over the join
-  register files, with no router marker.
+* Global routing leaves 677 edges over their reduced capacity, all with free tracks, with
+  no router marker.
 * Reading the RTL for the interface specification found that a done sent 0 to 3 cycles
   after its pull, which only a home that breaks the protocol sends, can lose a poison mark
   or put it on the next chunk of that ID (interface specification, Where requests meet).
