@@ -92,4 +92,27 @@ pass on this layout, 63 of 63 and 14 of 14::
     figures: period_ns=0.714 setup_slack_ns=0.023925 hold_slack_ns=0.015967
 
 That is +23.9 ps setup at SS (+22.7 on layout ``b596aa9``) and +16.0 ps hold at FF (the
-same), +26.9 at TT and +42.1 at SS. The whole sign-off has not run on this layout.
+same), +26.9 at TT and +42.1 at SS.
+
+Whole sign-off, stopped in the constraint audit
+-----------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on this layout at commit ``2ed9453`` from 08:00 on
+2026-12-24, at ``-j 3``, beside the layout run, the checks and the CI run of the record
+"Clock gates ahead of the row gates". Every check before the constraint audit passed:
+
+.. code-block:: text
+
+   PASS  lock 2/2, rebuilt 4/4, size 2/2, design 14/14, structure 7/7, lvs 7/7
+   PASS  equiv 6/6, grid 7/7, bench 17/17, placement 4/4, crossings 14/14
+   PASS  coverage 3/3, rtl 7/7, power 5/5, gatesim 24/24, macros 11/11, ir 2/2
+   PASS  electrical 19/19, parasitics 3/3, slack 63/63, corners 14/14
+   PASS  routing 6/6, drc 3/3, mutants 2/2 (9423 s)
+
+IR drop read 1.56% on VDD and 1.67% on VSS. The rtl check rested 146 of 115,238 compare
+points on 20,000 random cycles, and the drc check judged no marker in 116 of the 580
+windows (66,620 markers in 17 rules that stock blocks break too). The audit of the func
+mode started at 10:03 and had not ended when the run was stopped at 12:20, with the shift
+and mbist modes still to come, so the run gave no verdict, no goals were compared and
+``runs/signoff.csv`` was not written. The own checks that ``make signoff`` runs afterwards
+did not run. The layout of commit ``5601224`` replaces this one.

@@ -135,6 +135,15 @@ sign-off of the layout of commit ``d91862f`` and the CI run, passes 63 of 63 and
 The worst setup path at SS is the same egress path, and hold reads +16.3 ps at FF, +27.7 ps
 at TT and +39.2 ps at SS in the func mode.
 
+Other sign-off checks
+---------------------
+
+``signoff run signoff/dws.toml --only rebuilt,size,design,structure,grid,placement,equiv,rtl,electrical,parasitics,routing,crossings,macros,power,ir,gatesim,lvs -j 3``
+on this layout passed all 17 (gatesim 24 of 24 on the synthesized and final netlists, rtl
+with 145 of 115,237 compare points resting on 20,000 random cycles). With slack and corners
+that makes 19 of sign-off's checks. Not run on this layout: lock, bench, coverage, mutants
+(these pass in CI on this RTL), drc and the constraint audit.
+
 Not done
 --------
 

@@ -331,3 +331,13 @@ standard-cell area without macros.
      - 0
      - 1,088 row-level gates behind 20; power ratios at SS 9.4% and 34.5%
      - Clock gates ahead of the row gates
+   * - whole sign-off with --record (make signoff), layout of d91862f as built
+     - 2ed9453 (layout of d91862f)
+     - whole sign-off, stopped in the constraint audit
+     - +0.0239 (routed, extracted, SS)
+     - 0
+     - +0.0160 (FF)
+     - 294 edges over
+     - 0
+     - every check up to the constraint audit passes; the audit gave no verdict in the run's time
+     - Leakage recovery on the extracted routes
