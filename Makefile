@@ -79,21 +79,31 @@ signoff-design:
 signoff-early: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out build/signoff-early
 
-# The whole sign-off rebuilds the layout to GDS, runs the command on it, and then the project's own
-# checks of the targets that the command does not measure. Each part runs even when one failed. The
-# views come first, since sign-off holds the committed abstract and models equal to them. Three
-# cores: the whole run of the record "The second power grid and the whole sign-off of the frozen
-# RTL" used three, and the machine's memory in use, with layout runs beside it, peaked at 39 of 47 GB.
+# The whole sign-off rebuilds the layout to GDS, runs the command on it and, beside it, the project's
+# own checks of the targets that the command does not measure; their output follows the command's.
+# Each part runs even when another failed. The views come first, since sign-off holds the committed
+# abstract and models equal to them.
+# Eight cores: at -j 3 the command audited the constraints of one mode after another, and on the
+# layout of commit 5601224 the func mode alone took about two hours, so that the whole run would
+# have taken about seven and a half (record "Clock gates ahead of the row gates", section Whole
+# sign-off at three cores). At -j 8 it starts the audits of several modes side by side, as far as
+# its own memory estimate allows.
+SIGNOFF_JOBS ?= 8
 SIGNOFF_OWN := clock-tree-check scan-flush slvt-share power-ratios idle-macro-check x-check timing-model-check \
                throughput-sweep gate-cascade-check gate-cascade-proof
+SIGNOFF_OWN_LOG := build/signoff/$(DESIGN)-own.log
 
 # SIGNOFF_FLAGS=--record writes the run's main figures into runs/signoff.csv instead of comparing.
 SIGNOFF_FLAGS ?=
 
 signoff: final routed-timing bump-sources-current views
+	mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 3 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
-	for check in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	{ own=0; for check in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$check || own=1; done; \
+	  echo "own checks: exit $$own"; exit $$own; } > $(SIGNOFF_OWN_LOG) 2>&1 & own_pid=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
+	wait $$own_pid || status=1; \
+	cat $(SIGNOFF_OWN_LOG); \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
