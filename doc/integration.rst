@@ -654,7 +654,9 @@ figures are estimates.
 Sign-off's static IR drop on the layout of commit c95e021 is 1.43% on VDD
 (10.0 mV) and 1.63% on VSS (11.4 mV), from the bumps down to the cells, against
 the block's limit of 2.4% at the peak power (3% per rail at 1.25 times it). The
-whole run on commit 0135e59 read 1.72% and 1.92%. These figures are estimates.
+whole run on commit 0135e59 read 1.72% and 1.92%, and the whole run on the layout of
+commit 5601224, stopped in the constraint audit after its IR check had passed, 1.69% and
+1.66% (record "Clock gates ahead of the row gates"). These figures are estimates.
 Because the drops of the levels add, the package and the die grid
 above the bumps need their own share of the chip's budget on top of it.
 

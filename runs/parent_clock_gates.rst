@@ -144,11 +144,87 @@ with 145 of 115,237 compare points resting on 20,000 random cycles). With slack 
 that makes 19 of sign-off's checks. Not run on this layout: lock, bench, coverage, mutants
 (these pass in CI on this RTL), drc and the constraint audit.
 
+Whole sign-off at three cores
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit ``dc8b427`` on the built layout of commit
+``5601224`` (build folder as above, nothing rebuilt), sign-off 1.6d at ``-j 3``, from 15:36
+on 2026-12-24, with no layout run beside it. Every check before the constraint audit passed:
+
+.. code-block:: text
+
+   PASS  lock 2/2, rebuilt 4/4, size 2/2, design 14/14, structure 7/7, grid 7/7, equiv 6/6
+   PASS  lvs 7/7, bench 17/17, coverage 3/3, macros 11/11, rtl 7/7, power 5/5
+   PASS  placement 4/4, crossings 14/14, gatesim 24/24, ir 2/2, electrical 19/19
+   PASS  parasitics 3/3, slack 63/63, corners 14/14, routing 6/6, drc 3/3
+   PASS  mutants      2 of 2 items passed, 10323 s
+         note: not a full proof: 145 of 115237 compare points rest on 20000 random cycles
+         note: the deck ran on 116 of the die's 580 windows; --seed draws others
+         note: 65085 markers lie in 18 rules that stock blocks break too, and are not judged
+
+The timing reports of this run give the figures of section Sign-off timing again: worst setup
++4.3 ps at SS (func and mbist modes) and hold +16.3 ps at FF, +27.7 ps at TT and +39.2 ps at
+SS in every mode. Static IR drop read 1.69% on VDD and 1.66% on VSS. Against the layout of
+commit ``d91862f`` the DRC windows hold 65,085 markers in place of 66,620; the new rule among
+them is GATE.ACTIVE.S.4 with 3 markers, which the command counts among those that stock
+blocks break.
+
+The audit of the func mode started at 17:53, once the timing sessions of all three modes had
+ended, and the shift and mbist modes wait for it. At 18:50 it had searched 1,248 of the
+1,406 port bits of its first census, of two. The audit of the func mode of the layout of
+commit ``d91862f`` took from 10:03 to 11:59 (section Whole sign-off, stopped in the constraint
+audit, of the record "Leakage recovery on the extracted routes"), and earlier records give
+the shift and mbist modes each from half to all of the func mode's time. The run would so have ended
+at about 23:00, past the time that this session could wait for it, and it was stopped at
+18:55 with no verdict; ``runs/signoff.csv`` got no row of it.
+
+The three modes' audits wait one for another because, by the command's source, it hands its
+timing sessions to as many workers as it has cores, and at ``-j 3`` the three timing sessions of the func mode
+take all three while they wait for the func mode's audit. ``make signoff`` now runs the
+command at ``-j 8`` (``SIGNOFF_JOBS``), and the project's checks beside it instead of after it.
+``signoff run signoff/dws.toml -j 8 --only clocks,sdc,constrained,exceptions`` with its own
+``--out`` then ran on the same build from 18:57. The command ran two timing sessions at a time
+(its memory estimate held the others back), about 14 minutes each, and the nine ended at
+20:13. The audits of the func and shift modes then started side by side, and the mbist
+mode's waited for one of them. At 20:41 the func audit had searched 776 port bits of its
+first census and the shift audit 807, about the pace of the func audit alone at three cores
+(1,068 in its first 45 minutes). That run was stopped at the landing with no verdict. By these
+times a whole run at ``-j 8`` should take about five to five and a half hours: about two
+hours to the end of the timing sessions, as in the run at three cores, then the func and
+shift audits together (about two hours) and the mbist audit after them. That is an estimate
+from this session's runs, not a measured whole run.
+
+The project's checks of ``make signoff`` ran as separate make targets on the same build
+beside the command (18:14 to 18:53), with the figures of section Result above. All passed
+but the throughput sweep, which fails above a round trip of 160 cycles as
+``signoff/pending`` lists:
+
+.. code-block:: text
+
+   SS  clk_core  sinks  37370  insertion  289.3 ..  322.0 ps  skew  32.7 ps  pass
+   SLVT share 3.15% against at most 25%: PASS
+   idle           SS        3.924      3.094     9.4%     15%     100.0%  spef
+   quarter        SS       14.381     25.970    34.5%     40%     100.0%  spef
+   power_ratios: PASS
+   idle_macro_check: PASS, 28 macro enables low in each of 5140 core cycles after reset
+   XCHECK PASS: 12 ports known for 1200 cycles after reset
+   timing model SS, TT, FF: 5630 figures, 5630 pass, 0 fail
+   throughput_sweep: R = 176: ratio 0.939, goal 0.99
+   throughput_sweep: R = 200: ratio 0.947, goal 0.99
+   throughput_sweep: R = 240: ratio 0.956, goal 0.99
+   throughput_sweep: R = 320: ratio 0.967, goal 0.99
+   throughput_sweep: FAIL
+   gate_cascade: PASS
+   gate_cascade_proof: PASS
+
+The scan flush was not run again: its result of the same build was current, so make had
+nothing to do.
+
 Not done
 --------
 
-* The whole sign-off of this layout has not run. It takes about five hours here, and the
-  constraint audit is most of it.
+* The whole sign-off of this layout has no verdict: every check before the constraint audit
+  passed in the run at three cores, which was stopped in the audit.
 * Setup at SS keeps +4.3 ps on sign-off's extraction, against the plan's aim of +20 ps. A
   setup repair to a margin on the extracted routes is the next step for the flow.
 * The power breakdown (``make power-breakdown``) was not run on this layout, so the share of

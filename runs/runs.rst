@@ -341,3 +341,13 @@ standard-cell area without macros.
      - 0
      - every check up to the constraint audit passes; the audit gave no verdict in the run's time
      - Leakage recovery on the extracted routes
+   * - whole sign-off with --record (make signoff at -j 3), layout of 5601224 as built
+     - dc8b427 (layout of 5601224)
+     - whole sign-off, stopped in the constraint audit; own checks beside it
+     - +0.0043 (routed, extracted, SS)
+     - 0
+     - +0.0163 (FF)
+     - 677 edges over
+     - 0
+     - every check up to the constraint audit passes; the audit of the func mode alone takes about two hours at -j 3, and the run was stopped in it
+     - Clock gates ahead of the row gates

@@ -20,10 +20,14 @@ standard cells elsewhere.
 
 The design is routed at full size with scan, clock tree, power grid, a repair on the
 extracted routes and a merged GDS, and CI runs the flow through detailed routing. The
-current layout, that of commit `5601224`, is not signed off: the whole sign-off has not run
-on it. It puts the 1,088 row-level clock gates of the tracker, chunk table and join behind
-20 gates of their own, so that the clock tree below them stops when the block is idle
-(record "Clock gates ahead of the row gates"). That met the idle power target at SS, 9.4%
+current layout, that of commit `5601224`, is not signed off: its whole sign-off passed every
+check before the constraint audit and was stopped in the audit, which ran one mode after
+another at three cores and would have taken the run to about seven and a half hours
+(record "Clock gates ahead of the row gates", section Whole sign-off at three cores).
+`make signoff` now gives the command eight cores. The layout puts the 1,088 row-level
+clock gates of the tracker, chunk table and join behind 20 gates of their own, so that
+the clock tree below them stops when the block is idle (record "Clock gates ahead of the
+row gates"). That met the idle power target at SS, 9.4%
 of full load against 15%. One of the specification's targets is still missed (throughput
 above a round trip of 160 cycles).
 
@@ -48,19 +52,21 @@ RTL freeze is declared at commit `19569ad` (2026-12-21), with the outline of
 repairs above and the gates ahead of the row gates changed the RTL after freeze.
 
 Figures come from the layout of commit `5601224` ("current" in the run column), measured by
-the flow, by `signoff run signoff/dws.toml --only` runs of 19 checks and by the project's checks,
-and from the layout of commit `d91862f` ("d91862f"), measured by its whole sign-off
-(`make signoff`, started on 2026-12-24 at commit `2ed9453` and stopped in the constraint
-audit; record "Leakage recovery on the extracted routes"), except where the run column
-names release 1.0's release run of commit `a2cf690` ("release 1.0"). Bench runs are named by
-`+test`; "CI" is `make ci` on a clean checkout of commit `9574228`.
+the flow, by its whole sign-off (`make signoff` at commit `dc8b427`, started on 2026-12-24
+and stopped in the constraint audit), by `signoff run signoff/dws.toml --only slack,corners`
+and by the project's checks, and from the layout of commit `d91862f` ("d91862f"), measured by
+its whole sign-off, also stopped in the audit (record "Leakage recovery on the extracted
+routes"), except where the run column names release 1.0's release run of commit `a2cf690`
+("release 1.0"). Bench runs are named by
+`+test`; "CI" is `make ci` on a clean checkout of commit `9574228`; on the tree of commit `f8596a3` it
+passed again, 10 of 10 steps.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
 | clk_core setup, routed, every mode | 0 at SS; goal +20 ps | +4.3 ps at SS on sign-off's extraction (+6.1 by the flow), below the goal; d91862f +23.9 ps; release 1.0 +29.8 | current; d91862f |
 | hold, routed, every mode | 0 at SS and FF; goal +12 ps at SS, TT and FF | +16.3 ps at FF on sign-off's extraction (+18.0 by the flow), +27.7 TT, +39.2 SS; d91862f +16.0 FF; release 1.0 +5.5 at FF | current; d91862f |
-| sign-off checks of the layout | pass | on the layout of commit `d91862f` every check up to the constraint audit passes (lock, rebuilt, size, design, structure, grid, placement, equiv, bench, lvs, coverage, rtl, power, crossings, macros, ir, gatesim, parasitics, electrical, slack 63 of 63, corners 14 of 14, routing, drc, mutants), and on the layout of commit `b596aa9` the same; the current layout passes the 17 checks of `--only rebuilt,size,design,structure,grid,placement,equiv,rtl,electrical,parasitics,routing,crossings,macros,power,ir,gatesim,lvs` (gatesim 24 of 24) and slack 63 of 63 and corners 14 of 14; drc, bench, coverage, mutants and the audit have not run on it | d91862f; current |
-| constraint audit (clocks, sdc, constrained, exceptions) | pass | **no verdict** on the layouts of commits `b596aa9` and `d91862f`: the audit runs one mode after another and had not ended when either run was stopped; passed on release 1.0's routed layout in every mode with the same constraints; sdc, constrained and exceptions pass on the placed design in CI | d91862f; release 1.0; CI |
+| sign-off checks of the layout | pass | every check before the constraint audit passes in the whole run: lock, rebuilt, size, design, structure, grid, equiv, lvs, bench, coverage, macros, rtl, power, placement, crossings, gatesim 24 of 24, ir, electrical, parasitics, slack 63 of 63, corners 14 of 14, routing, drc, mutants; the same on the layouts of commits `d91862f` and `b596aa9` | current |
+| constraint audit (clocks, sdc, constrained, exceptions) | pass | **no verdict** on the current layout nor on those of commits `b596aa9` and `d91862f`: at three cores the audit ran one mode after another, about two hours for the func mode alone, and had not ended when each run was stopped; passed on release 1.0's routed layout in every mode with the same constraints; sdc, constrained and exceptions pass on the placed design in CI | current; release 1.0; CI |
 | throughput ratio | at least 0.99 of min(1, 16 x 11 / R) | 0.9901 at R = 160 (sign-off's bench run). In the simulator: 0.995 at 160, **0.939 at 176, 0.947 at 200, 0.956 at 240, 0.967 at 320 (missed)** | bench `workload`; `make throughput-sweep` |
 | request latency | at most 10 cycles | 9 | bench `latency` |
 | data latency | at most 8 cycles | 6 | bench `latency` |
@@ -70,18 +76,18 @@ names release 1.0's release run of commit `a2cf690` ("release 1.0"). Bench runs 
 | clock skew | 60 ps | 32.7 ps at SS, 27.9 TT, 26.7 FF | current |
 | clock insertion delay | 380 ps | 289.3 to 322.0 ps at SS | current |
 | routing | no router marker, signals on M1 to M7 | 0 markers; global route leaves 677 edges over their reduced capacity, all with free tracks (294 on the layout of commit `d91862f`) | current |
-| DRC and LVS (sign-off decks) | no class beyond a stock block's | DRC none judged in 116 of the 580 windows (66,620 markers in 17 rules that stock blocks break too), LVS 7 of 7 | d91862f |
+| DRC and LVS (sign-off decks) | no class beyond a stock block's | DRC none judged in 116 of the 580 windows (65,085 markers in 18 rules that stock blocks break too), LVS 7 of 7 | current |
 | idle power | at most 15% of full load, at SS | 9.4% (3.92 of 41.67 mW) at SS; 6.0% at TT; 16.5% on the layout of commit `d91862f` | current |
 | quarter-load power | at most 40% of full load, at SS | 34.5% (14.38 mW) at SS; 32.0% at TT; 39.2% on the layout of commit `d91862f` | current |
 | no SRAM enabled in an idle cycle | none | none in 5,140 idle cycles | current |
-| static IR drop | 2.4% at the peak workload | 1.56% VDD, 1.67% VSS (an estimate on the macros' typical-only Liberty); release 1.0 1.43% and 1.63% at 109.1 mW | d91862f |
+| static IR drop | 2.4% at the peak workload | 1.69% VDD, 1.66% VSS (an estimate on the macros' typical-only Liberty); release 1.0 1.43% and 1.63% at 109.1 mW | current |
 | control outputs after reset | never unknown | 12 of 12 known | current |
 | scan | 32 chains, placement-ordered, flush | 32 chains, flush passes on every chain | current |
 | clock gating | a gate behind another gate loads only when the gate ahead does | 1,088 gates behind 20, each enable proved to imply the one ahead (`make gate-cascade-proof`); the probe on all 1,255 gates passes in the twelve bench runs (`make gate-cascade-check`) | current |
 | equivalence, routed netlist and RTL | proved | the RTL proved equal to the synthesized and to the routed netlist with `scan_en` at 0 (the project's proof); sign-off's own match passed with 145 of 115,237 compare points resting on 20,000 random cycles | current |
-| coverage | 90% of lines and branches | 99.84% and 99.80% | CI |
-| mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 | CI |
-| MBIST on the final netlist | passes in sign-off's gate simulation | 24 of 24 runs, `mbist` and `mbist_fault` among them | d91862f |
+| coverage | 90% of lines and branches | 99.84% and 99.80%; passes in the whole run of the current layout | CI; current |
+| mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20; passes in the whole run of the current layout | CI; current |
+| MBIST on the final netlist | passes in sign-off's gate simulation | 24 of 24 runs, `mbist` and `mbist_fault` among them | current |
 | timing models | agree with the routed timing | 5,630 of 5,630 figures a corner within 0.5 ps or 1% | current |
 
 ## What is closed and what is open
@@ -113,17 +119,19 @@ Closed:
   GDS carries no dates.
 * The project's own checks: clock tree, scan flush, SLVT share, power ratios (judged at
   SS), idle macro enables, the four-state check, the timing model check, the throughput
-  sweep and the two checks of the cascaded clock gates, which `make signoff` runs after
+  sweep and the two checks of the cascaded clock gates, which `make signoff` runs beside
   the sign-off command, and the power breakdown (`make power-breakdown`).
 * Both power ratios at SS on the current layout: idle 9.4% and quarter load 34.5%.
 
 Open (each miss stands in `signoff/pending`):
 
-* The layout of commit `5601224` has not had the whole sign-off, only 19 of its checks with
-  `--only` (all passed). The whole sign-off of the layout of commit `d91862f` was stopped in
-  the constraint audit after every earlier check had passed. No layout since release 1.0 is signed off, and
-  `runs/signoff.csv` has no row of them. The whole sign-off takes about five hours here,
-  most of it the constraint audit, which runs one mode after another.
+* The layout of commit `5601224` is not signed off: its whole sign-off passed every check
+  before the constraint audit and was stopped in the audit, with no verdict. No layout since
+  release 1.0 is signed off, and `runs/signoff.csv` has no row of them. At three cores the
+  audit ran one mode after another, about two hours for the func mode, and the whole run would
+  have taken about seven and a half hours; `make signoff` now runs the command at eight
+  cores, where two modes' audits were seen to run side by side; a whole run is estimated at
+  five to five and a half hours and has not run yet.
 * Setup at SS keeps +4.3 ps on sign-off's extraction, inside egress, where 30 ps of tree
   skew go against one path. It meets the limit but not the plan's goal of +20 ps. The flow
   repairs setup on the extracted routes only where a path fails.
@@ -159,8 +167,8 @@ then the routed gate (router markers, unrouted nets, supplies, unconstrained end
 constraints that match nothing, slack in every mode and corner against
 `signoff/pending`), equivalence, the floorplan check, the scan flush and the clock tree
 check. It ends with a count of passed and failed steps, in about 45 to 55 minutes.
-`make signoff` rebuilds the layout to GDS and the views, runs the whole sign-off and then
-the project's own checks on it. Other targets: `make synth`, `make place`, `make route`,
+`make signoff` rebuilds the layout to GDS and the views, and runs the whole sign-off with the
+project's own checks beside it (`SIGNOFF_JOBS`, eight cores by default). Other targets: `make synth`, `make place`, `make route`,
 `make final`, `make views`, `make timing-model-check`, `make picture`,
 `make picture-routed`, `make power-ratios`, `make power-breakdown`, `make x-check`,
 `make throughput-sweep`, `make gate-cascade-check`, `make gate-cascade-proof`,
