@@ -75,9 +75,12 @@ report_mode_slack
 # REPAIR
 # Routing takes a few ps of hold from the port paths at the fast corner, where the capture register
 # sits behind the mean clock arrival. Hold is repaired on the extracted routes, and the changed nets
-# are routed again. Setup is repaired only where it fails. A hold cell may not take a path's setup
-# slack under 15 ps, which sign-off reads about 10 ps better than the flow (plan, Hold margin).
-set setup_margin 15
+# are routed again. Setup is repaired first, on every path under 25 ps, and a hold cell may not then
+# take a path's setup slack under 22 ps. Sign-off's extraction has read the worst setup slack from
+# 1.8 ps worse to 10.8 ps better than the flow, so that 22 ps in the flow keeps the goal of +20 ps
+# (plan, Setup margin).
+set setup_margin 25
+set hold_setup_margin 22
 remove_fillers
 global_route -start_incremental
 # Slew and capacitance are repaired on the extracted routes as well. Every mode holds scan_en and
@@ -113,9 +116,13 @@ dict for {mode file} $mode_files {
   }
 }
 set_mode func
-repair_timing -setup -max_passes 5
+repair_timing -setup -setup_margin $setup_margin -max_passes 5
+puts "after the setup repair:"
+report_mode_slack
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+puts "after the hold repair:"
+report_mode_slack
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 global_route -end_incremental
@@ -129,9 +136,5 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-
-# NETLIST
-# Fill and tap cells have no function and no Liberty, so the netlist leaves them out.
-write_verilog -remove_cells [concat $fillers $tap_master] $build_dir/final.v
+# flow/eco_setup.tcl repairs setup once more at SS alone and writes the final database and netlist.
+write_db $build_dir/7_eco.odb

@@ -56,12 +56,16 @@ $(BUILD_DIR)/5_groute.odb: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/cor
 $(BUILD_DIR)/6_fill.odb: $(BUILD_DIR)/5_groute.odb flow/route.tcl flow/corners.tcl $(FLOW_COMMON)
 	$(call run_stage,route)
 
-# The last repair works on the extracted routes, and its changes are routed again. An ECO's
-# folder sets FINAL_INPUTS empty, since its own stage wrote the database.
-FINAL_INPUTS ?= $(BUILD_DIR)/6_fill.odb flow/eco.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC_FILES)
+# The last repairs work on the extracted routes, and their changes are routed again: setup, leakage
+# and hold with SS and FF loaded, then setup with SS alone, which judges the port budgets as
+# sign-off does. An ECO's folder sets FINAL_INPUTS empty, since its own stage wrote the database.
+$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/6_fill.odb flow/eco.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC_FILES)
+	$(call run_stage,eco)
+
+FINAL_INPUTS ?= $(BUILD_DIR)/7_eco.odb flow/eco_setup.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC_FILES)
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(FINAL_INPUTS)
-	$(call run_stage,eco)
+	$(call run_stage,eco_setup)
 
 # PICTURE
 # The viewer draws no standard cell under about a pixel, so the picture is drawn large and reduced.
@@ -202,7 +206,7 @@ view_header = sed -i -e "1i $(2) $(4), from the routed layout of commit $(VIEW_C
 views: $(VIEWS_DIR)/dws.lef $(BUILD_DIR)/final.gds
 	rm -f $(VIEWS_DIR)/final.v $(VIEWS_DIR)/final.spef $(VIEWS_DIR)/final.gds
 	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/dws.gds
-	{ echo "// Netlist of dws with its scan chains, written by flow/eco.tcl, from the routed layout of commit $(VIEW_COMMIT)"; \
+	{ echo "// Netlist of dws with its scan chains, written by flow/eco_setup.tcl, from the routed layout of commit $(VIEW_COMMIT)"; \
 	  cat $(BUILD_DIR)/final.v; } > $(VIEWS_DIR)/dws.v
 	for corner in SS TT FF; do \
 	  { echo "// Parasitics of dws at $$corner, written by flow/extract.tcl, from the routed layout of commit $(VIEW_COMMIT)"; \

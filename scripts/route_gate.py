@@ -48,7 +48,7 @@ def main():
     parser.add_argument("--logs", type=Path, required=True)
     parser.add_argument("--pending", type=Path, required=True)
     # The router's reports in the order of the routing runs; markers count from the last.
-    parser.add_argument("--drc", nargs="+", default=["route_drc.rpt", "eco_drc.rpt"])
+    parser.add_argument("--drc", nargs="+", default=["route_drc.rpt", "eco_drc.rpt", "eco_setup_drc.rpt"])
     args = parser.parse_args()
 
     summary_file = args.reports / "routed_summary.txt"
