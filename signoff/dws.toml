@@ -25,6 +25,8 @@ built = "$layout/views/dws_*.lib"
 figure = "hold_slack_ns"
 min = 0.012
 
+# Setup is met by 20 ps in every mode and corner; the flow keeps 22 ps on its own extraction (plan,
+# section Setup margin).
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.020
