@@ -4,9 +4,10 @@ source flow/corners.tcl
 # SETUP AT SS ALONE
 # The port budgets take the register at the mean clock arrival as their reference, and with SS and FF
 # loaded together that register is chosen against both corners, so that the last repair, which
-# needs FF for hold, judges the port paths against another reference than sign-off, which times one
-# corner a session. On the first layout with the setup margin, 9 outputs of the fabric port read
-# under 20 ps of setup slack at SS alone while that repair saw them at 25 ps or more.
+# needs FF for hold, judges the port paths against another reference than the flow's routed timing,
+# which loads one corner a session. On the first layout with the setup margin, 9 outputs of the
+# fabric port read under 20 ps of setup slack at SS alone while that repair saw them at 25 ps or
+# more.
 # This stage repairs setup to the same margin with SS alone loaded, routes the changes and extracts
 # the routes again. Routing a change takes some of what the repair gained (from 24.9 to 21.1 ps on
 # the same layout), so the round repeats, at most three times, until the extracted routes keep
