@@ -10,15 +10,17 @@ connect, clock, reset, test and power the block. Port behaviour is in the
 Emmonsite-DWS interface specification, and the derivations are in the
 Emmonsite-DWS block plan and specification.
 
-The current layout is that of commit 5601224. It puts the 1,088 row-level
+The current layout is that of commit 6a5782d. It puts the 1,088 row-level
 clock gates of the tracker, chunk table and join behind 20 gates of their own,
 so that the clock tree below them stops when the block is idle (record "Clock
-gates ahead of the row gates"). Its power, clock, timing and slack figures and
-its views below are its own. Unless a figure names another run or layout, the
+gates ahead of the row gates"), and its last stages repair setup to a margin on
+the extracted routes (record "Setup margin on the extracted routes"). Its power,
+clock, timing and slack figures and its views below are its own. Unless a figure names another run or layout, the
 other layout figures come from the layout of commit b596aa9, whose whole
 sign-off passed every check up to the constraint audit of the routed design,
-which gave no verdict in the run's time. The whole sign-off has not run on the
-layout of commit 5601224. Release 1.0 is the whole sign-off of
+which gave no verdict in the run's time. The current layout's sign-off run left
+out the constraint audit, coverage and mutants, and passed every check that it
+ran. Release 1.0 is the whole sign-off of
 a clean checkout of commit a2cf690, on the layout of commit c95e021 (record
 "Release 1.0: release run of commit a2cf690"), and its figures are named as
 such. Figures that rest on the macros' typical-only or abstract views are
@@ -69,7 +71,7 @@ and with the 5% late derate. The sinks are every register clock pin and every
 macro clock pin. ``clk_core`` has 37,370 sinks, 28 of them macro pins.
 ``clk_cfg`` has 68 and ``tck`` 75.
 
-.. list-table:: Insertion delay over the sinks (ps), layout of commit 5601224
+.. list-table:: Insertion delay over the sinks (ps), layout of commit 6a5782d
    :header-rows: 1
    :widths: 16 12 18 18 18
 
@@ -82,7 +84,7 @@ macro clock pin. ``clk_core`` has 37,370 sinks, 28 of them macro pins.
      - SS
      - 289.3
      - 322.0
-     - 32.7
+     - 32.8
    * - ``clk_core``
      - TT
      - 220.6
@@ -90,9 +92,9 @@ macro clock pin. ``clk_core`` has 37,370 sinks, 28 of them macro pins.
      - 27.9
    * - ``clk_core``
      - FF
-     - 182.1
-     - 208.8
-     - 26.7
+     - 182.2
+     - 209.0
+     - 26.8
    * - ``clk_cfg``
      - SS
      - 100.6
@@ -186,12 +188,12 @@ SS, against sign-off's bar of 35.7 ps.
 
 The figures hold at the slow corner (SS, 0.63 V, 100 C, 5% OCV), with hold also
 checked at the fast corner. On the current layout, sign-off's slack and corner
-checks pass and read a worst setup slack of +22.7 ps at SS over the three modes, and a
-worst hold slack of +16.0 ps at FF (+27.1 ps at TT and +42.3 ps at SS), the
-same in every mode. The worst hold path at FF runs from the buffer's S3 line
-register into a write-data pin of a buffer SRAM. The macros' hold requirement
-comes from their typical-only view, so that figure is an estimate. Release 1.0
-read +5.5 ps at FF on the same kind of path. Hold inside a block reads 4 to 6 ps
+checks pass and read a worst setup slack of +26.0 ps at SS over the three modes, and a
+worst hold slack of +16.3 ps at FF (+27.7 ps at TT and +39.1 ps at SS), the
+same in every mode. The worst hold path at FF runs between two address
+registers of the tracker, into a scan input. Release 1.0 read +5.5 ps at FF,
+on a path into a write-data pin of a buffer SRAM, whose hold requirement comes
+from the macros' typical-only view. Hold inside a block reads 4 to 6 ps
 worse in the chip's flat timing than in the block alone, which leaves at least
 +10 ps at the top, so the chip should still time the block flat with its SPEF
 and report hold on the block's own paths, not only at its ports.
@@ -503,8 +505,8 @@ the shift states. The ``mbist`` and ``mbist_fault`` runs pass in sign-off's gate
 simulation on the synthesized and the final netlist of the first grid's layout
 (whole sign-off run of the record "The second power grid and the whole sign-off
 of the frozen RTL") and on those of the layout of commit b596aa9 (its whole
-sign-off). Sign-off's gate simulation has not run on the final netlist of the
-layout of commit 5601224.
+sign-off), and on those of the layout of commit 6a5782d (its sign-off run, 24
+of 24 gate-level runs).
 
 The macros carry functional traffic again once done is set or the run stops. A
 core reset during a run starts the run again while the start level is 1, and
@@ -583,7 +585,7 @@ Power
 
 The power targets are judged at SS, the corner at which the specification
 gives its targets, and the TT figures are printed beside them. On the current
-layout both ratios miss their limits at SS, and both misses are open.
+layout both ratios meet their limits at SS.
 
 .. list-table:: Power at each load, routed and extracted layout (estimates)
    :header-rows: 1
@@ -607,7 +609,7 @@ layout both ratios miss their limits at SS, and both misses are open.
      - reference
    * - Quarter load
      - ``quarter``
-     - 14.38
+     - 14.39
      - 34.5%
      - 16.02
      - 32.0%
@@ -615,7 +617,7 @@ layout both ratios miss their limits at SS, and both misses are open.
      - at most 40%
    * - Idle
      - ``idle``
-     - 3.92
+     - 3.93
      - 9.4%
      - 2.99
      - 6.0%
@@ -625,7 +627,7 @@ layout both ratios miss their limits at SS, and both misses are open.
 The shares are of standard-cell power, as the specification's targets are. They
 come from the power ratio check (``make power-ratios``), which runs the timer at
 SS and judges the limits there, then at TT without judging them. The figures
-are those of the layout of commit 5601224, where both meet their limits. The
+are those of the layout of commit 6a5782d, where both meet their limits. The
 layout of commit d91862f, with one level of clock gates, read 16.5% idle
 (7.12 mW) and 39.2% at a quarter load (16.94 mW) against 43.19 mW at SS. Release 1.0's
 layout read 18.0% idle (7.80 mW) and 40.2% at a quarter load (17.48 mW) against
@@ -639,7 +641,7 @@ On the layout of commit d91862f the power breakdown of the idle run (``make
 power-breakdown``) at SS put 4.50 mW of the 7.12 mW (63%) in the free-running
 tree between the root and the 1,251 clock gates. The gates ahead of the
 row-level gates stop most of that tree in an idle cycle. The breakdown has not
-been run on the layout of commit 5601224. The standard-cell figures take the macros'
+been run on the layouts of commits 5601224 and 6a5782d. The standard-cell figures take the macros'
 read data from their simulation models and the macros' pin loads from their
 typical-only views, so they are estimates too.
 
@@ -656,7 +658,8 @@ Sign-off's static IR drop on the layout of commit c95e021 is 1.43% on VDD
 the block's limit of 2.4% at the peak power (3% per rail at 1.25 times it). The
 whole run on commit 0135e59 read 1.72% and 1.92%, and the whole run on the layout of
 commit 5601224, stopped in the constraint audit after its IR check had passed, 1.69% and
-1.66% (record "Clock gates ahead of the row gates"). These figures are estimates.
+1.66% (record "Clock gates ahead of the row gates"), as did the sign-off run of the layout of
+commit 6a5782d (record "Setup margin on the extracted routes"). These figures are estimates.
 Because the drops of the levels add, the package and the die grid
 above the bumps need their own share of the chip's budget on top of it.
 

@@ -1282,23 +1282,27 @@ extracted routes a hold cell may not take a path's setup slack under 22 ps
 Setup margin
 ------------
 
-Sign-off holds the block to +20 ps of setup slack at SS in every mode, a goal of
-the project's above the limit of 0. Sign-off's extraction has read the worst
-setup slack between 1.8 ps worse and 10.8 ps better than the flow: +19.0 ps in
-the flow and +29.8 ps in sign-off on the layout of commit c95e021, +16.4 and
-+23.9 ps on that of d91862f, +6.1 and +4.3 ps on that of 5601224. The flow
-therefore keeps 22 ps on its own extraction, in two stages on the extracted
-routes:
+Sign-off holds the block to +20 ps of setup slack in every mode and corner, a
+goal of the project's above the limit of 0; SS binds. Sign-off's extraction has
+read the worst setup slack between 1.8 ps worse and 10.8 ps better than the
+flow: +19.0 ps in the flow and +29.8 ps in sign-off on the layout of commit
+c95e021, +16.4 and +23.9 ps on that of d91862f, +6.1 and +4.3 ps on that of
+5601224. The flow therefore keeps 22 ps on its own extraction, in two stages on
+the extracted routes:
 
 * With SS and FF loaded, setup is repaired on every path under 25 ps, and the
   hold repair that follows may not take a path's setup slack under 22 ps.
 * With SS and FF loaded together, the register that the port budgets take as
   their reference is chosen against both corners, so that this repair judges
-  the port paths against another reference than sign-off, which times one
-  corner a session. The last stage loads SS alone, repairs setup to 25 ps again,
-  routes the changes and extracts the routes, and repeats this, at most three
-  times, until the extracted routes keep 22 ps. Routing a change takes back
-  some of what the repair gained, about 4 ps in the first round.
+  the port paths against another reference than the flow's routed timing,
+  which loads one corner a session. The last stage loads SS alone, repairs
+  setup to 25 ps again, routes the changes and extracts the routes, and
+  repeats this, at most three times, until the extracted routes keep 22 ps.
+  Routing a change takes back some of what the repair gained, about 4 ps in
+  the first round.
+
+On the first layout built so, the flow read +24.1 ps after two rounds and
+sign-off +26.0 ps (record "Setup margin on the extracted routes").
 
 Latency and throughput
 ======================

@@ -351,3 +351,13 @@ standard-cell area without macros.
      - 0
      - every check up to the constraint audit passes; the audit of the func mode alone takes about two hours at -j 3, and the run was stopped in it
      - Clock gates ahead of the row gates
+   * - setup margin on the extracted routes, make signoff with --record and --only
+     - 6a5782d (RTL of 5dcd585; the same final.def as built at 9b2b6a4)
+     - GDS, views, own checks, sign-off without the constraint audit, coverage and mutants
+     - +0.0260 (routed, extracted, SS)
+     - 0
+     - +0.0163 (FF)
+     - 677 edges over
+     - 0
+     - 23 sign-off checks pass, goals 7 of 7; runs/signoff.csv written; 173,575 cells, 26,854.5 um2
+     - Setup margin on the extracted routes
