@@ -112,16 +112,17 @@ Closed:
 * Constraints for the func, shift and mbist modes, timed and repaired together.
 * The flow from synthesis to a routed, filled and merged GDS, with scan stitching, the
   clock tree, the power grid, hold repaired to 18 ps at every stage, the SLVT cells with
-  setup slack taken to RVT or LVT and a repair on the extracted routes, and the routed
-  checks, all in CI. At the pinned four threads a rebuild
+  setup slack taken to RVT or LVT, setup repaired to 25 ps on the extracted routes (the
+  last rounds with SS alone, until 22 ps stand) and the routed checks, all in CI. At the pinned four threads a rebuild
   from a clean checkout gives the same layout byte for byte (release 1.0's layout, `final.def`
   `ee347c03...`, was rebuilt equal by the release runs of `48654c4` and `a2cf690`, the
-  whole run of `2181f82` and the build of commit `022cf5a`).
+  whole run of `2181f82` and the build of commit `022cf5a`; that of `5601224`,
+  `9255ae0d...`, was rebuilt equal from a clean build folder on 2026-12-25).
 * Release 1.0 (commit `a2cf690`): SIGNOFF PASS with the release bars from a clean
   checkout, every project check passing.
 * The hand-off views (`make views`): GDS, abstract LEF, Liberty at SS, TT and FF (one
   corner a session), the final netlist with and without supply pins, SPEF and the
-  constraints of each mode. The LEF and the models of the layout of commit `5601224` are
+  constraints of each mode. The LEF and the models of the layout of commit `6a5782d` are
   committed in `views/`, and `signoff/dws.toml` holds them equal to a rebuild. The merged
   GDS carries no dates.
 * The project's own checks: clock tree, scan flush, SLVT share, power ratios (judged at
@@ -129,6 +130,8 @@ Closed:
   sweep and the two checks of the cascaded clock gates, which `make signoff` runs beside
   the sign-off command, and the power breakdown (`make power-breakdown`).
 * Both power ratios at SS on the current layout: idle 9.4% and quarter load 34.5%.
+* The setup goal of +20 ps: +26.0 ps in sign-off on the current layout (record "Setup
+  margin on the extracted routes").
 
 Open (each miss stands in `signoff/pending`):
 
