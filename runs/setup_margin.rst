@@ -180,6 +180,9 @@ After the stage's comment changed, the stage ran again from ``7_eco.odb`` and ga
 (``make equiv equiv-final``) proves the RTL equal to the synthesized and to the final netlist
 with ``scan_en`` at 0.
 
+``make ci`` on a clean clone of commit ``40b0db9``, with an empty home folder, passed 10 of
+10 steps in about 49 minutes, and its flow gave the same ``final.def`` (``c33670df...``).
+
 Project checks
 --------------
 

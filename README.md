@@ -65,8 +65,9 @@ comment) and by the project's checks beside it; from the layout of commit `56012
 ("5601224"), measured by its whole sign-off, stopped in the constraint audit (record "Clock
 gates ahead of the row gates"); and from release 1.0's release run of commit `a2cf690`
 ("release 1.0") where the run column names it. Bench runs are named by `+test`; "CI" is
-`make ci` on a clean checkout of commit `9574228`; on the tree of commit `f8596a3` it passed
-again, 10 of 10 steps.
+`make ci` on a clean checkout of commit `9574228`; on the trees of commits `f8596a3` and
+`40b0db9` it passed again, 10 of 10 steps, and the latter rebuilt the current layout's
+`final.def` (`c33670df...`) byte for byte.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
