@@ -361,3 +361,13 @@ standard-cell area without macros.
      - 0
      - 23 sign-off checks pass, goals 7 of 7; runs/signoff.csv written; 173,575 cells, 26,854.5 um2
      - Setup margin on the extracted routes
+   * - whole sign-off with --record (make signoff, -j 8), layout of 6a5782d as built
+     - b1c5c77 (layout of 6a5782d)
+     - GDS, views, whole sign-off, own checks
+     - +0.0260 (routed, extracted, SS)
+     - 0
+     - +0.0163 (FF)
+     - 677 edges over
+     - 0
+     - SIGNOFF PASS, 29 checks, the constraint audit, coverage and mutants among them; own checks pass but the throughput sweep (pending); runs/signoff.csv written; 3 h 13 min
+     - Whole sign-off of the layout of commit 6a5782d

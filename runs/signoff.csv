@@ -16,5 +16,5 @@ dws,power_mw,106.671
 dws,setup_slack_ns,0.026012
 dws,synth_cells,140638
 dws,throughput_ratio,0.9901
-dws,timed_endpoints,235726
+dws,timed_endpoints,235837
 dws,wire_length_um,1.26109e+06
