@@ -83,11 +83,9 @@ signoff-early: $(SYNTH_NETLIST)
 # own checks of the targets that the command does not measure; their output follows the command's.
 # Each part runs even when another failed. The views come first, since sign-off holds the committed
 # abstract and models equal to them.
-# Eight cores: at -j 3 the command audited the constraints of one mode after another, and on the
-# layout of commit 5601224 the func mode alone took about two hours, so that the whole run would
-# have taken about seven and a half (record "Clock gates ahead of the row gates", section Whole
-# sign-off at three cores). At -j 8 it starts the audits of several modes side by side, as far as
-# its own memory estimate allows.
+# Eight cores: the command then audits the constraints of two modes side by side, as far as its
+# own memory estimate allows, and the whole run takes about three and a quarter hours (record
+# "Whole sign-off of the layout of commit 6a5782d").
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OWN := clock-tree-check scan-flush slvt-share power-ratios idle-macro-check x-check timing-model-check \
                throughput-sweep gate-cascade-check gate-cascade-proof

@@ -344,8 +344,8 @@ that the enable ahead contains, so it holds in any state that scan or a fault lo
      - minor
      - None needed. It is timed in every mode.
      - sign-off slack
-     - open until a whole sign-off; sign-off's slack check passes 63 of 63 on
-       the layout of commit 6a5782d (Setup margin on the extracted routes)
+     - met. The whole sign-off of the layout of commit 6a5782d passes its
+       slack check, 63 of 63 (Whole sign-off of the layout of commit 6a5782d)
 
 Protocol models
 ===============

@@ -10,20 +10,16 @@ connect, clock, reset, test and power the block. Port behaviour is in the
 Emmonsite-DWS interface specification, and the derivations are in the
 Emmonsite-DWS block plan and specification.
 
-The current layout is that of commit 6a5782d. It puts the 1,088 row-level
-clock gates of the tracker, chunk table and join behind 20 gates of their own,
-so that the clock tree below them stops when the block is idle (record "Clock
-gates ahead of the row gates"), and its last stages repair setup to a margin on
-the extracted routes (record "Setup margin on the extracted routes"). Its power,
-clock, timing and slack figures and its views below are its own. Unless a figure names another run or layout, the
-other layout figures come from the layout of commit b596aa9, whose whole
-sign-off passed every check up to the constraint audit of the routed design,
-which gave no verdict in the run's time. The current layout's sign-off run left
-out the constraint audit, coverage and mutants, and passed every check that it
-ran. Release 1.0 is the whole sign-off of
-a clean checkout of commit a2cf690, on the layout of commit c95e021 (record
-"Release 1.0: release run of commit a2cf690"), and its figures are named as
-such. Figures that rest on the macros' typical-only or abstract views are
+The current layout is that of commit 6a5782d. It puts the 1,088 row-level clock
+gates of the tracker, chunk table and join behind 20 gates of their own, so
+that the clock tree below them stops when the block is idle, and its last
+stages repair setup to a margin on the extracted routes (Emmonsite-DWS block
+plan and specification, section Setup margin). Its whole sign-off passed
+(record "Whole sign-off of the layout of commit 6a5782d"). The figures below
+are of the current layout unless they name another. Release 1.0, commit a2cf690
+on the layout of commit c95e021 (record "Release 1.0: release run of commit
+a2cf690"), has none of the four repairs at the ports that the current RTL
+holds. Figures that rest on the macros' typical-only or abstract views are
 marked as estimates.
 
 Clocks
@@ -146,10 +142,9 @@ Each budget below is the time that the outside of the block may use, as a share
 of the clock period. It counts from the mean arrival of the clock at the
 block's registers, not from the clock pin. The chip timing must therefore place
 the block's port registers at the block's clock pin plus its insertion delay
-(section Clocks). Every port has its register beside its pin. The whole
-sign-off run of the record "Stack pads, macro clock gates and the whole sign-off
-of commit 0135e59" measured a port register skew of 20.4 ps for ``clk_core`` at
-SS, against sign-off's bar of 35.7 ps.
+(section Clocks). Every port has its register beside its pin. Sign-off measures
+a port register skew of 15.0 ps for ``clk_core`` at SS over its 2,034 port
+registers, against its bar of 35.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -187,86 +182,61 @@ SS, against sign-off's bar of 35.7 ps.
      - BUFx2, 5 fF
 
 The figures hold at the slow corner (SS, 0.63 V, 100 C, 5% OCV), with hold also
-checked at the fast corner. On the current layout, sign-off's slack and corner
-checks pass and read a worst setup slack of +26.0 ps at SS over the three modes, and a
-worst hold slack of +16.3 ps at FF (+27.7 ps at TT and +39.1 ps at SS), the
-same in every mode. The worst hold path at FF runs between two address
-registers of the tracker, into a scan input. Release 1.0 read +5.5 ps at FF,
-on a path into a write-data pin of a buffer SRAM, whose hold requirement comes
-from the macros' typical-only view. Hold inside a block reads 4 to 6 ps
-worse in the chip's flat timing than in the block alone, which leaves at least
-+10 ps at the top, so the chip should still time the block flat with its SPEF
-and report hold on the block's own paths, not only at its ports.
+checked at the fast corner. On the current layout, the slack and corner checks
+of its whole sign-off pass and read a worst setup slack of +26.0 ps at SS over
+the three modes, and a worst hold slack of +16.3 ps at FF (+27.7 ps at TT and
++39.1 ps at SS), the same in every mode. The worst hold path at FF runs between
+two address registers of the tracker, into a scan input. The chip should time
+the block flat with its SPEF and report hold on the block's own paths, not only
+at its ports: the block's hold margin was not measured in a chip's timing.
 
 The timing models give each input a hold arc to its clock pin. Because the port
 registers are clocked about one insertion delay after the clock pin, the
 ``clk_core`` inputs must hold their data for most of that delay after the edge
 at the pin. The table gives the largest hold requirement of each group at the
 smallest slews of the tables, as ``scripts/port_hold_arcs.py`` reads it from
-the models that ``make views`` builds, for the current layout and for release
-1.0. On the current layout ``tdi`` and ``tms`` need a positive hold time at
-``tck``, where release 1.0's needed none.
+the models of the current layout in ``views/``. ``tdi`` needs a positive hold
+time at ``tck`` at every corner, and ``tms`` none.
 
 .. list-table:: Largest hold requirement of an input at its clock pin (ps)
    :header-rows: 1
-   :widths: 16 12 12 12 12 12 12 12
+   :widths: 25 21 18 18 18
 
    * - Ports
      - Clock
      - SS
      - TT
      - FF
-     - 1.0 SS
-     - 1.0 TT
-     - 1.0 FF
    * - ``in_*``
      - ``clk_core``
-     - 207.8
-     - 160.6
-     - 142.3
-     - 202.6
-     - 164.9
-     - 150.8
+     - 203.6
+     - 164.0
+     - 147.1
    * - ``cpl_*``
      - ``clk_core``
-     - 169.4
-     - 145.3
-     - 132.1
-     - 189.6
-     - 155.7
-     - 137.8
+     - 164.1
+     - 133.9
+     - 118.4
    * - ``fab_*``
      - ``clk_core``
-     - 165.3
-     - 139.8
-     - 131.4
-     - 203.1
-     - 161.3
-     - 140.4
+     - 190.7
+     - 155.7
+     - 136.0
    * - ``cfg_*``
      - ``clk_cfg``
-     - 23.6
-     - 29.1
-     - 30.0
-     - 27.3
-     - 28.6
-     - 27.9
+     - 7.0
+     - 15.6
+     - 18.0
    * - ``tdi``
      - ``tck``
-     - 31.0
-     - 34.5
-     - 39.8
-     - -89.3
-     - -42.6
-     - -12.9
+     - 7.0
+     - 22.1
+     - 34.4
    * - ``tms``
      - ``tck``
-     - 2.3
-     - 15.8
-     - 27.3
-     - -82.8
-     - -43.4
-     - -16.5
+     - -67.8
+     - -29.0
+     - -1.9
 
 The reset pins have no budget. Each is bounded to one
 ``clk_core`` period into its synchroniser or, for ``trst_n``, the TAP's
@@ -417,10 +387,10 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are ordered by
 placement, in four columns of eight bands of equal flop count, with a chain's
 ``clk_cfg`` flops ahead of its ``clk_core`` flops, so that a chain changes domain
 at most once. The current layout has 37,405 scan flops on the 32 chains. Chains
-0 to 28 hold 1,169 flops and chains 29 to 31 hold 1,168. Three chains change
-domain:
+0 to 28 hold 1,169 flops and chains 29 to 31 hold 1,168. All 66 ``clk_cfg``
+flops on the chains fall in the region of chain 0, so one chain changes domain:
 
-.. list-table:: Lockup latches of the current layout
+.. list-table:: Lockup latch of the current layout
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -429,31 +399,22 @@ domain:
      - Latch
      - Elements
    * - 0
-     - 39
-     - ``scan_lockup_0`` at position 39
-     - 1,170
-   * - 8
-     - 17
-     - ``scan_lockup_8`` at position 17
-     - 1,170
-   * - 16
-     - 10
-     - ``scan_lockup_16`` at position 10
+     - 66
+     - ``scan_lockup_0`` at position 66
      - 1,170
 
-Each lockup latch is a DLLx1 clocked by the net of the last ``clk_cfg`` flop
+The lockup latch is a DLLx1 clocked by the net of the last ``clk_cfg`` flop
 before it, and is open while ``clk_cfg`` is low. The TAP flops and the first
 flop of each synchroniser are not on the chains. The stitching step writes the
 chain order file, with the chain, position, instance, clock and cell of every
 element, as ``scan_chains.txt`` in the build folder. ``make views`` does not
-copy it. Release 1.0 (layout of commit c95e021) had 37,389 scan flops and one
-lockup latch, in chain 0 after 66 ``clk_cfg`` flops.
+copy it.
 
 Shift runs at 100 MHz. The tester drives ``clk_core``, ``clk_cfg`` and ``tck``
 from one edge, so the three are timed as one clock in shift and chains that pass
 between them keep their checks. The scan flush simulation (``make scan-flush``)
-passes on all 32 chains of the current layout, 37,408 elements with the
-latches.
+passes on all 32 chains of the current layout, 37,406 elements with the
+latch.
 
 TAP and memory BIST
 -------------------
@@ -502,11 +463,8 @@ The ``mbist_fault`` bench run plants stuck bits in buffer macros 11 and 13
 (bank 1, slices 1 and 3) and in join register file 2 (macro 22), and expects
 fail bits 0x402800, which MBIST_STATUS shows as 0x0805001. ``tdo`` is 0 outside
 the shift states. The ``mbist`` and ``mbist_fault`` runs pass in sign-off's gate
-simulation on the synthesized and the final netlist of the first grid's layout
-(whole sign-off run of the record "The second power grid and the whole sign-off
-of the frozen RTL") and on those of the layout of commit b596aa9 (its whole
-sign-off), and on those of the layout of commit 6a5782d (its sign-off run, 24
-of 24 gate-level runs).
+simulation on the synthesized and the final netlist of the current layout (its
+whole sign-off, 24 of 24 gate-level runs).
 
 The macros carry functional traffic again once done is set or the run stops. A
 core reset during a run starts the run again while the start level is 1, and
@@ -626,40 +584,26 @@ layout both ratios meet their limits at SS.
 
 The shares are of standard-cell power, as the specification's targets are. They
 come from the power ratio check (``make power-ratios``), which runs the timer at
-SS and judges the limits there, then at TT without judging them. The figures
-are those of the layout of commit 6a5782d, where both meet their limits. The
-layout of commit d91862f, with one level of clock gates, read 16.5% idle
-(7.12 mW) and 39.2% at a quarter load (16.94 mW) against 43.19 mW at SS. Release 1.0's
-layout read 18.0% idle (7.80 mW) and 40.2% at a quarter load (17.48 mW) against
-43.44 mW at SS, and 13.9% and 37.2% at TT. The check also lists the macros'
+SS and judges the limits there, then at TT without judging them. Both ratios
+meet their limits. The check also lists the macros'
 power from the kit's Liberty, which has a typical view only, so the macro
 column is the same at both corners. A macro takes a clock edge only when it is
 enabled, so the macro power follows the load. No macro is enabled in the 5,140
 idle cycles of the idle macro check (``make idle-macro-check``).
 
-On the layout of commit d91862f the power breakdown of the idle run (``make
-power-breakdown``) at SS put 4.50 mW of the 7.12 mW (63%) in the free-running
-tree between the root and the 1,251 clock gates. The gates ahead of the
-row-level gates stop most of that tree in an idle cycle. The breakdown has not
-been run on the layouts of commits 5601224 and 6a5782d. The standard-cell figures take the macros'
-read data from their simulation models and the macros' pin loads from their
+The gates ahead of the row-level gates stop most of the clock tree below them
+in an idle cycle. The power breakdown (``make power-breakdown``), which splits
+a run's power over the tree's levels, was not run on the current layout. The
+standard-cell figures take the macros' read data from their simulation models and the macros' pin loads from their
 typical-only views, so they are estimates too.
 
 The peak workload is the ``peak`` bench run (unaligned partial bursts at full
-rate across all homes, with retries). Sign-off's power check on it gave 109.1 mW
-in all on the layout of commit c95e021, of which 68.0 mW in the macros. On the
-layout of commit 0135e59, whose macros were clocked in every cycle, it gave
-152.0 mW, of which 109.1 mW in the macros (whole sign-off run of the record
-"Stack pads, macro clock gates and the whole sign-off of commit 0135e59"). These
-figures are estimates.
+rate across all homes, with retries). Sign-off's power check on it gives 106.7 mW
+in all, of which 67.9 mW in the macros. These figures are estimates.
 
-Sign-off's static IR drop on the layout of commit c95e021 is 1.43% on VDD
-(10.0 mV) and 1.63% on VSS (11.4 mV), from the bumps down to the cells, against
-the block's limit of 2.4% at the peak power (3% per rail at 1.25 times it). The
-whole run on commit 0135e59 read 1.72% and 1.92%, and the whole run on the layout of
-commit 5601224, stopped in the constraint audit after its IR check had passed, 1.69% and
-1.66% (record "Clock gates ahead of the row gates"), as did the sign-off run of the layout of
-commit 6a5782d (record "Setup margin on the extracted routes"). These figures are estimates.
+Sign-off's static IR drop is 1.69% on VDD (11.8 mV) and 1.66% on VSS
+(11.6 mV), from the bumps down to the cells, against the block's limit of 2.4%
+at the peak power (3% per rail at 1.25 times it). These figures are estimates.
 Because the drops of the levels add, the package and the die grid
 above the bumps need their own share of the chip's budget on top of it.
 
@@ -672,9 +616,8 @@ charges 1.345 pJ on each clock edge of the 128x64 macro, about 3.9 mW for a
 buffer macro clocked every cycle, against the specification's 1.4 mW for a
 128x64 macro accessed every cycle (1.1 mW for a 64x64 register file). Sign-off's
 peak power and IR drop therefore rest on more macro power than the
-specification gives, and the IR target holds if sign-off's figure holds. Before
-commit c95e021 every macro took every clock edge, so the macro power barely
-changed with the load. The macro power, the peak power and the IR drop are
+specification gives, and the IR target holds if sign-off's figure holds. The
+macro power, the peak power and the IR drop are
 estimates.
 
 Hand-off views
@@ -688,8 +631,8 @@ session. The GDS, netlist and SPEF are copied from their stages. Every text view
 begins with a line that names its generator and the last commit that changed the
 layout's inputs. A GDS has no room for such a line, so ``MANIFEST.txt`` names
 the GDS's generator and gives the checksum of every view, and the GDS is written
-without dates, so a rebuild gives the same stream (``dws.gds`` of the layout of
-commit b596aa9 has SHA-256 ``88dac3d82319...``). The abstract and the three
+without dates, so a rebuild gives the same stream (``dws.gds`` of the current
+layout has SHA-256 ``4e614b4c2a8c...``). The abstract and the three
 timing models are also committed in the ``views`` folder, and the sign-off
 configuration holds them equal to a rebuild. Release 1.0's views are those of
 commit a2cf690.
@@ -746,16 +689,18 @@ the notes "Tools" of the tools folder.
 The timing model check (``make timing-model-check``) compares each corner's
 model with the routed design's own setup, hold and clock-to-output at the port
 budgets. On the current layout all 5,630 figures of each corner agree within
-0.5 ps or 1%, as on release 1.0's. The chip's timing should allow for three points:
+0.5 ps or 1%. The chip's timing should allow for three points:
 
 * The clock-to-output arcs of the outputs are nominal. The chip's timer must
   apply the 5% cell derates to them.
-* At the block's own budgets the routed slack of an output includes up to
-  19.5 ps of clock reconvergence credit at SS, which no model can carry. An
-  output can therefore look up to about 19 ps worse at the top than in the
-  block's sign-off.
+* At the block's own budgets the routed slack of an output includes clock
+  reconvergence credit, which no model can carry, so an output can look
+  worse at the top than in the block's sign-off by that credit. It was up to
+  19.5 ps at SS on release 1.0's layout and was not measured on the current
+  one.
 * The models' arcs of the reset ports include the latency of the capturing
-  clock inside the block (``rst_core_n`` -135.2 ps at TT for a rising edge).
+  clock inside the block (the setup arc of ``rst_core_n`` for a rising edge
+  is -153.3 ps at TT at the smallest slews).
   The block itself bounds these ports with a ``set_max_delay`` of 714 ps that
   ignores clock latency.
 
@@ -806,9 +751,10 @@ The segments are:
 
 The tables below are generated by ``scripts/pin_table.py`` from the committed
 pin lists and these rules, with the frozen outline from the flow's settings and
-the buffer macro's height from the kit's LEF. We compared every computed
-position with the PINS section of the placed and of the routed DEF of the layout
-of commit c95e021. All 1,504 signal pins agree exactly in layer and position,
-and the supply pins are on M9.
+the buffer macro's height from the kit's LEF. Given a DEF, the script compares
+every computed position with its PINS section: on the placed and on the routed
+DEF of the current layout all 1,504 signal pins agree exactly in layer and
+position, and the floorplan check of ``make ci`` repeats the comparison on the
+placed DEF. The supply pins are on M9.
 
 .. include:: pin_order.rst

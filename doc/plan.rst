@@ -960,16 +960,15 @@ layout the count grows by 23%, most of it in taps, hold buffers and repair buffe
 The planned size at T = 11 is therefore about 172,000 placed instances without fill,
 from 140,105 synthesized cells, which is 2.1 times the specification's figure. It is
 also above the about 110,000 synthesized cells that the whole sign-off run is known to
-fit on one machine. The whole run on the first grid's layout of the frozen RTL still
-ran to its end, in 269 minutes, with the machine's memory in use at up to 39.4 of
-47 GB while layout runs ran beside it (run record "The second power grid and the whole
-sign-off of the frozen RTL").
+fit on one machine. The whole run of the current layout, that of commit 6a5782d,
+still ran to its end, in 3 hours 13 minutes at eight cores, with 17 to 22 GB of the
+machine's 47 in use each time that it was looked at (record "Whole sign-off of the
+layout of commit 6a5782d").
 
-The RTL of commit b596aa9 synthesizes to 140,743 standard cells and the 24 macros.
-Its layout, in which the flow repairs hold to the margin of section Hold margin, holds
-175,391 standard cells without fill, taps and end caps at 67.7% utilization, 20,932 of
-them delay cells of the hold repair (record "RTL repairs at the ports and the hold
-margin in the flow").
+The current RTL synthesizes to 140,638 standard cells and the 24 macros. The current
+layout, in which the flow repairs hold to the margin of section Hold margin, holds
+173,575 standard cells without fill and taps at 67.4% utilization, 19,139 of them
+delay cells of the hold repair (same record).
 
 T leaves little room. From T = 12 to 11 the first synthesis lost only 2.3% of its cells
 (143,184 against 146,583), and T = 10 misses the throughput goal (section Entry
@@ -1156,11 +1155,10 @@ Sign-off takes the macros' power from the kit's Liberty alone, which is a typica
 view and charges 1.345 pJ on each clock edge. That is about 3.9 mW for a buffer macro
 clocked every cycle, against the specification's 1.4 mW, so sign-off's peak power and IR
 drop rest on more macro power than the specification gives, and the IR target holds if
-sign-off's figure holds. On the layout of commit 0135e59, whose macros were clocked in
-every cycle, sign-off's static drop was 1.72% on VDD (12.0 mV) and 1.92% on VSS (13.4 mV)
-against 2.4% (record "Stack pads, macro clock gates and the whole sign-off of commit
-0135e59"). The macro clock gates of commit c95e021 remove the edges of disabled macros,
-so that layout draws less. These power and IR figures rest on the typical-only macro
+sign-off's figure holds. The macro clock gates remove the edges of disabled macros. On
+the current layout sign-off's static drop is 1.69% on VDD (11.8 mV) and 1.66% on VSS
+(11.6 mV) against 2.4% (record "Whole sign-off of the layout of commit 6a5782d"). These
+power and IR figures rest on the typical-only macro
 view and are estimates.
 
 Timing budgets
