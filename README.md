@@ -33,8 +33,8 @@ the specification's targets is missed: throughput above a home round trip of 160
 
 Release 1.0 is commit `a2cf690` (SIGNOFF PASS with the release bars, record "Release 1.0:
 release run of commit a2cf690"); it has none of the four port repairs. The hold ECO of
-release 1.1 (`eco/`) was never released, is outside the build and CI, and runs at commit
-`022cf5a`, where it starts from release 1.0's layout.
+release 1.1 (`eco/`) was never released and is outside the build and CI (section Building
+and testing).
 
 RTL freeze is declared at commit `19569ad` (2026-12-21), with the outline of
 190.512 x 285.120 um (plan, section Floorplan). The macro clock gates, the four port
@@ -144,14 +144,15 @@ then the routed gate (router markers, unrouted nets, supplies, unconstrained end
 constraints that match nothing, slack in every mode and corner against
 `signoff/pending`), equivalence, the floorplan check, the scan flush and the clock tree
 check. It ends with a count of passed and failed steps, in about 45 to 55 minutes.
-`make signoff` rebuilds the layout to GDS and the views, and runs the whole sign-off with the
-project's own checks beside it (`SIGNOFF_JOBS`, eight cores by default; about three and a
-quarter hours, most of it the constraint audit of the three modes). Other targets: `make synth`, `make place`, `make route`,
-`make final`, `make views`, `make timing-model-check`, `make picture`,
-`make picture-routed`, `make power-ratios`, `make power-breakdown`, `make x-check`,
-`make throughput-sweep`, `make gate-cascade-check`, `make gate-cascade-proof`,
-`make pin-table`, `make model`. The hold ECO's targets
-(`eco/eco.mk`) run at commit `022cf5a` only.
+`make signoff` rebuilds the layout to GDS and the views, and runs the whole sign-off with
+the project's own checks beside it (`SIGNOFF_JOBS`, eight cores by default; about three
+and a quarter hours, most of it the constraint audit of the three modes). Other targets:
+`make synth`, `make place`, `make route`, `make final`, `make views`,
+`make timing-model-check`, `make picture`, `make picture-routed`, `make power-ratios`,
+`make power-breakdown`, `make x-check`, `make throughput-sweep`,
+`make gate-cascade-check`, `make gate-cascade-proof`, `make pin-table`, `make model`. The
+hold ECO's targets (`eco/eco.mk`) run at commit `022cf5a` only, where they start from
+release 1.0's layout.
 
 The project needs the sign-off command `signoff` (the project's sign-off: only
 SIGNOFF PASS is signed off), the ASAP7 platform of the OpenROAD flow scripts under
