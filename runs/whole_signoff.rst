@@ -110,6 +110,10 @@ not compared again):
    figures: synth_cells=1.4064e+05 die_area_um2=54319 core_area_um2=52283 cell_area_um2=26854
    SIGNOFF PARTIAL dws (not signed off): 3 passed; not run: lock, design, ... (the rest)
 
+``make ci`` on a clean clone of commit ``53122b6``, which holds this record and the README
+of this run, with an empty home folder, passed 10 of 10 steps from 03:29 to 04:18, and its
+flow gave the same ``final.def`` (``c33670df...``).
+
 Project checks
 --------------
 

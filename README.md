@@ -44,8 +44,8 @@ Figures come from the layout of commit `6a5782d` (`final.def` SHA-256 `c33670df.
 from its whole sign-off, `make signoff SIGNOFF_FLAGS=--record` at commit `b1c5c77` on
 2026-12-26 (sign-off 1.6d, eight cores), and the project's checks that `make signoff` ran
 beside it ("current" in the run column); from the flow's build of it ("flow"); from bench
-runs, named by `+test`; and from `make ci` on a clean checkout of commit `40b0db9` ("CI"),
-which passed 10 of 10 steps and rebuilt that `final.def` byte for byte.
+runs, named by `+test`; and from `make ci` on a clean checkout of commit `53122b6` ("CI"),
+which passed 10 of 10 steps in about 49 minutes and rebuilt that `final.def` byte for byte.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
